@@ -1,0 +1,366 @@
+Mieres-PBD interface
+====================
+
+This note specifies what is seen at the ports and registers of ``mieres_pbd``.
+It is complete enough to verify the block from. Sizes and timing budgets are in
+the specification, and the pin order and the resets' relation to the neighbours
+are in the integration notes.
+
+Parameters
+----------
+
+============ ======= ==========================================================
+Parameter    Default Meaning
+============ ======= ==========================================================
+``LANES``    16      combining lanes, 8 or 16 (set from the trial synthesis)
+============ ======= ==========================================================
+
+Ports
+-----
+
+Every input is registered in its first flop, and every output, ``ready``
+included, comes straight from a flop.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== === ===== ======================================================
+Port           Dir Width Description
+============== === ===== ======================================================
+``clk``        in  1     compute clock, 1.125 GHz
+``rst_n``      in  1     compute reset, active low, asynchronous assertion
+``ahb_hclk``   in  1     fabric clock, 250 MHz, asynchronous to ``clk``
+``ahb_hresetn``in  1     fabric reset, active low, released synchronously
+``scan_en``    in  1     scan shift enable, also the clock gates' test enable
+``scan_mode``  in  1     test mode: holds resets inactive, opens clock gates
+``scan_in``    in  8     scan chain inputs (chains 0 to 6 ``clk``, 7 ``ahb_hclk``)
+``scan_out``   out 8     scan chain outputs, tied low in the RTL
+============== === ===== ======================================================
+
+DMRS stream (from the front end)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ === ===== ====================================================
+Port             Dir Width Description
+================ === ===== ====================================================
+``dmrs_valid``   in  1     beat valid
+``dmrs_sop``     in  1     first beat of a burst (the header)
+``dmrs_eop``     in  1     last beat of a burst
+``dmrs_ready``   out 1     beat accepted when valid and ready are both high
+``dmrs_data``    in  128   header or DMRS beat
+================ === ===== ====================================================
+
+LLR stream (from the demapper)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ === ===== ====================================================
+Port             Dir Width Description
+================ === ===== ====================================================
+``llr_valid``    in  1     beat valid
+``llr_sop``      in  1     first beat of a burst
+``llr_eop``      in  1     last beat of a burst
+``llr_ready``    out 1     beat accepted
+``llr_data``     in  128   sixteen signed 8-bit LLRs, LLR i in bits 8i+7..8i
+================ === ===== ====================================================
+
+Read-out stream (to the LDPC decoder)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ === ===== ====================================================
+Port             Dir Width Description
+================ === ===== ====================================================
+``dec_valid``    out 1     word valid
+``dec_sop``      out 1     word 0 of a slot
+``dec_eop``      out 1     last word of a slot
+``dec_slot``     out 2     slot being streamed, constant over the stream
+``dec_carrier``  out 2     carrier of the slot's chain, constant over the stream
+``dec_data``     out 128   sixteen combined LLRs, LLR i in bits 8i+7..8i
+``dec_ready``    in  1     word accepted
+================ === ===== ====================================================
+
+Decoder status
+~~~~~~~~~~~~~~
+
+================ === ===== ====================================================
+Port             Dir Width Description
+================ === ===== ====================================================
+``dst_valid``    in  1     status valid
+``dst_slot``     in  2     slot the status belongs to
+``dst_crc_pass`` in  1     1 when the transport block's CRC passed
+``dst_ready``    out 1     status accepted
+================ === ===== ====================================================
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+================== === ===== ==================================================
+Port               Dir Width Description
+================== === ===== ==================================================
+``ahb_hsel``       in  1     slave select
+``ahb_haddr``      in  12    byte address
+``ahb_htrans``     in  2     transfer type (IDLE, BUSY, NONSEQ, SEQ)
+``ahb_hwrite``     in  1     write
+``ahb_hsize``      in  3     transfer size, only word (010) is accepted
+``ahb_hwdata``     in  32    write data, in the data phase
+``ahb_hready``     in  1     previous transfer complete
+``ahb_hreadyout``  out 1     transfer done
+``ahb_hrdata``     out 32    read data
+``ahb_hresp``      out 1     ERROR when 1
+================== === ===== ==================================================
+
+Streams
+-------
+
+All four streams use valid/ready. A beat moves in a ``clk`` cycle where valid
+and ready are both high. A source must hold valid and the data until the beat
+moves. Bursts are delimited by ``sop`` and ``eop``, and a one-beat burst has
+both. A beat that arrives outside a burst (no ``sop`` since the last ``eop``)
+is accepted and discarded.
+
+DMRS burst
+~~~~~~~~~~
+
+A DMRS burst is one header beat followed by six beats for each PRB. The header
+fields are:
+
+=========== ======= ==========================================================
+Field       Bits    Meaning
+=========== ======= ==========================================================
+c_init      30:0    Gold sequence initial value (TS 38.211 clause 5.2.1)
+carrier     33:32   carrier 0 to 3
+position    38:36   bundle position i, 0 to 7
+first_prb   48:40   first PRB of the allocation, relative to common RB 0
+prb_count   60:52   PRB count, 1 to 272
+noise       87:64   noise estimate, unsigned
+weight      95:88   combining weight, unsigned Q1.7
+e_count     111:96  LLR count E of the occasion, 1 to 65535
+=========== ======= ==========================================================
+
+Other header bits are ignored. Each following beat holds one resource element
+of DMRS configuration type 1 (one symbol, CDM group 0, port 1000, CP-OFDM) for
+antennas 0 to 3. Antenna a lies in bits 32a+31..32a, with I in the low half and
+Q in the high half, both signed 16-bit. The six beats of PRB n are its DMRS
+subcarriers 0, 2, 4, 6, 8 and 10 in that order.
+
+After the header, ``dmrs_ready`` is low while the detector advances the Gold
+sequence. The sequence starts at bit 1600 + 12 x first_prb of c(n), so beat m
+of the burst (m from 0 after the header) uses c(1600 + 12 first_prb + 2m) and
+c(... + 2m + 1).
+
+LLR burst
+~~~~~~~~~
+
+The k-th LLR burst belongs to the k-th DMRS burst, always. It carries the
+occasion's E LLRs in ceil(E / 16) beats, LLR j of the occasion in beat j / 16,
+lane j mod 16. Lanes of the last beat past E are ignored.
+
+Read-out stream
+~~~~~~~~~~~~~~~
+
+A read-out streams one slot, words 0 to ceil(Lcb / 16) - 1 of its chain's
+circular buffer, with ``dec_sop`` on word 0 and ``dec_eop`` on the last. Word w
+holds circular-buffer positions 16w to 16w + 15 (fillers removed), position
+16w + i in lane i. Lanes at or past Lcb in the last word are zero. Read-outs
+never interleave.
+
+Status
+~~~~~~
+
+Each read-out expects exactly one status for its slot. A status is outstanding
+from the handshake of the read-out's ``dec_eop`` word until a status for that
+slot is accepted. ``dst_ready`` is high outside reset.
+
+Detection
+---------
+
+For each PRB n and antenna a the detector forms the coherent sum over the six
+DMRS beats of the PRB
+
+   S(n, a) = sum over the six beats of y x conj(s),
+
+where y = I + jQ is the received value and s = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1))
+is the QPSK reference without its 1/sqrt(2) scale. Re(S) and Im(S) are exact
+(20-bit signed). The occasion's energy is
+
+   energy = sum over n and a of Re(S)^2 + Im(S)^2,
+
+kept exactly (50 bits). The occasion is flagged when
+
+   256 x energy >= noise x threshold x prb_count,
+
+with the carrier's 16-bit threshold (unsigned Q8.8) taken at the header beat.
+
+Descriptor checks
+-----------------
+
+The descriptor of an occasion is dropped, and the burst consumed without
+changing any chain, when any of these holds:
+
+================================================== ================== ========
+Case                                               Counted as         Flag
+================================================== ================== ========
+carrier disabled                                   occasion           no
+carrier configuration invalid (below)              occasion, error    no
+position not below K                               occasion, error    no
+prb_count 0 or above 272                           occasion, error    no
+e_count 0                                          occasion, error    no
+DMRS burst length not 1 + 6 x prb_count beats      occasion, error    no
+================================================== ================== ========
+
+A carrier configuration is invalid when Zc is 0 or above 81, F is above 8 Zc,
+or the RV sequence code is 3. An LLR burst whose length differs from
+ceil(E / 16) beats is combined up to the shorter of the two, the rest of the
+burst is discarded, and one error is counted.
+
+Chains, slots and combining
+---------------------------
+
+Per carrier the configuration holds the RV sequence, K, Zc and F. The occasion
+at position i has RV = sequence[i mod 4], and k0 is 0, 13 Zc - F, 25 Zc - F or
+43 Zc - F for RV 0 to 3. Lcb = 50 Zc - F. LLR j of the occasion is combined into
+position (k0 + j) mod Lcb of each slot in its plan:
+
+   stored = sat127(stored + rne(llr x weight / 128)),
+
+where rne rounds half to even and sat127 clamps to -127..+127. A word never
+written since its slot's chain opened reads as zero, in combining and read-out.
+
+Descriptors are evaluated one at a time, in order. The next is evaluated only
+once the previous occasion's plan has started its combine (or was empty). An
+evaluation takes these steps, for the descriptor's carrier unless stated:
+
+1. A carrier whose configuration was reloaded since the last evaluation loses
+   its chains (counted as dropped, any carrier) and its last position.
+2. A position at or below the carrier's last one starts a new bundle and closes
+   the previous bundle's chains. The position becomes the carrier's last.
+3. An occasion that is not flagged drops every open chain of the carrier
+   (counted as dropped). A flagged one is combined into every open chain of the
+   carrier.
+4. A flagged occasion opens a chain where the RV sequence allows a start: at
+   i = 0 for {0,2,3,1}, at even i for {0,3,0,3}, and at every i for {0,0,0,0}
+   except i = 7 when K = 8. With four chains open in all carriers, the chain is
+   refused (counted). Otherwise, with no free slot, the evaluation waits until
+   one is free, and the descriptor stays at the head of its queue meanwhile.
+
+A slot is free when it has no chain, no plan names it, no combine into it is
+in flight, no read-out of it is pending or streaming and no status for it is
+outstanding. A new chain takes a free slot in the bank pair (slots 0 and 1, or
+2 and 3) that holds fewer of its carrier's chains, the lower-numbered slot of a
+pair first, and its written-word map is cleared. Plans that name a slot still
+run and are read out after the slot's chain is closed or dropped. Only a CRC
+pass removes a slot from a plan.
+
+An occasion's plan names the slots of its carrier's chains. It starts when no
+combine into any of its slots is in flight and no read-out of them is pending
+or streaming. When the last word operation of an occasion issues, each slot of
+its plan is marked read-out pending, and its read-out starts after the last
+write into it has landed and no status for it is outstanding. Pending
+read-outs are served in the order in which they were marked.
+
+A status with ``dst_crc_pass`` high for a slot with a status outstanding:
+
+* drops that slot's chain (counted as a pass),
+* removes the slot from the plan waiting to start; a plan left with no slot
+  consumes its burst,
+* cancels a pending read-out of the slot,
+* lets a combine already in flight into the slot drain, with no read-out.
+
+The slot is then free once the drain ends. A failing status ends the read-out's
+wait. A chain whose last occasion (i = K - 1) has been read out and has had a
+failing status is closed. A status for a slot with none outstanding is dropped
+and counted as an error.
+
+Outcomes where requests meet
+----------------------------
+
+================================= ============================================
+Requests                          Outcome
+================================= ============================================
+combine write and any read,       the write is never delayed; a read issues
+same bank                         only to a bank (macro) that no write uses in
+                                  that cycle, so the read stalls
+combine read and read-out read,   the combine read goes first
+same bank
+read of a word in flight          the newest in-flight value is taken
+(wrap onto a word not yet
+written back)
+read-out against combine          a combine into a slot waits while a read-out
+into the same slot                of it is pending or streaming; a read-out
+                                  waits for the last write of its occasion
+status against slot reuse         a slot with a status outstanding is not free
+CRC pass against a waiting plan   the slot leaves the plan before it starts
+CRC pass against a running plan   the combine drains, no read-out is queued
+counter snapshot against events   the snapshot holds the counts before the
+                                  cycle in which it is taken
+configuration write against       the occasion in progress and its read-out
+an occasion in progress           keep the parameters they started with
+two AHB writes, same register     the later one wins; each counts as a change
+================================= ============================================
+
+Registers
+---------
+
+The AHB-Lite slave has no wait states. Only word transfers (``ahb_hsize`` =
+010) to word-aligned, mapped addresses are accepted. Any other transfer gets
+the two-cycle ERROR response and has no effect. Writes to read-only registers
+are ignored with OKAY. Reserved bits read as zero.
+
+=============== ===== ======= =================================================
+Address         Name  Access  Fields
+=============== ===== ======= =================================================
+0x000           ID    RO      [31:16] 0x5042, [15:8] LANES, [7:0] 0x01
+0x008           SNAP  RW      [0] write 1: take a counter snapshot; read:
+                              [0] busy, [1] done
+0x00C           CFGST RO      [3:0] carrier change not yet copied to the
+                              compute side
+0x010           OCC   RO      occasions (every descriptor)
+0x014           DET   RO      detections (flagged, valid occasions)
+0x018           OPEN  RO      chains opened
+0x01C           DROP  RO      chains dropped by contradiction or reload
+0x020           REFU  RO      chains refused
+0x024           PASS  RO      CRC passes accepted for an outstanding status
+0x028           ERR   RO      invalid descriptors, LLR length errors, stray
+                              statuses
+0x100 + 16c     CFG   RW      carrier c: [0] enable, [2:1] RV sequence
+                              (0 {0,2,3,1}, 1 {0,3,0,3}, 2 {0,0,0,0}),
+                              [5:4] K (0: 1, 1: 2, 2: 4, 3: 8)
+0x104 + 16c     LIFT  RW      carrier c: [6:0] Zc, [25:16] F
+0x108 + 16c     THR   RW      carrier c: [15:0] threshold, unsigned Q8.8
+=============== ===== ======= =================================================
+
+All registers reset to zero. The counters are 32-bit and wrap. They count in
+the compute domain and are read from the snapshot: a write of 1 to SNAP[0]
+clears done and sets busy, the compute side copies every counter in one cycle,
+and done is set when the copy has reached the fabric side. A request while busy
+is ignored. SNAP is polled, and no access waits on ``clk``.
+
+A write to CFG, LIFT or THR of carrier c, and a fabric reset, mark carrier c
+changed. A changed carrier's configuration is copied to the compute side within
+a few fabric cycles, and its chains are dropped at the next evaluation. An
+occasion in progress keeps the parameters its plan started with.
+
+Resets
+------
+
+================= ==============================================================
+Reset             Effect
+================= ==============================================================
+``rst_n``         drops every chain, frees every slot, clears the counters,
+                  ends a read-out stream where it stands. ``dmrs_ready``,
+                  ``llr_ready`` and ``dst_ready`` stay low from assertion until
+                  two ``clk`` edges after release, and ``dmrs_ready`` stays low
+                  until the compute side holds a fresh copy of all four
+                  carriers' configuration. Beats are then discarded until the
+                  next ``sop``. The fabric registers keep their values.
+``ahb_hresetn``   returns the registers to zero, which disables every carrier,
+                  and marks every carrier changed. ``ahb_hreadyout`` stays high
+                  with no transfer accepted. The first transfer whose address
+                  phase is sampled at the first ``ahb_hclk`` edge after release
+                  is accepted. The compute side sees a configuration change of
+                  every carrier.
+================= ==============================================================
+
+After ``rst_n`` the compute side requests the configuration itself, so a
+compute reset alone resumes with the retained registers. A snapshot in progress
+when either side is reset completes after both are out of reset, or is
+abandoned when the fabric side is reset.
