@@ -1,0 +1,786 @@
+Mieres-PBD specification
+========================
+
+Mieres-PBD finds configured-grant PUSCH transmissions whose first occasion is
+not known, combines their repetitions into soft buffers, and hands a buffer to
+the LDPC decoder after every occasion. It is one flat ASAP7 macro,
+``mieres_pbd``, clocked at 1.125 GHz, with eight ``fakeram_256x64`` SRAMs and
+about 50,000 cells. The ports, registers and visible behaviour are in the
+interface note, which this document does not repeat, and the pin order and what
+the neighbours must do are in the integration notes.
+
+Data flow
+---------
+
+DMRS bursts enter the detector. It correlates every resource element with its
+QPSK reference, sums the energy over PRBs and antennas, and flags the occasion
+against the noise estimate times the carrier's threshold. The descriptor goes
+through a two-entry FIFO to the hypothesis manager, which updates its chain
+table and turns the occasion into a combine plan (slots, k0, Lcb and weight).
+
+The address generator takes the plan and the matching LLR burst, places each
+LLR at its circular-buffer position and produces word operations. The combiner
+scales each LLR once and applies the operation to every slot of the plan
+through the read-combine-write pipeline. When the occasion's last write into a
+slot has landed, the read-out streams that slot to the decoder, and the
+decoder's status comes back to the manager.
+
+Units
+-----
+
+=================== ===========================================================
+Module              Job
+=================== ===========================================================
+``pbd_dmrs_det``    DMRS skid buffer, header decode, Gold sequence,
+                    correlation, energy against threshold, descriptor FIFO
+``pbd_hyp_mgr``     configuration shadow, chain table, slot states, plans,
+                    status port, event counters and snapshot source
+``pbd_addr_gen``    LLR skid buffer, circular-buffer positions, realignment
+                    of beats into word operations
+``pbd_combiner``    read-combine-write pipeline, bank scoreboard, forwarding,
+                    written-word maps, ``LANES`` copies of ``pbd_lane``
+``pbd_lane``        scale, round half to even, saturating add of one LLR
+``pbd_slot_mem``    eight ``pbd_sram_256x64``, bank mapping, port arbitration
+``pbd_readout``     read-out scheduling and the decoder output stage
+``pbd_ahb_regs``    AHB-Lite slave, registers, configuration holding
+                    register, counter snapshot
+``pbd_icg``         clock gate wrapper
+``pbd_sync``        two-flop synchronizer wrapper
+``pbd_reset_sync``  reset synchronizer
+=================== ===========================================================
+
+Conventions
+-----------
+
+* Every module has ``clk`` (its domain's clock) and ``rst_n``, a synchronous
+  active-low reset taken from the domain's synchronizer. Only
+  ``pbd_reset_sync`` and the fabric retiming flop use an asynchronous reset.
+* A module that gates its own clock takes ``gate_open`` and ``scan_en``. Every
+  ``pbd_icg`` enable is ORed with ``gate_open``, which the top drives with
+  (synchronized reset active) OR ``scan_mode``, and its test enable is
+  ``scan_en``.
+* Port flops: the unit that owns a stream registers its inputs in their first
+  flop and drives ``ready`` and outputs from flops (a two-entry skid buffer).
+* The AHB slave is the one exception to the rule above. It has no wait states,
+  so it decodes the address phase ahead of its first flops. ``ahb_hreadyout``,
+  ``ahb_hresp`` and ``ahb_hrdata`` still come straight from flops, and the
+  2.0 ns input budget leaves room for the decode.
+* Data registers that a valid bit qualifies, such as the pipeline words and
+  the holding registers, have no reset.
+
+Unit interfaces
+---------------
+
+The boundaries below are fixed. Signals inside a unit are its owner's choice.
+
+Detector to manager (descriptor FIFO, two entries, inside the detector)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== =============================================
+Signal                Width From   Meaning
+===================== ===== ====== =============================================
+``desc_valid``        1     det    FIFO not empty
+``desc_ready``        1     mgr    pop
+``desc_carrier``      2     det    header carrier
+``desc_position``     3     det    header position
+``desc_weight``       8     det    header weight
+``desc_e``            16    det    header E
+``desc_flag``         1     det    energy at or above the threshold
+``desc_bad``          1     det    prb_count 0 or above 272, E 0, or wrong
+                                   DMRS burst length
+===================== ===== ====== =============================================
+
+The detector also takes ``thr0`` to ``thr3`` (16 bits each) and ``accept``
+from the manager's shadow. It holds ``dmrs_ready`` low while ``accept`` is low
+and samples the carrier's threshold at the header beat.
+
+Manager to address generator and combiner (plan)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== =============================================
+Signal                Width From   Meaning
+===================== ===== ====== =============================================
+``plan_valid``        1     mgr    a plan is ready to start
+``plan_ready``        1     agen   the generator is idle and takes it
+``plan_carrier``      2     mgr    carrier
+``plan_e``            16    mgr    E
+``plan_k0``           12    mgr    k0, fillers removed
+``plan_lcb``          13    mgr    Lcb = 50 Zc - F, 42 to 4050
+``plan_weight``       8     mgr    weight, unsigned Q1.7
+``plan_count``        3     mgr    slots in the plan, 0 to 4 (0: consume only)
+``plan_slots``        8     mgr    slot j of the application order in bits
+                                   2j+1..2j
+===================== ===== ====== =============================================
+
+The plan is taken in the cycle where ``plan_valid`` and ``plan_ready`` are
+both high. The manager raises ``plan_valid`` only when no slot of the plan has
+a combine in flight or a read-out pending or streaming, and may change or
+withdraw the plan while ``plan_ready`` is low. The address generator passes the
+plan on to the combiner. The slots are applied in the plan's order, which the
+manager chooses to alternate bank pairs (x, y, x for three slots).
+
+Address generator to combiner (word operations)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== =============================================
+Signal                Width From   Meaning
+===================== ===== ====== =============================================
+``op_valid``          1     agen   a word operation is ready
+``op_ready``          1     comb   taken in this cycle
+``op_word``           8     agen   word address in the slot
+``op_llr``            128   agen   sixteen LLRs in lane order
+``op_mask``           16    agen   lanes that take an LLR, the rest add zero
+``op_last``           1     agen   last operation of the occasion
+``op_weight``         8     agen   the plan's weight
+``op_count``          3     agen   the plan's slot count, 1 to 4
+``op_slots``          8     agen   the plan's slot order
+===================== ===== ====== =============================================
+
+The plan fields repeat on every operation of an occasion. A plan with no slot
+produces no operation. The combiner applies an operation to each slot of the
+plan, one slot a cycle, and holds the scaled LLRs meanwhile. The combiner
+contains the ``pbd_lane`` copies and ``pbd_slot_mem``. ``comb_busy`` for the
+plan's slots rises in the cycle after the plan is taken, driven by the address
+generator's ``plan_start`` pulse (``plan_slots``, ``plan_count`` passed with
+it) to the combiner. The manager therefore counts a slot as in flight from the
+cycle in which its plan is taken until it has seen ``comb_busy`` for the slot
+rise and fall again.
+
+Combiner to manager
+~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== =============================================
+Signal                Width From   Meaning
+===================== ===== ====== =============================================
+``comb_busy``         4     comb   bit s: a combine into slot s is in flight,
+                                   from the plan's start until its last write
+                                   into s has landed in the SRAM
+``comb_last``         4     comb   one-cycle pulse, bit s: the occasion's last
+                                   word operation into slot s issued its read
+``len_error``         1     agen   one-cycle pulse: the LLR burst's length
+                                   differed from ceil(E / 16)
+``map_clear``         4     mgr    one-cycle pulse, bit s: clear slot s's
+                                   written-word map (slot is free)
+===================== ===== ====== =============================================
+
+Read-out to slot memory (read port)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== =============================================
+Signal                Width From   Meaning
+===================== ===== ====== =============================================
+``ro_rd_req``         1     ro     read request, held until granted
+``ro_rd_slot``        2     ro     slot
+``ro_rd_word``        8     ro     word
+``ro_rd_grant``       1     comb   the read issues in this cycle
+``ro_data_valid``     1     comb   read data, exactly three cycles after the
+                                   cycle in which ``ro_rd_grant`` was high
+``ro_data``           128   comb   the word, zero where unwritten
+===================== ===== ====== =============================================
+
+The combiner owns the written-word maps and the bank scoreboard, so it grants
+read-out reads, after its own writes and reads. The read-out must have room for
+every word it has been granted.
+
+Manager to read-out
+~~~~~~~~~~~~~~~~~~~
+
+The manager keeps the read-out queue and the status state. It starts a
+read-out with ``ro_start_valid``, ``ro_start_slot`` (2), ``ro_start_carrier``
+(2) and ``ro_start_words`` (9, the word count ceil(Lcb / 16)) against
+``ro_start_ready``. The read-out reports ``ro_busy`` while it streams and a
+one-cycle ``ro_done`` when the ``dec_eop`` word has moved.
+
+Registers to manager (configuration and snapshot crossings)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====== =============================================
+Signal                Width From   Meaning
+===================== ===== ====== =============================================
+``cfg_req``           1     mgr    level: the compute side wants a copy
+``cfg_ack``           1     regs   level: the holding register is loaded
+``cfg_hold``          156   regs   per carrier c, bits 39c+38..39c: changed,
+                                   threshold (16), F (10), Zc (7), K code (2),
+                                   RV code (2), enable (1), from high to low
+``snap_req``          1     regs   level: software asked for a snapshot
+``snap_ack``          1     mgr    level: the counters are held
+``snap_hold``         224   mgr    counters in register order, OCC at the bottom
+===================== ===== ====== =============================================
+
+Both crossings are four-phase handshakes: request up, acknowledge up, request
+down, acknowledge down. The data side loads its holding register just before
+raising the acknowledge and keeps it stable until the request has fallen, so
+the receiving side may sample it (a qualified crossing) in the cycle where it
+sees the synchronized acknowledge. The compute side keeps the configuration
+handshake running, so a copy follows every change within a few fabric cycles
+and after every compute reset. A request or acknowledge that its side's reset
+clears simply restarts the handshake. The holding registers themselves have no
+reset, so a reset on one side never changes data that the other side may be
+sampling.
+
+Clocks and resets
+-----------------
+
+The block has two clock domains with no phase relation between them.
+
+============ ============ ========== ============================================
+Clock        Port         Period     Contents
+============ ============ ========== ============================================
+``clk``      ``clk``      0.889 ns   detector, manager, address generator,
+                                     combiner, slot memory, read-out, compute
+                                     side of both crossings
+``ahb_hclk`` ``ahb_hclk`` 4.0 ns     AHB slave, registers, configuration
+                                     holding register, snapshot copy
+============ ============ ========== ============================================
+
+In shift mode both clocks run at 10 ns from the same ports. No clock is divided
+or generated inside the block.
+
+Crossings
+~~~~~~~~~
+
+Only four single-bit levels cross between the domains, each through a
+``pbd_sync``: ``cfg_req`` and ``snap_ack`` into the fabric domain, ``cfg_ack``
+and ``snap_req`` into the compute domain. The two holding registers
+(``cfg_hold``, ``snap_hold``) cross as qualified data, as the unit interfaces
+describe.
+
+We bound the synchronizer inputs and the holding-register paths with
+``set_max_delay -ignore_clock_latency`` of one compute period (0.889 ns) and
+``set_false_path -hold``. The bound is shorter than the two receiving-clock
+cycles that an acknowledge takes to pass its synchronizer, so the data has
+settled before it is sampled. The two reset ports reach only their
+synchronizers and get the same bound. There are no other timing exceptions.
+
+Resets
+~~~~~~
+
+* ``rst_n`` is asserted asynchronously and released through
+  ``pbd_reset_sync``, two flops with an asynchronous reset at the west edge.
+  Its output is the synchronous reset of the compute flops, because no ASAP7
+  scan flop has an asynchronous reset.
+* ``ahb_hresetn`` is released synchronously to ``ahb_hclk`` by the AHB-Lite
+  protocol, so one retiming flop is enough. The AHB address-phase flops have
+  no reset. A transfer sampled at the edge where the retimed reset releases is
+  therefore still performed, one edge later, when all registers are out of
+  reset.
+* The synchronized compute reset is forced into ``gate_open``, so all clock
+  gates are open during reset and the flops behind a closed gate still see it.
+* ``scan_mode`` holds both synchronized resets inactive and opens all clock
+  gates.
+
+A compute reset alone returns the compute domain to its reset state. All
+chains, plans, read-outs and counters are cleared, and a read-out stream ends where
+it stands. The SRAM contents are left as they are, and the written-word maps
+hide them. ``dmrs_ready``, ``llr_ready`` and ``dst_ready`` are low from
+assertion until two ``clk`` edges after release. ``dmrs_ready`` then stays low
+until the configuration copy described below is complete. The fabric domain
+carries on. Its registers keep their values, AHB transfers complete as usual,
+and a snapshot request waits for the compute side.
+
+A fabric reset alone returns the registers to zero, which disables all
+carriers, and marks them all changed. ``ahb_hreadyout`` stays high and no
+transfer is accepted. The compute side carries on, and the next configuration
+copy reloads all carriers, and their chains are dropped at the next evaluation. A
+snapshot in progress is abandoned.
+
+Hypothesis manager
+------------------
+
+The manager holds the configuration shadow, a chain table of four entries, the
+state of the four slots, the plan waiting to start and the read-out queue. It
+evaluates descriptors one at a time, in the steps given in the interface note.
+A chain entry keeps its carrier, its slot and the Zc, F, K and RV sequence it
+was opened with. An occasion in progress and its read-out keep their
+configuration through a change.
+
+Each slot has the state below. A slot is free only when all of it is clear.
+
+===================== ======================================= ==============================================
+State                 Set by                                  Cleared by
+===================== ======================================= ==============================================
+chain                 a chain opening in the slot             close, drop, reload or CRC pass
+planned               a plan naming the slot is formed        the plan is taken by the address generator
+in flight             the plan is taken                       ``comb_busy`` for the slot rising and falling
+read-out pending      ``comb_last`` for the slot              the read-out starting
+streaming             the read-out starting                   ``ro_done``
+status outstanding    ``ro_done``                             a status accepted for the slot
+passed                a CRC pass while a combine is in flight the drain ending
+===================== ======================================= ==============================================
+
+Three rules keep the chain table and the slots consistent.
+
+* A plan that names a slot counts as a use of that slot, from the evaluation
+  that forms it until its last write into the slot has landed. Closing a
+  bundle, a contradiction or a configuration change removes the chain, but not
+  the plans formed before it. Those plans still run, and their slots are read
+  out as usual. Only a CRC pass takes a slot out of a plan that has not
+  started.
+* A permitted start that finds no free slot while fewer than four chains are
+  open waits until a slot is free. The descriptor stays at the head of the
+  FIFO meanwhile (``desc_ready`` low), and the front end sees ``dmrs_ready``
+  fall once the FIFO is full. Only four open chains refuse a start. A slot
+  with no chain is always draining (a combine landing, a read-out streaming or
+  a status on its way), so the wait ends as long as the decoder returns its
+  statuses.
+* The end of a compute reset makes the manager request a copy of all four
+  carriers' configuration. The request is the ``cfg_req`` and ``cfg_ack``
+  four-phase handshake, which resumes correctly after a reset of either side.
+  Every copy carries all four carriers, and the changed bits only mark the
+  carriers that lose their chains. ``accept``, and with it ``dmrs_ready``,
+  stays low until the first copy after the reset is complete.
+
+Read-combine-write pipeline
+---------------------------
+
+Slot s, word w (sixteen LLRs) lies in bank 2(s >> 1) + (w & 1) at address
+{s[0], w[7:1]}. Bank b is two macros, lo (LLRs 0 to 7) and hi (LLRs 8 to 15),
+each behind a ``pbd_sram_256x64`` whose input register sits next to the macro.
+Consecutive words of one slot therefore alternate between the two banks of the
+slot's pair.
+
+Cycle T below is the cycle in which a read is presented at the macro pins. The
+read was granted in T-1, when the address generator's word operation passed the
+bank select into the macro-side register.
+
+========= ====================================================================
+Cycle     Stage
+========= ====================================================================
+T-1       grant against the bank rule, bank select, macro-side register
+T         read presented at the macros
+T+1       read data to the lane band register
+T+2       forwarding select, or zero for a word not yet written
+T+3       add and saturate with the held scaled value
+T+4       write data and address to the macro-side register
+T+5       write presented at the macros
+========= ====================================================================
+
+The bank rule makes this pipeline work without stalls for one chain. Writes are
+never delayed. A read, from the combiner or the read-out, is granted only to a
+macro that no write uses in that cycle. Priority is write-back, then combine
+reads, then read-out reads. Because the write distance of five cycles is odd,
+the write of a word meets the read of a word of the other parity, in the
+other bank.
+
+Worked example, LANES = 16
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One chain, Lcb = 50 (four words, word 3 holding positions 48 and 49), RV 0 and
+E above 50, so the occasion wraps. Banks A and B are the even and odd banks of
+the slot's pair.
+
+===== ============ ============ ================ ========== ================ ==========
+Cycle Read         Read data    Forwarding       Add        Write register   Write
+===== ============ ============ ================ ========== ================ ==========
+T     w0 (A)
+T+1   w1 (B)       w0
+T+2   w2 (A)       w1           w0
+T+3   w3 (B)       w2           w1               w0
+T+4   w0' (A)      w3           w2               w1         w0
+T+5   w1' (B)      w0' (stale)  w3               w2         w1               w0 (A)
+T+6   w2' (A)      w1' (stale)  w0' from w0      w3         w2               w1 (B)
+===== ============ ============ ================ ========== ================ ==========
+
+The wrap brings word 0 back at T+4, one cycle before its first write lands, so
+the SRAM returns the old value. The match was found when w0' was granted, by
+comparing its slot and word with the reads presented in the four cycles before
+it. In T+6 the forwarding select takes the newest matching sum (here the one of
+w0, four cycles older) instead of the read data. The lane keeps its last three
+sums for this. A match one cycle old is taken at the add in T+3 instead,
+because that sum is registered only at the end of T+2.
+
+With Lcb of at least 42 a slot has at least three words, so a word recurs at
+the earliest three cycles after its read. Forwarding fires only for one chain
+with three or four words (Lcb from 42 to 64), at distances of three and four
+cycles. A longer buffer, or any second chain, puts the next read of a word
+after its write has landed.
+
+LANES = 8
+~~~~~~~~~
+
+With eight lanes a word operation takes two cycles per slot, the lo half and
+then the hi half. Each half is read from and written to its own macro.
+
+===== ================ ================
+Cycle Read             Write
+===== ================ ================
+T     w0 lo (A lo)
+T+1   w0 hi (A hi)
+T+2   w1 lo (B lo)
+T+3   w1 hi (B hi)
+T+4   w2 lo (A lo)
+T+5   w2 hi (A hi)     w0 lo (A lo)
+T+6   w3 lo (B lo)     w0 hi (A hi)
+===== ================ ================
+
+The halves alternate every cycle, so a write five cycles later always meets a
+read of the other half and does not stall it, whatever the slot order. A half
+recurs at the earliest six cycles after its read, after its write has landed,
+and forwarding does not fire at LANES = 8.
+
+Throughput
+----------
+
+The combiner takes one LLR per lane per cycle while one chain streams and no
+read-out uses its bank pair. An occasion combined into K chains spread over
+both pairs takes K cycles per word at the same lane throughput, because the
+manager orders the slots of a plan so that they alternate pairs (x, y, x for
+three slots, x, y, x, y for four). The cases that cost cycles are these.
+
+=================================================== ==========================
+Case                                                Cost
+=================================================== ==========================
+wrap, even word count                               one cycle (the extra word
+                                                    operation)
+wrap, odd word count, K of 1 or 3                   two cycles (the extra word
+                                                    operation and one stall)
+wrap at LANES = 8                                   two cycles (the extra word
+                                                    operation)
+one-cycle gap in the LLR stream                     one more stall cycle
+two chains of one occasion in one bank pair         4 words in 7 cycles (0.57)
+three chains in slot order 0, 1, 2 (not used)       6 words in 7 cycles (0.86)
+read-out in the bank pair of a running combine      the read-out waits, the
+                                                    combine does not
+=================================================== ==========================
+
+At a wrap with an odd word count, the last word and word 0 fall in the same
+bank. The bank rule then stalls one read, which restores the alternation, so no
+idle cycle is inserted on purpose. The allocator avoids two chains of one
+carrier in one pair where it can.
+
+The testbench figure ``llr_per_lane_cycle`` is the LLRs accepted divided by
+LANES times every cycle from a burst's first accepted beat to its last, over
+bursts combined into one chain with no read-out in their pair. A burst of E
+LLRs has B = ceil(E / 16) beats and takes at most B + 2W cycles with W wraps,
+so the figure is at least E / (16 (B + 2W)) at LANES = 16.
+
+* With Lcb at least E, a burst wraps at most once, and for E from 2,400 to
+  4,000 the worst case is E = 2,401: 2,401 / (16 x 153) = 0.981.
+* Two wraps in a burst of 2,400 give 2,400 / (16 x 154) = 0.974, below the
+  goal of 0.98. The sustained workload must therefore keep Lcb at least E, or
+  E above 3,857 where a burst wraps twice.
+* At LANES = 8 the same burst takes 2B + 2W cycles, and the figure is at least
+  2,401 / (8 x 304) = 0.987.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a 3:2 rectangle, long side south, at a starting utilization of 53%,
+counted as (synthesized cell area + macro area) / core area. The die adds a
+2 um margin on each side, which keeps it within about 1% of 3:2. Until the
+trial synthesis gives its figure we take 4,500 um2 of cells.
+
+* Macros: 8 x 16.72 x 42 um = 5,619 um2.
+* Core area: (4,500 + 5,619) / 0.53 = 19,092 um2.
+* Core: width sqrt(1.5 x 19,092) = 169.2 um, height 112.8 um (418 rows of
+  0.27 um).
+
+The trial synthesis figure replaces the 4,500 um2, and the floor plan is
+computed from it. That netlist has no scan, tree or repair cells. Swapping about
+6,000 flops to scan flops adds 6,000 x (0.3645 - 0.2916) = 437 um2 (SDFHx1
+against DFFHQNx1), and about 8,000 tree, hold and repair cells add roughly
+800 um2. The placed utilization should then be near
+(4,500 + 437 + 800 + 5,619) / 19,092 = 59%.
+
+Macro row
+~~~~~~~~~
+
+The eight macros form one row against the north edge of the core. The
+``fakeram_256x64`` has all its signal pins on its west edge, on M4, every
+0.288 um. Read data takes the southern 18.2 um of that edge, write data the
+next 18.2 um, and address, enables and clock the northern 3.5 um.
+
+* Four mirrored pairs. In each pair the west macro is flipped (MY) so that both
+  pin edges face a common 5 um channel, and the back edges of neighbouring
+  pairs abut.
+* Row width: 4 x (2 x 16.72 + 5) + 2 x 2 um of halo at the ends = 157.8 um,
+  against a core width of 169.2 um, which leaves 11.4 um.
+* The row fits while the synthesized cell area is at least
+  157.76^2 / 1.5 x 0.53 - 5,619 = 3,175 um2. Below that the floor plan script
+  stops, and the macros go to two rows per half.
+* West to east: lo macros of banks 0 to 3, then hi macros of banks 0 to 3.
+  Each pair holds the two banks of one bank pair, so its channel carries that
+  pair's buses.
+* The row with its south halo takes 44 um of the 112.8 um core height, and
+  cells are kept out of that whole band. That leaves 169.2 x 68.8 um =
+  11,641 um2 for about 5,740 um2 of placed cells (49%).
+
+The 5 um channel holds 104 M5 tracks. Each pin climbs from M4 to M5 in the
+channel and leaves over its macro on M6 (656 tracks across the 42 um height) and
+M7. The macros block M1 to M4 only.
+
+Unit placement
+~~~~~~~~~~~~~~
+
+The pins and the macros set the arrangement, and no placement regions are set.
+
+* The lane band lies below the macro row. At LANES = 16 lanes 0 to 7 sit below
+  the lo macros in the west half and lanes 8 to 15 below the hi macros in the
+  east half. At LANES = 8 the lanes serve both halves and sit in the middle.
+* The address generator and the LLR input stage sit at the middle of the south
+  edge, under the LLR pins.
+* The detector takes the south-west corner under the DMRS pins, and the
+  read-out output stage and status registers the south-east corner under the
+  decoder pins.
+* The AHB registers and all synchronizers sit along the west edge.
+
+Pins
+~~~~
+
+The 405 south pins (132 DMRS, 132 LLR, 136 read-out, 5 status) are spread over
+the free M5 tracks of the core width less 1 um at each end, about 0.41 um apart.
+The 108 west pins are spread on M4 between 1 um above the core's south edge and
+4 um below the macro row, about 0.61 um apart. The order is given in the
+integration notes.
+
+Signals route on M1 to M7. M8 and M9 carry only the power mesh.
+
+Timing budgets
+--------------
+
+Register stages
+~~~~~~~~~~~~~~~
+
+The figures are at SS (0.63 V, 100 C) with the 0.889 ns period, 27 ps of setup
+uncertainty and a 5% late derate on the data path. The flop figures are those
+of SDFHx1 from the SS Liberty, at a 40 ps clock slew and 3 fF of load.
+
+========================= ============================================ ========
+Path                      Arithmetic                                   Left
+========================= ============================================ ========
+flop to flop, RVT         (889 - 27 - 30) / 1.05 - 105                 687 ps
+flop to flop, LVT         (889 - 27 - 23) / 1.05 - 78                  721 ps
+========================= ============================================ ========
+
+A stage has about 700 ps of logic and wire. SLVT cells are kept for the paths
+that need them, at most 28% of the cells.
+
+SRAM paths
+~~~~~~~~~~
+
+These figures are estimates, because the SRAM has a typical view only. Its read
+data arrives 218 ps after the clock, 240 ps with the 10% derate, and we allow
+55 ps for its 50 ps setup. Its 50 ps hold is met by clocking the macros one
+buffer level ahead of their neighbours (about 70 ps at SS and 36 ps at FF, for
+one BUFx4 driving 15 fF).
+
+============================== ============================================ ========
+Path                           Arithmetic                                   Left
+============================== ============================================ ========
+read data to lane band (T+1)   (889 + 70 - 27 - 30) / 1.05 - 240            619 ps
+macro-side register to macro   (889 - 70 - 27 - 55) / 1.05 - 105            597 ps
+============================== ============================================ ========
+
+The grant in T-1 and the write data in T+4 are ordinary register stages, which
+carry the word across the distance between the lane band and the macro row.
+
+Hold at FF needs the inputs to stay 50 + 8 = 58 ps after the macro's clock. The
+macro-side register gives about 42 ps of clock to output, 40 ps with the early
+derate, plus a few picoseconds of wire. With both clocks at the same level that
+is about 13 ps short on each of the 592 macro input pins. With the macro clock
+36 ps ahead (34 ps after derate) the margin is about 20 ps, and no hold buffers
+are needed.
+
+Ports
+~~~~~
+
+An input leaves (period - 27 - 30 - outside delay) / 1.05 for the wire to its
+first flop. An output leaves (period - 27 - outside delay) / 1.05 - 105 for the
+wire from its last flop. The outside delays are those of the integration notes.
+
+============================================== ========== ============ ==========
+Ports                                          Clock      Outside      Left
+============================================== ========== ============ ==========
+``dmrs_`` inputs                               clk        400 ps       411 ps
+``llr_`` inputs                                clk        356 ps       453 ps
+``dec_ready``, ``dst_`` inputs                 clk        444 ps       370 ps
+``dec_`` outputs, ``ready`` outputs            clk        400 ps       335 ps
+``ahb_`` inputs                                ahb_hclk   2.0 ns       1,850 ps
+``ahb_`` outputs                               ahb_hclk   2.0 ns       1,774 ps
+``scan_in[6:0]``, func                         clk        444.5 ps     369 ps
+``scan_out[6:0]``, func                        clk        444.5 ps     293 ps
+``scan_in[7]``, ``scan_out[7]``, func          ahb_hclk   2.0 ns       1,850 ps,
+                                                                       1,774 ps
+scan inputs and outputs, shift (10 ns)         both       4.0 ns       5,660 ps,
+                                                                       5,584 ps
+============================================== ========== ============ ==========
+
+Port budgets count from the mean clock arrival at the registers, so a port
+flop's skew from that mean adds to or takes from these figures. The outside
+minimum delay is zero, so an input path must also cover the flop's hold, and
+the repair step adds delay where it is short.
+
+Power grid
+----------
+
+The grid has follow-pin rails on M1 (with a copy on M2), M5 and M6 straps, and a
+mesh on M8 and M9. The block's supply pins are the M9 stripes. M5 straps cross
+the macros and connect to their M4 supply pins.
+
+Static drop is judged at the typical corner (0.7 V), where 3% is 21 mV on each
+rail. Each active SRAM is counted at 3 mW, and we count all eight.
+
+* SRAMs: 8 x 3 mW = 24 mW, or 4.3 mA per macro at 0.7 V.
+* Standard cells: we estimate 25 mW at full load (about 0.5 uW per cell at
+  1.125 GHz) until the power report gives the real figure.
+* Current per rail (VDD and VSS alike): (24 + 25) mW / 0.7 V = 70 mA.
+
+We give a third of the 21 mV (7 mV) to the M1 rails, a third to the M5 and M6
+straps, and a third to the mesh and the via stacks.
+
+* Cell current density: 25 mW / 0.7 V / 11,641 um2 = 3.1 uA/um2. Each rail
+  serves 0.54 um of height (flipped rows share it), so it carries
+  j = 1.7 uA per um of length.
+* An M1 rail is 18 nm wide, r = 70 ohm/um. Fed from straps at pitch p, its
+  worst drop is j r p^2 / 8, so p <= sqrt(8 x 7 mV / (1.7 uA/um x 70 ohm/um))
+  = 22 um at average density, and 15 um where the lane band is twice as dense.
+* We start with M5 and M6 straps at 10.8 um. The rail drop is then
+  1.7 uA/um x 70 ohm/um x 10.8^2 / 8 = 1.7 mV, or 3.5 mV in the lane band.
+  The M2 copy lowers the rail resistance to about 28 ohm/um, which we keep as
+  margin.
+* An M5 strap (0.12 um, 3.9 ohm/um) between two M6 straps carries the current
+  of 10.8 x 10.8 um, 0.36 mA, with a worst drop of 0.36 mA x 42 ohm / 8 =
+  1.9 mV, or 3.8 mV in the lane band.
+* A macro is crossed by one or two M5 straps of each net. With one, a 10.8 um
+  strap segment over it carries 4.3 mA x 10.8 / 42 = 1.1 mA, a drop of about
+  5.8 mV. This is the tightest place, and if the static analysis confirms it,
+  the M5 pitch over the macro row is halved.
+* M8 runs over the M6 straps at 10.8 um and M9 at 21.6 um, 1.6 um wide.
+
+The resistances above are the platform's extraction figures. The static
+analysis uses the kit's own, so these pitches are a starting point that it
+confirms or corrects.
+
+Clock trees
+-----------
+
+The compute tree starts at the ``clk`` pin on the west edge. Clock nets route
+on M4 to M7. The trunk runs on M6 and M7, which have the lowest resistance of
+the signal layers.
+
+* The eight macro clock pins are taken from the tree one buffer level above
+  the flops' leaves. This covers the macros' 50 ps hold (see the SRAM paths)
+  instead of hundreds of hold buffers.
+* Each ``pbd_icg`` drives a separate branch. The gate sits next to its
+  flops and the tree is balanced below it.
+* Port flops stay within 30 ps of the tree's mean arrival, because the port
+  budgets count from that mean.
+* The clock slew at register pins stays below 60 ps at the typical corner.
+
+The fabric tree is small (about 600 flops) and stays in the west strip. In
+shift mode both trees are driven from their ports at 10 ns, and there is no
+test clock multiplexer.
+
+Clock gating and power
+----------------------
+
+Clock gates
+~~~~~~~~~~~
+
+All gates are ``pbd_icg`` instances. Each enable is ORed with ``gate_open`` and its test
+enable is ``scan_en``.
+
+=================== ============================================ ==========================================
+Gate                Behind it                                    Open while
+=================== ============================================ ==========================================
+detector            Gold generators, correlators, sums           a beat waits, the Gold skip runs, or the
+                                                                 sums drain into the descriptor
+lane half (two)     operand, read data and sum registers of      a word operation is waiting or in the
+                    half of the lanes                            pipeline
+written-word map    the slot's 256-bit map (one per slot)        the map is cleared, or an operation for
+                                                                 the slot is waiting
+slot state          the manager's state of one slot (four)       the slot is not free, or is being
+                                                                 allocated
+address generator   placement state and operation register       a plan or a beat waits, or an occasion is
+                                                                 in progress
+read-out            scheduling and output stage, read-out data   a read-out starts, streams or ends
+                    register
+manager registers   configuration shadow, counters, snapshot     a copy, a counted event or a snapshot
+=================== ============================================ ==========================================
+
+The lane's multiplier operands are loaded only with a word operation, and are
+held while the operation is applied to each slot and while the lane is idle. An
+idle lane therefore has no switching in its multiplier.
+
+Workloads and ratios
+~~~~~~~~~~~~~~~~~~~~
+
+The three workloads share one configuration (RV sequence {0,2,3,1} and K = 4 on
+all carriers) and one decoder status pattern.
+
+* Full load: four carriers, occasions back to back at full lane throughput,
+  read-outs running, the decoder always ready.
+* One carrier: the same schedule with only carrier 0's occasions.
+* Idle: configured, clocks running, no bursts.
+
+Standard-cell power must be at most 15% of full load at idle and at most 40%
+with one carrier, from routed parasitics and each workload's activity on the
+final netlist. With {0,0,0,0} one carrier can open four chains and do most of
+full load's work, which no gating removes, so the ratios are stated for
+{0,2,3,1}.
+
+Under {0,2,3,1} each carrier has at most one chain, so one carrier does a
+quarter of full load's combining, detection and read-out. If the power above
+idle scales with that work, one carrier costs idle + (1 - idle) / 4 of full
+load. That is 0.15 + 0.85 / 4 = 36% with idle at its limit, and the 40% limit
+holds for any idle share up to 20%. The idle limit is therefore the one to
+design for.
+
+Idle power is the clock of the ungated flops, the tree above the gates, and
+leakage. If clock power is about half of full-load power and leakage about 2%,
+the ungated flops may be at most (0.15 - 0.02) / 0.5 = 26% of all flops, about
+1,500 of 6,000. These shares are first estimates and the power report replaces
+them.
+
+Scan
+----
+
+There are eight chains. Chains 0 to 6 hold the compute domain and chain 7 the
+fabric domain, so no chain crosses a clock. With about 5,400 compute flops and
+600 fabric flops, the compute chains hold about 770 flops each and chain 7
+about 600. At 10 ns a load takes about 7.7 us.
+
+* The RTL has the scan ports, with ``scan_out`` tied low. The ports are listed
+  as inserted for equivalence checking.
+* Flops are swapped to scan flops of the same drive and threshold after the
+  floor plan, and stitched by location after global placement.
+* The reset synchronizer flops and the fabric retiming flop keep their plain
+  cells (ASAP7 has no scan flop with an asynchronous reset) and stay out of the
+  chains.
+* No chain ends on a synchronizer's first stage. That flop can go metastable
+  in capture, and at the end of a chain it would drive ``scan_out`` directly.
+* ``scan_en`` reaches all scan flops and the clock gates' test enables
+  through a tree of buffers clustered by place, at most 24 loads per leaf
+  buffer.
+* ``scan_mode`` holds both synchronized resets inactive and opens all clock
+  gates, so capture clocks reach all flops.
+
+Sizing
+------
+
+Trial synthesis (``make cells``) counts the whole design at LANES = 8 and 16,
+and LANES is set to the one whose count as placed is nearer 50,000 cells. The
+estimates below come before that count, which fills the last column. The limit
+is 100,000 cells.
+
+=================================== =============== =============
+Unit                                First estimate  Synthesized
+=================================== =============== =============
+lanes and pipeline (LANES = 16)     14,000          pending
+written-word maps                   4,000           pending
+address generator                   5,000           pending
+DMRS detector                       7,000           pending
+read-out                            3,000           pending
+slot memory ports                   3,000           pending
+manager and registers               4,000           pending
+clock tree, hold and repair         8,000           pending
+whole design, LANES = 16            48,000          pending
+whole design, LANES = 8             about 43,000    pending
+=================================== =============== =============
+
+At LANES = 8 the lane arithmetic halves, but the pipeline still holds whole
+words, so we expect the lane row to drop to about 9,000. The design has about
+6,000 flops.
