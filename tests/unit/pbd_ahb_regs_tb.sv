@@ -1,0 +1,495 @@
+// Directed bench for the AHB register block and the fabric side of its crossings.
+`timescale 1ns/1ps
+module pbd_ahb_regs_tb;
+
+  // CLOCKS AND RESETS
+  logic hclk = 1'b0;
+  logic clk = 1'b0;
+  logic hresetn = 1'b0;
+
+  always #2.0 hclk = ~hclk;
+  always #0.4445 clk = ~clk;
+
+  int errors = 0;
+
+  // DUT
+  logic         fabric_rst_n;
+  logic         hsel = 1'b0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'b010;
+  logic [31:0]  hwdata = '0;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         cfg_req = 1'b0;
+  logic         cfg_ack;
+  logic [155:0] cfg_hold;
+  logic         snap_req;
+  logic         snap_ack = 1'b0;
+  logic [223:0] snap_hold;
+
+  pbd_reset_sync #(.STAGES(1)) u_reset (
+    .clk       (hclk),
+    .rst_in_n  (hresetn),
+    .scan_mode (1'b0),
+    .rst_out_n (fabric_rst_n)
+  );
+
+  pbd_ahb_regs #(.LANES(16)) dut (
+    .clk           (hclk),
+    .rst_n         (fabric_rst_n),
+    .ahb_hsel      (hsel),
+    .ahb_haddr     (haddr),
+    .ahb_htrans    (htrans),
+    .ahb_hwrite    (hwrite),
+    .ahb_hsize     (hsize),
+    .ahb_hwdata    (hwdata),
+    .ahb_hready    (hreadyout),
+    .ahb_hreadyout (hreadyout),
+    .ahb_hrdata    (hrdata),
+    .ahb_hresp     (hresp),
+    .cfg_req       (cfg_req),
+    .cfg_ack       (cfg_ack),
+    .cfg_hold      (cfg_hold),
+    .snap_req      (snap_req),
+    .snap_ack      (snap_ack),
+    .snap_hold     (snap_hold)
+  );
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      $error("%s", what);
+      errors++;
+    end
+  endtask
+
+  // AHB MASTER
+  // Bus signals change half a nanosecond after the rising edge, so the DUT
+  // samples them at the next edge without a race.
+  typedef struct {
+    bit          sel;
+    bit [1:0]    trans;
+    bit          write;
+    bit [11:0]   addr;
+    bit [2:0]    size;
+    bit [31:0]   wdata;
+    bit [31:0]   rdata;
+    bit          resp;
+    int          waits;
+    bit          wait_resp;
+  } transfer_t;
+
+  transfer_t pending[$];
+  transfer_t done[$];
+
+  task automatic queue_transfer(input bit write, input int addr, input int data = 0, input int size = 2, input int trans = 2, input bit sel = 1'b1);
+    transfer_t t;
+    t.sel = sel;
+    t.trans = 2'(trans);
+    t.write = write;
+    t.addr = 12'(addr);
+    t.size = 3'(size);
+    t.wdata = 32'(data);
+    t.rdata = '0;
+    t.resp = 1'b0;
+    t.waits = 0;
+    t.wait_resp = 1'b0;
+    pending.push_back(t);
+  endtask
+
+  // Runs every queued transfer back to back and leaves the results in done[].
+  // An address phase is held while the bus is not ready, as AHB requires.
+  task automatic run();
+    transfer_t data_phase;
+    transfer_t address;
+    bit        data_active;
+    bit        address_active;
+    bit        ready_before;
+    bit        resp_before;
+    bit [31:0] rdata_before;
+    data_active = 1'b0;
+    address_active = 1'b0;
+    ready_before = 1'b1;
+    resp_before = 1'b0;
+    rdata_before = '0;
+    done.delete();
+    forever begin
+      @(posedge hclk);
+      #0.5;
+      if (ready_before) begin
+        if (data_active) begin
+          data_phase.resp = resp_before;
+          data_phase.rdata = rdata_before;
+          done.push_back(data_phase);
+        end
+        data_active = address_active && address.sel && address.trans[1];
+        if (address_active && !data_active)
+          done.push_back(address);
+        data_phase = address;
+        address_active = pending.size() != 0;
+        if (address_active) begin
+          address = pending.pop_front();
+          hsel = address.sel;
+          htrans = address.trans;
+          hwrite = address.write;
+          haddr = address.addr;
+          hsize = address.size;
+        end else begin
+          hsel = 1'b0;
+          htrans = 2'b00;
+        end
+      end else if (data_active) begin
+        data_phase.waits++;
+        data_phase.wait_resp = resp_before;
+      end
+      if (data_active)
+        hwdata = data_phase.wdata;
+      if (!data_active && !address_active)
+        break;
+      ready_before = hreadyout;
+      resp_before = hresp;
+      rdata_before = hrdata;
+    end
+  endtask
+
+  task automatic write32(input int addr, input int data);
+    queue_transfer(1'b1, addr, data);
+    run();
+    check(done[0].resp == 1'b0 && done[0].waits == 0, $sformatf("write to %03h not OKAY", addr));
+  endtask
+
+  task automatic read32(input int addr, output bit [31:0] data);
+    queue_transfer(1'b0, addr);
+    run();
+    check(done[0].resp == 1'b0 && done[0].waits == 0, $sformatf("read of %03h not OKAY", addr));
+    data = done[0].rdata;
+  endtask
+
+  task automatic expect_read(input int addr, input bit [31:0] value);
+    bit [31:0] data;
+    read32(addr, data);
+    check(data == value, $sformatf("read %03h gave %08h, expected %08h", addr, data, value));
+  endtask
+
+  // COMPUTE SIDE MODEL
+  bit           copy_enable = 1'b0;
+  logic [1:0]   cfg_ack_meta = 2'b00;
+  logic [1:0]   snap_req_meta = 2'b00;
+  logic [155:0] last_copy;
+  logic [155:0] first_copy;
+  int           copies = 0;
+  int           snapshots = 0;
+  int           ack_linger = 0;
+  int           ack_low_count = 0;
+  int           ack_delay = 0;
+  int           req_high_count = 0;
+
+  always @(negedge clk) begin
+    cfg_ack_meta = {cfg_ack_meta[0], cfg_ack};
+    snap_req_meta = {snap_req_meta[0], snap_req};
+    if (cfg_req && cfg_ack_meta[1]) begin
+      last_copy = cfg_hold;
+      if (copies == 0)
+        first_copy = cfg_hold;
+      copies++;
+      cfg_req = 1'b0;
+    end else if (!cfg_req && !cfg_ack_meta[1] && copy_enable) begin
+      cfg_req = 1'b1;
+    end
+    req_high_count = snap_req_meta[1] ? req_high_count + 1 : 0;
+    if (snap_req_meta[1] && !snap_ack && req_high_count > ack_delay) begin
+      snapshots++;
+      for (int i = 0; i < 7; i++)
+        snap_hold[32*i +: 32] = 32'(snapshots * 256 + i);
+      snap_ack = 1'b1;
+      ack_low_count = 0;
+    end else if (!snap_req_meta[1]) begin
+      ack_low_count++;
+      if (ack_low_count > ack_linger)
+        snap_ack = 1'b0;
+    end
+  end
+
+  task automatic wait_copy();
+    int target;
+    target = copies + 2;
+    while (copies < target)
+      @(posedge hclk);
+  endtask
+
+  function automatic bit [38:0] carrier_field(input bit [155:0] hold, input int c);
+    return hold[39*c +: 39];
+  endfunction
+
+  task automatic fabric_reset();
+    @(posedge hclk);
+    #1.3;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+  endtask
+
+  // TESTS
+  task automatic test_reset_values();
+    bit [31:0] data;
+    $display("test: reset values and identification");
+    fabric_reset();
+    repeat (2) @(posedge hclk);
+    expect_read(12'h000, 32'h5042_1001);
+    expect_read(12'h008, 32'h0000_0000);
+    expect_read(12'h00C, 32'h0000_000F);
+    for (int a = 12'h010; a <= 12'h028; a += 4)
+      expect_read(a, 32'h0000_0000);
+    for (int c = 0; c < 4; c++) begin
+      expect_read(12'h100 + 16*c, 32'h0);
+      expect_read(12'h104 + 16*c, 32'h0);
+      expect_read(12'h108 + 16*c, 32'h0);
+    end
+    copy_enable = 1'b1;
+    wait_copy();
+    check(first_copy == {4{39'h40_0000_0000}}, "copy after the fabric reset is not all changed and zero");
+    check(last_copy == '0, "later copy still marks a change");
+    expect_read(12'h00C, 32'h0000_0000);
+  endtask
+
+  task automatic test_register_map();
+    $display("test: register map");
+    copy_enable = 1'b0;
+    repeat (20) @(posedge hclk);
+    for (int c = 0; c < 4; c++) begin
+      write32(12'h100 + 16*c, 32'hFFFF_FFFF);
+      write32(12'h104 + 16*c, 32'hFFFF_FFFF);
+      write32(12'h108 + 16*c, 32'hFFFF_FFFF);
+      expect_read(12'h100 + 16*c, 32'h0000_0037);
+      expect_read(12'h104 + 16*c, 32'h03FF_007F);
+      expect_read(12'h108 + 16*c, 32'h0000_FFFF);
+    end
+    expect_read(12'h00C, 32'h0000_000F);
+    write32(12'h100, 32'h0000_0025);
+    write32(12'h104, 32'h0014_0050);
+    write32(12'h108, 32'h0000_0180);
+    write32(12'h130, 32'h0000_0000);
+    copy_enable = 1'b1;
+    wait_copy();
+    copy_enable = 1'b0;
+    expect_read(12'h00C, 32'h0000_0000);
+    // changed, threshold, F, Zc, K, RV, enable
+    check(carrier_field(last_copy, 0) == {1'b0, 16'h0180, 10'd20, 7'd80, 2'd2, 2'd2, 1'b1}, "carrier 0 copy wrong");
+    check(carrier_field(last_copy, 3) == {1'b0, 16'hFFFF, 10'h3FF, 7'h7F, 2'd0, 2'd0, 1'b0}, "carrier 3 copy wrong");
+    // Read-only registers ignore writes.
+    write32(12'h000, 32'h1234_5678);
+    write32(12'h00C, 32'hFFFF_FFFF);
+    write32(12'h010, 32'hFFFF_FFFF);
+    expect_read(12'h000, 32'h5042_1001);
+    expect_read(12'h00C, 32'h0000_0000);
+    expect_read(12'h010, 32'h0000_0000);
+    // Every write marks its carrier changed, even with the same value.
+    write32(12'h118, 32'h0000_FFFF);
+    expect_read(12'h00C, 32'h0000_0002);
+    copy_enable = 1'b1;
+    wait_copy();
+    expect_read(12'h00C, 32'h0000_0000);
+  endtask
+
+  task automatic test_back_to_back();
+    $display("test: back-to-back transfers");
+    queue_transfer(1'b1, 12'h128, 32'h0000_1234);
+    queue_transfer(1'b0, 12'h128);
+    queue_transfer(1'b1, 12'h124, 32'h0055_0033);
+    queue_transfer(1'b1, 12'h124, 32'h0066_0044);
+    queue_transfer(1'b0, 12'h124);
+    queue_transfer(1'b0, 12'h000);
+    queue_transfer(1'b1, 12'h120, 32'h0000_0015);
+    queue_transfer(1'b0, 12'h120);
+    run();
+    check(done.size() == 8, "not every transfer completed");
+    check(done[7].rdata == 32'h0000_0015, "configuration read right after its write missed it");
+    check(done[6].rdata == 32'h0, "read data not zero outside a read");
+    check(done[1].rdata == 32'h0000_1234, "read right after a write missed the write");
+    check(done[4].rdata == 32'h0066_0044, "later write did not win");
+    check(done[5].rdata == 32'h5042_1001, "identification read in a burst wrong");
+    for (int i = 0; i < 8; i++)
+      check(done[i].resp == 1'b0 && done[i].waits == 0, "back-to-back transfer not zero-wait OKAY");
+  endtask
+
+  task automatic test_errors();
+    int bad_addr[] = '{12'h004, 12'h02C, 12'h030, 12'h10C, 12'h140, 12'h200, 12'hFFC, 12'h101, 12'h102, 12'h0FC};
+    $display("test: ERROR responses");
+    copy_enable = 1'b1;
+    wait_copy();
+    copy_enable = 1'b0;
+    repeat (20) @(posedge hclk);
+    write32(12'h108, 32'h0000_00AA);
+    foreach (bad_addr[i]) begin
+      queue_transfer(1'b1, bad_addr[i], 32'hFFFF_FFFF);
+      queue_transfer(1'b0, bad_addr[i]);
+    end
+    queue_transfer(1'b1, 12'h108, 32'h0000_0055, 0);
+    queue_transfer(1'b1, 12'h108, 32'h0000_0055, 1);
+    queue_transfer(1'b1, 12'h108, 32'h0000_0055, 3);
+    queue_transfer(1'b0, 12'h108, 0, 1);
+    run();
+    foreach (done[i])
+      check(done[i].resp == 1'b1 && done[i].waits == 1 && done[i].wait_resp == 1'b1, $sformatf("transfer %0d to %03h did not get the two-cycle ERROR", i, done[i].addr));
+    expect_read(12'h108, 32'h0000_00AA);
+    expect_read(12'h00C, 32'h0000_0001);
+    // A legal transfer right behind an ERROR is accepted.
+    queue_transfer(1'b0, 12'h004);
+    queue_transfer(1'b0, 12'h108);
+    run();
+    check(done[0].resp == 1'b1 && done[1].resp == 1'b0 && done[1].rdata == 32'h0000_00AA, "transfer after an ERROR not served");
+  endtask
+
+  task automatic test_idle_busy();
+    $display("test: IDLE, BUSY and unselected transfers");
+    queue_transfer(1'b1, 12'h108, 32'h0000_0001, 2, 0);
+    queue_transfer(1'b1, 12'h108, 32'h0000_0002, 2, 1);
+    queue_transfer(1'b1, 12'h108, 32'h0000_0003, 2, 2, 1'b0);
+    queue_transfer(1'b1, 12'h004, 32'h0000_0003, 2, 1);
+    run();
+    foreach (done[i])
+      check(done[i].resp == 1'b0 && done[i].waits == 0, "IDLE or BUSY transfer got a response");
+    expect_read(12'h108, 32'h0000_00AA);
+  endtask
+
+  task automatic test_snapshot();
+    bit [31:0] data;
+    $display("test: counter snapshot");
+    ack_delay = 100;
+    write32(12'h008, 32'h0000_0001);
+    read32(12'h008, data);
+    check(data == 32'h0000_0001, "SNAP not busy after the request");
+    write32(12'h008, 32'h0000_0001);
+    ack_delay = 0;
+    do
+      read32(12'h008, data);
+    while (data[1] == 1'b0);
+    check(data == 32'h0000_0002, "SNAP not done and idle");
+    check(snapshots == 1, "request while busy was not ignored");
+    for (int i = 0; i < 7; i++)
+      expect_read(12'h010 + 4*i, 32'(256 + i));
+    // A request made while the last acknowledge is still high waits for it to fall.
+    ack_linger = 200;
+    write32(12'h008, 32'h0000_0001);
+    do
+      read32(12'h008, data);
+    while (data[1] == 1'b0);
+    write32(12'h008, 32'h0000_0001);
+    expect_read(12'h008, 32'h0000_0001);
+    check(snap_ack, "acknowledge fell too early for this test");
+    ack_linger = 0;
+    do
+      read32(12'h008, data);
+    while (data[1] == 1'b0);
+    check(snapshots == 3, "snapshot behind a high acknowledge not taken");
+    expect_read(12'h028, 32'(3 * 256 + 6));
+    // Writing 0 requests nothing.
+    write32(12'h008, 32'h0000_0000);
+    repeat (20) @(posedge hclk);
+    check(snapshots == 3, "write of 0 requested a snapshot");
+  endtask
+
+  task automatic present(input bit write, input int addr);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = write;
+    haddr = 12'(addr);
+    hsize = 3'b010;
+  endtask
+
+  task automatic test_first_transfer_after_reset();
+    $display("test: access in the first cycle after the fabric reset");
+    @(posedge hclk);
+    #1.3;
+    hresetn = 1'b0;
+    #0.2;
+    check(hreadyout && !hresp, "response not idle in reset");
+    repeat (2) @(posedge hclk);
+    #0.5;
+    // A write sampled at the last edge in reset has no effect.
+    present(1'b1, 12'h108);
+    @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h0000_7777;
+    check(hreadyout && !hresp, "transfer in reset got a response");
+    @(posedge hclk);
+    #0.5;
+    expect_read(12'h108, 32'h0000_0000);
+    // A write sampled at the first edge after release is performed.
+    @(posedge hclk);
+    #1.3;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #0.5;
+    hresetn = 1'b1;
+    present(1'b1, 12'h108);
+    @(posedge hclk);
+    #0.5;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h0000_BEEF;
+    check(hreadyout && !hresp, "first transfer after reset not OKAY");
+    @(posedge hclk);
+    #0.5;
+    expect_read(12'h108, 32'h0000_BEEF);
+    expect_read(12'h00C, 32'h0000_000F);
+    expect_read(12'h100, 32'h0000_0000);
+    // So is a read.
+    fabric_reset();
+    present(1'b0, 12'h000);
+    @(posedge hclk);
+    #0.5;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    check(hrdata == 32'h5042_1001 && hreadyout && !hresp, "first read after reset wrong");
+    @(posedge hclk);
+    #0.5;
+  endtask
+
+  task automatic test_reset_during_snapshot();
+    bit [31:0] data;
+    $display("test: fabric reset during a snapshot");
+    copy_enable = 1'b1;
+    write32(12'h008, 32'h0000_0001);
+    fabric_reset();
+    expect_read(12'h008, 32'h0000_0000);
+    repeat (20) @(posedge hclk);
+    expect_read(12'h008, 32'h0000_0000);
+    expect_read(12'h010, 32'h0000_0000);
+    write32(12'h008, 32'h0000_0001);
+    do
+      read32(12'h008, data);
+    while (data[1] == 1'b0);
+    expect_read(12'h010, 32'(snapshots * 256));
+  endtask
+
+  initial begin
+    repeat (3) @(posedge hclk);
+    test_reset_values();
+    test_register_map();
+    test_back_to_back();
+    test_errors();
+    test_idle_busy();
+    test_snapshot();
+    test_first_transfer_after_reset();
+    test_reset_during_snapshot();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #100000;
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
