@@ -1,0 +1,47 @@
+// Macro-side register stage in front of one 256x64 SRAM macro.
+module pbd_sram_256x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        access,     // the macro is used in the next cycle
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata       // valid the cycle after a read is presented
+);
+
+  logic        ce_q;
+  logic        we_q;
+  logic [7:0]  addr_q;
+  logic [63:0] wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ce_q <= 1'b0;
+    end else begin
+      ce_q <= access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      we_q <= write;
+      addr_q <= addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access && write) begin
+      wdata_q <= wdata;
+    end
+  end
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (ce_q),
+    .we_in   (we_q),
+    .addr_in (addr_q),
+    .wd_in   (wdata_q),
+    .rd_out  (rdata)
+  );
+
+endmodule
