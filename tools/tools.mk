@@ -1,0 +1,48 @@
+SYNTHESIS := gatesyn
+PNR_EXE := /usr/local/bin/laypnr
+EQUIVALENCE := eqcheck
+
+# SYNTHESIS
+# $(1) output folder, $(2) LANES or empty for the RTL's default
+define synthesize
+	mkdir -p $(1)
+	SYNTH_OUT=$(abspath $(1)) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_LANES="$(2)" \
+	SYNTH_SDC=$(abspath $(SDC)) SDC_MODE=flow \
+	$(SYNTHESIS) --run-record $(abspath $(1))/record.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# LAYOUT
+# The flow runs its OpenROAD steps in laypnr. A database of laypnr reaches
+# OpenROAD and the sign-off command only as DEF.
+# Its steps must run one after another, whatever -j the caller gave.
+PNR_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# $(1) database, $(2) DEF, $(3) netlist
+define export_layout
+	ODB_IN=$(abspath $(1)) DEF_OUT=$(abspath $(2)) NETLIST_OUT=$(abspath $(3)) \
+	$(PNR_EXE) -exit -no_splash -threads $(THREADS) flow/export.tcl > $(dir $(2))export.log 2>&1 \
+	  || { tail -20 $(dir $(2))export.log; exit 1; }
+endef
+
+# EQUIVALENCE
+# The reference is the RTL with the scan outputs taken off, and the netlist
+# loses them too. eqcheck refuses paths through links and inputs in its own
+# folder, so it runs in the real folder with its inputs one level down.
+# $(1) netlist, $(2) stages folder of synthesis, $(3) work folder
+define equivalence
+	rm -rf $(3) && mkdir -p $(3)/in
+	$(SYNTHESIS) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(3)/in/ref.found -o $(3)/in/ref.v $(abspath $(RTL_FILES)) > $(3)/ref.log 2>&1 \
+	  || { tail -20 $(3)/ref.log; exit 1; }
+	python3 tools/drop_port.py scan_out < $(1) > $(3)/in/net.v
+	cp -r $(2) $(3)/in/stages
+	sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|' \
+	  -e 's|@TOP@|$(TOP)|g' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml.in > $(3)/job.yaml
+	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; exit $$status
+endef
