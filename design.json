@@ -25,16 +25,19 @@
   "bench": {
     "top": "mieres_pbd_tb",
     "files": ["model/pbd_model_pkg.sv", "tb/mieres_pbd_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
+    "inc": ["tb"],
+    "data": [],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=rv_sequences", "+test=chains", "+test=crc_pass", "+test=wraps",
+                 "+test=errors", "+test=stalls +seed=7", "+test=compute_reset", "+test=fabric_reset",
+                 "+test=registers", "+test=one_carrier", "+test=idle"]
   },
   "spec": "doc/spec.rst",
   "model": "model/pbd_model_pkg.sv",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/mieres_pbd.sdc"]},
   "goal": {"figure": "bench_llr_per_lane_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

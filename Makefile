@@ -1,0 +1,134 @@
+TOP := mieres_pbd
+THREADS := 8
+LANES ?=
+B := build/flow
+ORFS_WORK := $(B)/orfs
+RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+FLOW_HOME ?= /opt/orfs/flow
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/mieres_pbd.sdc
+CONFIG := flow/config.mk
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+	$(LIB_DIR)/fakeram_256x64.lib
+LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# The platform's list, and DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+include tools/tools.mk
+
+SYNTH := $(B)/synth
+SYNTH_NETLIST := $(SYNTH)/$(TOP).v
+FLOORPLAN_DEF := $(B)/floorplan/$(TOP).def
+PLACE_DEF := $(B)/place/$(TOP).def
+PLACE_NETLIST := $(B)/place/$(TOP).v
+KEYS := $(B)/keys
+
+.PHONY: all ci bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
+all: place
+
+# The bench and the layout checks run side by side, two jobs at most.
+ci:
+	$(MAKE) --no-print-directory -j2 bench layout-checks
+
+layout-checks: equiv early check-floorplan test-check
+
+# STAGE KEYS
+# A key file holds the hash of a stage's inputs and changes only with them,
+# so a stage runs again when its inputs' content changes, not their dates.
+# $(1) key, $(2) input files, $(3) settings
+define stage_key
+$(KEYS)/$(1).key: FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FLOW_COMMON := $(CONFIG) $(SDC) tools/tools.mk
+$(eval $(call stage_key,synth,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(DONT_USE) $(SLOW_LIBS)))
+$(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/pins.tcl flow/scan_swap.tcl \
+	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/export.tcl,))
+$(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
+	flow/scan_enable.tcl flow/export.tcl flow/report_place.tcl,))
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(KEYS)/synth.key
+	$(call synthesize,$(SYNTH),$(LANES))
+	@grep -h "^cells\|^area\|^worst" $(SYNTH)/results.txt
+
+# Trial synthesis at both lane counts.
+cells:
+	$(call synthesize,$(B)/lanes8,8)
+	$(call synthesize,$(B)/lanes16,16)
+	@for lanes in 8 16; do echo "LANES=$$lanes $$(grep -h '^cells\|^area' $(B)/lanes$$lanes/results.txt | tr '\n' ' ')"; done
+
+# FLOORPLAN
+# The netlist and constraints stand in for the flow's own synthesis.
+floorplan: $(FLOORPLAN_DEF)
+$(FLOORPLAN_DEF): $(KEYS)/floorplan.key
+	mkdir -p $(RESULTS) $(@D)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(PNR_FLOW) do-1_synth do-floorplan
+	$(call export_layout,$(RESULTS)/2_floorplan.odb,$@,$(@D)/$(TOP).v)
+
+$(RESULTS)/2_floorplan.odb: $(FLOORPLAN_DEF)
+
+# PLACEMENT
+place: $(PLACE_DEF)
+$(PLACE_DEF): $(KEYS)/place.key
+	mkdir -p $(@D)
+	$(PNR_FLOW) do-place
+	$(call export_layout,$(RESULTS)/3_place.odb,$@,$(PLACE_NETLIST))
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/report_place.tcl) > $(@D)/report.log 2>&1
+	@cat $(REPORTS)/place_summary.txt
+
+$(PLACE_NETLIST): $(PLACE_DEF)
+
+# CHECKS
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/bench
+
+early: $(PLACE_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/signoff/early
+
+equiv: $(PLACE_NETLIST)
+	$(call equivalence,$(PLACE_NETLIST),$(SYNTH)/stages,$(B)/equivalence)
+
+CHECK = openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+check-floorplan: $(PLACE_DEF)
+	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -v "^ok" $(B)/check_floorplan.log | tail -20; exit $$status
+
+# The check must refuse settings that route signals on the supply layers, a
+# setting it cannot read, and a layout that is missing.
+test-check: $(PLACE_DEF)
+	! CHECK_CONFIG=tests/cases/routing_on_m9.mk CHECK_DEF=$(PLACE_DEF) CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_layers.log 2>&1
+	grep -q "^FAIL signals end on M7" $(B)/test_layers.log
+	! CHECK_CONFIG=tests/cases/setting_without_value.mk CHECK_DEF=$(PLACE_DEF) CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_setting.log 2>&1
+	grep -q "^FAIL .*cannot read 'export MAX_ROUTING_LAYER M7'" $(B)/test_setting.log
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/missing.def CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_missing.log 2>&1
+	grep -q "^FAIL cannot read $(B)/missing.def" $(B)/test_missing.log
+
+# PICTURE
+picture: $(B)/pictures/$(TOP).png
+$(B)/pictures/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(PLACE_DEF)) LEFS="$(LEFS)" PICTURE=$(abspath $@) \
+	  openroad -exit -no_splash -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+
+clean:
+	rm -rf $(B) build/signoff/early build/signoff/bench

@@ -1,0 +1,475 @@
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+proc pass {message} {
+    puts "ok   $message"
+}
+
+proc check {condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        pass $message
+    } else {
+        fail $message
+    }
+}
+
+proc stop {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+# INPUTS
+foreach name {CHECK_CONFIG CHECK_DEF CHECK_LEFS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        stop "$name is not set"
+    }
+}
+foreach file [concat $::env(CHECK_CONFIG) $::env(CHECK_DEF) $::env(CHECK_LEFS)] {
+    if {![file readable $file]} {
+        stop "cannot read $file"
+    }
+}
+
+# SETTINGS
+# Every line of the flow settings must be a comment, a blank line or an
+# assignment, so that a setting this check cannot read is never passed over.
+set settings {}
+set config [open $::env(CHECK_CONFIG)]
+set number 0
+while {[gets $config line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[regexp {^(?:export\s+|override\s+)*([A-Z0-9_]+)\s*(?::=|\+=|\?=|=)\s*(.*)$} $line -> name value]} {
+        dict set settings $name $value
+    } elseif {[regexp {^(?:export|override)\s+[A-Z0-9_]+$} $line]} {
+        continue
+    } else {
+        stop "$::env(CHECK_CONFIG):$number: cannot read '$line'"
+    }
+}
+close $config
+
+proc setting {name} {
+    global settings
+    if {![dict exists $settings $name]} {
+        stop "the flow settings lack $name"
+    }
+    return [dict get $settings $name]
+}
+
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+proc layer_index {name} {
+    global layer_order
+    set index [lsearch -exact $layer_order $name]
+    if {$index < 0} {
+        stop "unknown layer $name"
+    }
+    return $index
+}
+
+check {[setting MIN_ROUTING_LAYER] eq "M2"} "signals start on M2"
+check {[setting MAX_ROUTING_LAYER] eq "M7"} "signals end on M7 (set [setting MAX_ROUTING_LAYER])"
+check {[setting CORE_UTILIZATION] == 53} "starting utilization 53%"
+check {abs([setting CORE_ASPECT_RATIO] - 2.0 / 3) < 0.001} "core height two thirds of its width"
+check {[setting MACRO_HALO] == 2} "2 um SRAM halo"
+check {abs([setting MACRO_CHANNEL] - 5) <= 1} "SRAM pin channel of about 5 um"
+check {[layer_index [setting PIN_LAYER_SOUTH]] <= 6 && [layer_index [setting PIN_LAYER_WEST]] <= 6} "pins on signal layers"
+
+# LAYOUT
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+if {[catch {read_def $::env(CHECK_DEF)} message]} {
+    stop "cannot read $::env(CHECK_DEF): $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    stop "$::env(CHECK_DEF) holds no design"
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+# The rows are cut under the SRAMs. The core's top is the last whole row
+# below the top margin, as the floorplan makes it.
+set rows [$block getCoreArea]
+set margin [setting CORE_MARGIN]
+set top_margin [expr {round([lindex $margin [expr {[llength $margin] == 4 ? 1 : 0}]] * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_count [expr {([$die yMax] - $top_margin - [$rows yMin]) / $row_height}]
+set core [odb::Rect]
+$core init [$rows xMin] [$rows yMin] [$rows xMax] [expr {[$rows yMin] + $row_count * $row_height}]
+proc um {value} {
+    global dbu
+    expr {double($value) / $dbu}
+}
+
+# OUTLINE
+set ratio [expr {double([$die dx]) / [$die dy]}]
+check {abs($ratio - 1.5) < 0.015} [format "die %.2f x %.2f um, 3:2 with the long side south" [um [$die dx]] [um [$die dy]]]
+
+# SRAMS
+set halo [expr {round([setting MACRO_HALO] * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+check {[llength $macros] == 8} "eight SRAMs"
+set tops {}
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    lappend tops [$box yMax]
+    if {![$inst isFixed]} {
+        fail "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name lies outside the core"
+    }
+    if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
+        fail "$name is off the manufacturing grid"
+    }
+    if {([$box yMin] + round(0.060 * $dbu) - round(0.012 * $dbu)) % round(0.048 * $dbu)} {
+        fail "$name has its pins off the M4 tracks"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set second [$other getBBox]
+        if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+            fail "$name overlaps [$other getName]"
+        }
+    }
+}
+check {[llength [lsort -unique $tops]] == 1 && [$core yMax] - [lindex $tops 0] < round(0.1 * $dbu)} "SRAMs in one row along the north edge"
+
+# West to east: MY then R0 in each pair, lo banks in the west half.
+set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+set index 0
+foreach inst $row {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set expected [expr {$index % 2 ? "R0" : "MY"}]
+    check {$orient eq $expected} "$name is $orient, pins toward its channel"
+    set west [expr {$index < 4}]
+    check {[string match *u_lo* $name] == $west} "$name in the [expr {$west ? "west" : "east"}] half"
+    incr index
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+    set left [[lindex $row [expr {2 * $pair}]] getBBox]
+    set right [[lindex $row [expr {2 * $pair + 1}]] getBBox]
+    set channel [um [expr {[$right xMin] - [$left xMax]}]]
+    check {abs($channel - [setting MACRO_CHANNEL]) < 0.2} [format "pair %d channel %.3f um" $pair $channel]
+}
+set first [[lindex $row 0] getBBox]
+set last [[lindex $row end] getBBox]
+check {[$first xMin] - $halo >= [$core xMin] && [$last xMax] + $halo <= [$core xMax]} \
+    [format "SRAM row with halos, %.2f um, fits the core width %.2f um" [um [expr {[$last xMax] - [$first xMin] + 2 * $halo}]] [um [$core dx]]]
+
+# KEEP-OUTS
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] && [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+            incr intruders
+            if {$intruders <= 5} {
+                puts "     [$inst getName] lies in the halo of [$macro getName]"
+            }
+        }
+    }
+}
+check {$intruders == 0} "no cell within the SRAM halos ($intruders found)"
+
+# UTILIZATION
+set area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
+check {$utilization >= 53 && $utilization <= 70} [format "placed utilization %.1f%%, from 53%% at the floorplan" $utilization]
+
+# PINS
+# Pin order as the neighbours give it: the south edge west to east, the west
+# edge north to south.
+proc port_bits {base} {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {$name eq $base} {
+            lappend bits [list 0 $name]
+        } elseif {[regexp {^(.*)\[(\d+)\]$} $name -> stem index] && $stem eq $base} {
+            lappend bits [list $index $name]
+        }
+    }
+    lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}
+}
+
+set south {}
+foreach {prefix controls} {dmrs {valid sop eop ready} llr {valid sop eop ready} dec {valid sop eop slot carrier ready} dst {valid slot crc_pass ready}} {
+    foreach control [concat $controls data] {
+        lappend south {*}[port_bits ${prefix}_$control]
+    }
+}
+set west {}
+foreach base {clk ahb_hclk rst_n ahb_hresetn scan_en scan_mode scan_in scan_out} {
+    lappend west {*}[port_bits $base]
+}
+foreach signal {hsel haddr htrans hwrite hsize hwdata hready hreadyout hrdata hresp} {
+    lappend west {*}[port_bits ahb_$signal]
+}
+
+proc pin_box {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        stop "no port $name"
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc check_edge {ports edge axis direction layer} {
+    global die
+    set previous ""
+    set faults 0
+    foreach name $ports {
+        lassign [pin_box $name] pin_layer x0 y0 x1 y1
+        if {$pin_layer eq ""} {
+            fail "$name has no pin"
+            incr faults
+            continue
+        }
+        set on_edge [expr {$edge eq "south" ? $y0 == [$die yMin] : $x0 == [$die xMin]}]
+        if {!$on_edge} {
+            fail "$name is not on the $edge edge"
+            incr faults
+        }
+        if {$pin_layer ne $layer} {
+            fail "$name is on $pin_layer, not $layer"
+            incr faults
+        }
+        set position [expr {$axis eq "x" ? $x0 : $y0}]
+        if {$previous ne "" && ($position - $previous) * $direction <= 0} {
+            fail "$name is out of order on the $edge edge"
+            incr faults
+        }
+        set previous $position
+    }
+    check {$faults == 0} "[llength $ports] pins on the $edge edge in order on $layer"
+}
+check_edge $south south x 1 [setting PIN_LAYER_SOUTH]
+check_edge $west west y -1 [setting PIN_LAYER_WEST]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+    }
+}
+check {$signal_ports == [llength $south] + [llength $west]} "every signal port has its place in the pin order"
+
+# ROUTING LAYERS
+set top_signal [layer_index [setting MAX_ROUTING_LAYER]]
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [layer_index [$layer getName]] > $top_signal} {
+            incr high_wires
+        }
+    }
+}
+check {$high_wires == 0} "no signal wire above [setting MAX_ROUTING_LAYER]"
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        fail "no supply net $name"
+        continue
+    }
+    set layers {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                dict set layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+    set layers [lsort [dict keys $layers]]
+    check {"M8" in $layers && "M9" in $layers} "$name has its mesh on M8 and M9 ($layers)"
+    set pin_layers {}
+    foreach pin [[$block findBTerm $name] getBPins] {
+        foreach box [$pin getBoxes] {
+            dict set pin_layers [[$box getTechLayer] getName] 1
+        }
+    }
+    check {[dict keys $pin_layers] eq "M9"} "$name pins on M9"
+}
+
+# SUPPLIES
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+            if {$unconnected <= 5} {
+                puts "     [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+            }
+        }
+    }
+}
+check {$unconnected == 0} "every supply pin on a supply net ($unconnected open)"
+
+# SCAN CHAINS
+proc net_driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return {}
+}
+
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        lassign [net_driver $net] kind driver
+        if {$kind eq "port"} {
+            return $driver
+        }
+        if {$kind ne "pin"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            set net [[$cell findITerm CLK] getNet]
+        } elseif {[is_repeater $cell]} {
+            set net [[$cell findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# The scan input or output port, or the SI pins, that a net reaches through repeaters.
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $cell]
+            } elseif {[is_repeater $cell]} {
+                set output [[$cell findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set chained 0
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set expected [expr {$chain < 7 ? "clk" : "ahb_hclk"}]
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fail "scan_in\[$chain\] drives nothing"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set foreign 0
+    set last ""
+    set ended ""
+    while {$length <= $scan_flops} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            fail "chain $chain splits or stops after $length flops"
+            break
+        }
+        lassign [lindex $loads 0] kind object
+        if {$kind eq "port"} {
+            set ended $object
+            break
+        }
+        incr length
+        if {[clock_domain $object] ne $expected} {
+            incr foreign
+        }
+        set last $object
+        set net [[$object findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            fail "chain $chain stops at [$object getName]"
+            break
+        }
+    }
+    check {$ended eq "scan_out\[$chain\]" && $foreign == 0} "chain $chain: $length flops on $expected to $ended"
+    if {$last ne ""} {
+        lassign [net_driver [[$last findITerm D] getNet]] kind driver
+        if {$kind eq "pin" && [string match SDFH* [[[$driver getInst] getMaster] getName]]
+            && [clock_domain [$driver getInst]] ne $expected} {
+            fail "chain $chain ends on a synchronizer's first stage, [$last getName]"
+        }
+    }
+    incr chained $length
+    if {$chain < 7} {
+        lappend lengths $length
+    }
+}
+check {$chained == $scan_flops} "$chained of $scan_flops scan flops in the chains"
+if {[llength $lengths] == 7} {
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    check {$longest - $shortest <= 0.02 * $longest} "compute chains balanced, $shortest to $longest flops"
+}
+
+if {$failures > 0} {
+    puts "$failures faults"
+    exit 1
+}
+puts "floorplan and scan checks passed"

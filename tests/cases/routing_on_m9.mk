@@ -1,0 +1,63 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+
+# DESIGN
+export DESIGN_NAME = mieres_pbd
+export DESIGN_NICKNAME = mieres_pbd
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/mieres_pbd.sdc
+export SDC_MODE = flow
+# The flow unsets SDC_FILE after synthesis, so hooks read the constraints
+# under this name.
+export PBD_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# LVT first: it gives the taps, fill and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# DFFHQx4 has no scan twin. The platform sets this list after us, hence override.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# FLOORPLAN
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.6667
+# Side margins half as wide again as top and bottom keep the die at 3:2 too.
+export CORE_MARGIN = 2.16 2.16 3.24 3.24
+# Pins are placed in the floorplan step. With this hook set, the flow's own
+# pin placer leaves them there.
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_HALO = 2
+export MACRO_CHANNEL = 5
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M9
+export PIN_LAYER_SOUTH = M5
+export PIN_LAYER_WEST = M4
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable.tcl
+export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
