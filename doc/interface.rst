@@ -347,8 +347,8 @@ Reset             Effect
 ================= ==============================================================
 ``rst_n``         drops every chain, frees every slot, clears the counters,
                   ends a read-out stream where it stands. ``dmrs_ready``,
-                  ``llr_ready`` and ``dst_ready`` stay low from assertion until
-                  two ``clk`` edges after release, and ``dmrs_ready`` stays low
+                  ``llr_ready`` and ``dst_ready`` are low from the first ``clk``
+                  edge after assertion until two edges after release, and ``dmrs_ready`` stays low
                   until the compute side holds a fresh copy of all four
                   carriers' configuration. Beats are then discarded until the
                   next ``sop``. The fabric registers keep their values.

@@ -63,8 +63,7 @@ module pbd_addr_gen (
   assign push = llr_valid && llr_ready;
   assign fill_next = {1'b0, fill} + {2'b0, push} - {1'b0, pop};
 
-  // Ready also drops with the reset itself, so that no beat is taken while the unit is in reset.
-  assign llr_ready = ready_q && rst_n;
+  assign llr_ready = ready_q;
 
   for (genvar e = 0; e < 3; e++) begin : gen_entry
     always_ff @(posedge clk) begin
