@@ -46,3 +46,13 @@ define equivalence
 	cd $$(realpath $(3)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 endef
+
+# SIMULATION
+# $(1) log, $(2) top, $(3) files, $(4) plusargs
+SIMULATOR := poppy
+define simulate
+	mkdir -p $(dir $(1))
+	$(SIMULATOR) sim --timescale 1ns/1ps --top $(2) $(3) $(4) > $(1) 2>&1; \
+	  status=$$?; tail -2 $(1); \
+	  if [ $$status -ne 0 ] || ! tail -5 $(1) | grep -q "BENCH PASS"; then echo "FAIL $(2)"; exit 1; fi
+endef
