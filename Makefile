@@ -36,7 +36,7 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-.PHONY: all ci bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
+.PHONY: all ci unit bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
 # The bench and the layout checks run side by side, two jobs at most.
@@ -97,6 +97,19 @@ $(PLACE_DEF): $(KEYS)/place.key
 	@cat $(REPORTS)/place_summary.txt
 
 $(PLACE_NETLIST): $(PLACE_DEF)
+
+# UNIT BENCHES
+CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv
+UNIT := build/unit
+UNIT_DATAPATH := $(CELL_MODELS) rtl/pbd_icg.sv tb/models/fakeram_256x64.sv rtl/pbd_sram_256x64.sv \
+	rtl/pbd_slot_mem.sv rtl/pbd_lane.sv rtl/pbd_combiner.sv rtl/pbd_addr_gen.sv
+unit:
+	$(call simulate,$(UNIT)/detector.log,pbd_dmrs_det_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_dmrs_det.sv tests/unit/pbd_dmrs_det_tb.sv,+seed=1)
+	$(call simulate,$(UNIT)/combiner.log,pbd_combiner_tb,$(UNIT_DATAPATH) tests/unit/pbd_combiner_tb.sv,+seed=1)
+	$(call simulate,$(UNIT)/operations.log,pbd_combiner_ops_tb,$(UNIT_DATAPATH) tests/unit/pbd_combiner_ops_tb.sv,+seed=1)
+	$(call simulate,$(UNIT)/manager.log,pbd_hyp_mgr_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_hyp_mgr.sv tests/unit/pbd_hyp_mgr_tb.sv,+seed=1)
+	$(call simulate,$(UNIT)/readout.log,pbd_readout_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_readout.sv tests/unit/pbd_readout_tb.sv,+seed=1)
+	$(call simulate,$(UNIT)/registers.log,pbd_ahb_regs_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_reset_sync.sv rtl/pbd_ahb_regs.sv tests/unit/pbd_ahb_regs_tb.sv,+seed=1)
 
 # CHECKS
 bench:

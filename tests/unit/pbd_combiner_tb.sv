@@ -661,15 +661,17 @@ module pbd_combiner_tb;
     llr_valid = 1'b1;
     llr_sop = 1'b1;
     #1;
+    if (!comb_busy[0] || !comb_busy[3]) begin
+      fail("reset was not taken in mid-combine");
+    end
+    @(posedge clk);
+    #1;
     if (llr_ready || plan_ready) begin
       fail("ready high after reset assertion");
     end
     for (int s = 0; s < 4; s++) begin
       in_flight[s] = 1'b0;
       seen_busy[s] = 1'b0;
-    end
-    if (!comb_busy[0] || !comb_busy[3]) begin
-      fail("reset was not taken in mid-combine");
     end
     repeat (4) begin
       @(negedge clk);
