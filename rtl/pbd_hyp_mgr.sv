@@ -673,20 +673,13 @@ module pbd_hyp_mgr (
   assign first_size = high_pair_first ? high_pair_size : low_pair_size;
   assign second_size = high_pair_first ? low_pair_size : high_pair_size;
 
-  always_comb begin
-    order_slots = 8'd0;
-    order_count = 3'd0;
-    for (int k = 0; k < 2; k++) begin
-      if (first_size > 2'(k)) begin
-        order_slots[2*order_count +: 2] = first_slots[k];
-        order_count = order_count + 3'd1;
-      end
-      if (second_size > 2'(k)) begin
-        order_slots[2*order_count +: 2] = second_slots[k];
-        order_count = order_count + 3'd1;
-      end
-    end
-  end
+  // The first pair never holds fewer slots than the second, so the order is
+  // first[0], second[0] or first[1], first[1], second[1], cut at the count.
+  assign order_count = 3'(first_size) + 3'(second_size);
+  assign order_slots[1:0] = (order_count >= 3'd1) ? first_slots[0] : 2'd0;
+  assign order_slots[3:2] = (order_count < 3'd2) ? 2'd0 : (second_size != 2'd0) ? second_slots[0] : first_slots[1];
+  assign order_slots[5:4] = (order_count >= 3'd3) ? first_slots[1] : 2'd0;
+  assign order_slots[7:6] = (order_count == 3'd4) ? second_slots[1] : 2'd0;
 
   assign plan_blocked = |(plan_set_next & (inflight | pending | streaming));
 
