@@ -24,7 +24,7 @@
   "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "mieres_pbd_tb",
-    "files": ["model/pbd_model_pkg.sv", "tb/mieres_pbd_tb.sv"],
+    "files": ["model/pbd_model_pkg.sv", "tb/pbd_bench_pkg.sv", "tb/mieres_pbd_tb.sv"],
     "inc": ["tb"],
     "data": [],
     "timescale": "1ns/1ps",
