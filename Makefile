@@ -112,8 +112,9 @@ unit:
 	$(call simulate,$(UNIT)/registers.log,pbd_ahb_regs_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_reset_sync.sv rtl/pbd_ahb_regs.sv tests/unit/pbd_ahb_regs_tb.sv,+seed=1)
 
 # CHECKS
+# The bench passes, so its mutants run with it.
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/bench
 
 early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/signoff/early
