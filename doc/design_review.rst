@@ -7,8 +7,8 @@ changes, and the budgets. Each row below is a fault shown by such a case. The
 fixes are in the specification and the interface note. Rows DR-14 to DR-16 came
 from a second reading of the plan after the first fixes.
 
-Bench runs are named by their plusarg, and ``CHECK DR-n`` is the line that the
-run prints for the finding. Flow checks are make targets.
+Bench runs are named by their plusarg, and ``CHECK ...`` is the line that the
+run prints when the case holds. Flow checks are make targets.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ run prints for the finding. Flow checks are make targets.
      - The slot is marked read-out pending when the read of the last word
        operation is granted. A combine into a slot waits while another combine into it is in
        flight or a read-out of it is pending or streaming.
-     - ``+test=back_to_back``, ``CHECK DR-1``
+     - ``+test=workload`` and ``+test=rv_sequences``, ``CHECK DR-1``
    * - DR-2
      - Decoder slower than one occasion. Read-out A1 waits for status S0 and
        the plan of occasion 2 waits for A1. S0 is a pass that cancels A1, so
@@ -36,7 +36,7 @@ run prints for the finding. Flow checks are make targets.
      - high
      - A pass removes the slot from all plans that have not started and ends
        the wait on it. A plan left with no slot consumes its burst.
-     - ``+test=pass_waiting``, ``CHECK DR-2``
+     - ``+test=crc_pass``, ``CHECK DR-2``
    * - DR-3
      - Lcb = 3,600 (225 words, odd) with RV 3. Words 224 and 0 share a bank,
        so the wrap costs two cycles and an odd gap one more. With E = 1,600 the
@@ -45,7 +45,8 @@ run prints for the finding. Flow checks are make targets.
      - A wrap costs at most two cycles, the extra word operation and one stall
        for an odd word count. The figure counts every cycle, and the workload
        uses E from 2,400 to 4,000 with Lcb at least E.
-     - ``+test=workload``, ``FIGURE llr_per_lane_cycle`` at least 0.98
+     - ``+test=workload``, ``CHECK DR-3`` and ``FIGURE llr_per_lane_cycle``
+       at least 0.98
    * - DR-4
      - Three chains applied in slot order (pairs 0, 0, 1) stall every seventh
        cycle (0.86). Two chains in one pair reach 0.57.
@@ -53,7 +54,7 @@ run prints for the finding. Flow checks are make targets.
      - The slots of a plan alternate bank pairs (x, y, x). Two chains of one
        occasion in one pair remain a stated stall case, which the allocator
        avoids.
-     - ``+test=multi_chain``, ``CHECK DR-4`` (cycles against the
+     - ``+test=rv_sequences``, ``CHECK DR-4`` (cycles against the
        specification's figures)
    * - DR-5
      - With TS 38.212 sizes Lcb is at least 320, so a wrap never meets a word
@@ -62,7 +63,7 @@ run prints for the finding. Flow checks are make targets.
      - The registers accept Zc from 1 to 81 and F up to 8 Zc. With one chain
        and Lcb from 42 to 64 a wrap meets words in flight, and forwarding
        serves them.
-     - ``+test=short_buffer`` (Lcb 50 and 64), ``CHECK DR-5``
+     - ``+test=wraps`` (Lcb 42, 50, 84 and 100), ``CHECK DR-5``
    * - DR-6
      - A compute reset alone in mid-traffic. After release the front end
        continues burst 11 without ``sop``, and the LLR stream stays one burst
@@ -79,14 +80,15 @@ run prints for the finding. Flow checks are make targets.
      - medium
      - The slot is marked passed. The combine drains, no read-out is queued,
        and the slot is freed after the drain.
-     - ``+test=pass_mid_combine``, ``CHECK DR-7``
+     - ``+test=crc_pass``, ``CHECK DR-7``
    * - DR-8
      - Slot 2 is idle with its clock gate closed while ``rst_n`` pulses. Its
        flops see no edge and keep a status outstanding, so the slot stays
        busy for good.
      - medium
      - The synchronized reset is forced into all clock-gate enables.
-     - ``+test=reset_gated``, ``CHECK DR-8``, ``make four-state``
+     - ``+test=compute_reset``, ``CHECK DR-8``; the four-state reset
+       simulation is not written yet
    * - DR-9
      - The fabric releases ``ahb_hresetn`` after edge 0 and the first address
        phase is sampled at edge 2. A two-flop synchronizer releases the slave
@@ -104,7 +106,7 @@ run prints for the finding. Flow checks are make targets.
      - A change bit per carrier and a handshake that copies the configuration
        into a compute-side shadow. A reloaded carrier drops its chains at the
        next evaluation, and each chain keeps the parameters it opened with.
-     - ``+test=config_change``, ``CHECK DR-10``
+     - ``+test=fabric_reset``, ``CHECK DR-10``
    * - DR-11
      - The macro row, 8 x 16.72 um with four 10 um channels (173.8 um), is
        wider than the 53% 3:2 core (about 169 um).
@@ -119,14 +121,16 @@ run prints for the finding. Flow checks are make targets.
      - medium
      - The three power workloads share {0,2,3,1}, K = 4 and one status
        pattern, and the ratios are stated for that configuration.
-     - ``make power`` (three workloads, routed parasitics)
+     - the three-workload power report from routed parasitics, not run
+       yet; the workloads are ``+test=workload``, ``+test=one_carrier`` and
+       ``+test=idle``
    * - DR-13
      - Event counters in the fabric domain, fed by pulse synchronizers, pass
        one event per 8 ns. Nine stray statuses in a row count as one.
      - medium
      - The counters count in the compute domain and are read through a
        snapshot handshake that never stalls the bus.
-     - ``+test=counters``, ``CHECK DR-13``
+     - ``+test=registers``, ``CHECK DR-13``
    * - DR-14
      - A slot whose chain has closed is counted free while a plan that has not
        run yet still names it. A new chain takes the slot and clears its map,
@@ -135,7 +139,7 @@ run prints for the finding. Flow checks are make targets.
      - A plan that names a slot counts as a use of it. Plans formed before a
        close, a contradiction or a configuration change still run and are read
        out. Only a CRC pass takes a slot out of a plan.
-     - ``+test=slot_reuse``, ``CHECK DR-14``
+     - ``+test=chains``, ``CHECK queued plan ran into its own slot``
    * - DR-15
      - Full load: four carriers, {0,2,3,1}, K = 4, one slot each and 200-beat
        bursts. When a carrier's next position 0 arrives, all four slots are
@@ -145,7 +149,7 @@ run prints for the finding. Flow checks are make targets.
      - A permitted start with fewer than four chains open waits for a slot to
        drain, with the descriptor held at the head of its queue. Only four
        open chains refuse a start.
-     - ``+test=workload``, ``CHECK DR-15`` (no start refused)
+     - ``+test=chains``, ``CHECK flagged start waits for a draining slot``
    * - DR-16
      - A compute reset alone. The configuration shadow is reset but nothing
        asks for a new copy, so all bursts are consumed as for a disabled
@@ -154,4 +158,5 @@ run prints for the finding. Flow checks are make targets.
      - The end of a compute reset requests a copy of all four carriers through
        a handshake that survives a reset of either side. ``dmrs_ready`` stays
        low until the copy is complete.
-     - ``+test=compute_reset``, ``CHECK DR-16``
+     - ``+test=compute_reset``, ``CHECK DR-6 ... traffic resumed on the kept
+       registers``
