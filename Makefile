@@ -39,9 +39,29 @@ KEYS := $(B)/keys
 .PHONY: all ci unit bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
-# The bench and the layout checks run side by side, two jobs at most.
+# The bench and the layout checks run side by side, two jobs at most. Each
+# step's outcome is counted, and any failure fails the whole.
+CI_STEPS := unit bench synth place equiv early check-floorplan test-check
 ci:
-	$(MAKE) --no-print-directory -j2 bench layout-checks
+	@rm -rf build/ci && mkdir -p build/ci
+	@$(MAKE) --no-print-directory -k -j2 $(CI_STEPS:%=build/ci/%.done); \
+	  passed=$$(ls build/ci/*.done 2>/dev/null | wc -l); \
+	  failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	  for step in $(CI_STEPS); do [ -f build/ci/$$step.done ] || echo "failed: $$step"; done; \
+	  echo "$$passed passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]
+
+build/ci/%.done:
+	$(MAKE) --no-print-directory $*
+	@touch $@
+
+# Layout steps follow one another, since each checks its stage keys.
+build/ci/synth.done: build/ci/unit.done
+build/ci/place.done: build/ci/synth.done
+build/ci/equiv.done: build/ci/place.done
+build/ci/early.done: build/ci/equiv.done
+build/ci/check-floorplan.done: build/ci/early.done
+build/ci/test-check.done: build/ci/check-floorplan.done
 
 layout-checks: equiv early check-floorplan test-check
 
