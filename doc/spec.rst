@@ -763,24 +763,30 @@ Sizing
 
 Trial synthesis (``make cells``) counts the whole design at LANES = 8 and 16,
 and LANES is set to the one whose count as placed is nearer 50,000 cells. The
-estimates below come before that count, which fills the last column. The limit
-is 100,000 cells.
+limit is 100,000 cells. The unit rows below come from each unit synthesized on
+its own at SS, the detector with all three Vt flavours and the others with RVT,
+so they do not add up exactly to the whole. Run records S1 and P3 give the
+whole-design figures.
 
-=================================== =============== =============
+=================================== =============== ===========================
 Unit                                First estimate  Synthesized
-=================================== =============== =============
-lanes and pipeline (LANES = 16)     14,000          pending
-written-word maps                   4,000           pending
-address generator                   5,000           pending
-DMRS detector                       7,000           pending
-read-out                            3,000           pending
-slot memory ports                   3,000           pending
-manager and registers               4,000           pending
-clock tree, hold and repair         8,000           pending
-whole design, LANES = 16            48,000          pending
-whole design, LANES = 8             about 43,000    pending
-=================================== =============== =============
+=================================== =============== ===========================
+combiner (lanes, pipeline, maps,    24,000          14,046 with the 8 macros
+slot memory ports), LANES = 16
+combiner, LANES = 8                 about 19,000    10,857 with the 8 macros
+address generator                   5,000           3,846
+DMRS detector                       7,000           6,988
+read-out                            3,000           2,547
+manager and registers               4,000           5,675
+clock tree, hold and repair         8,000           not built yet
+whole design, LANES = 16            48,000          34,631 (38,107 placed)
+whole design, LANES = 8             about 43,000    32,096 (34,790 placed)
+=================================== =============== ===========================
+
+LANES is 16. The design is about 12,000 cells below the plan's 50,000, and the
+corrected planned size is 42,000 to 45,000 cells after the clock tree, hold
+repair and routing.
 
 At LANES = 8 the lane arithmetic halves, but the pipeline still holds whole
-words, so we expect the lane row to drop to about 9,000. The design has about
-6,000 flops.
+words, so the combiner drops by only about 3,200 cells. The design has about
+7,400 flops (7,437 in the synthesized netlist at LANES = 16).
