@@ -16,6 +16,7 @@ S1    working copy  synthesis 32,096 (8) -193     -29,217  n/a        n/a    n/a
 P1    working copy  placement 37,738     +0.8     0        -2.4       n/a    n/a      n/a         ``placement.rst``
 P2    working copy  placement 37,943     +21.2    0        -1.6       n/a    n/a      n/a         ``placement.rst``
 P3    0f16da7       placement 38,107     +1.3     0        -1.5       n/a    n/a      10,499 (s)  ``placement.rst``
+P4    8b26db5       placement 37,946     +2.9     0        -1.8       n/a    n/a      10,464 (s)  ``placement.rst``
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 S1 slacks are the synthesis estimate with wires by fan-out, before any
