@@ -59,6 +59,7 @@ module pbd_addr_gen (
   logic         push;
   logic [1:0]   pop;
   logic [2:0]   fill_next;
+  state_t       state_next;
 
   assign push = llr_valid && llr_ready;
   assign fill_next = {1'b0, fill} + {2'b0, push} - {1'b0, pop};
@@ -134,7 +135,6 @@ module pbd_addr_gen (
 
   // PLACEMENT STATE
   state_t       state;
-  state_t       state_next;
   logic         in_burst;
   logic         check_length;
   logic         length_flagged;
