@@ -36,12 +36,12 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-.PHONY: all ci unit bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
+.PHONY: all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
 # The bench and the layout checks run side by side, two jobs at most. Each
 # step's outcome is counted, and any failure fails the whole.
-CI_STEPS := unit bench synth place equiv early check-floorplan test-check
+CI_STEPS := unit four-state test-four-state bench synth place equiv early check-floorplan test-check
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@$(MAKE) --no-print-directory -k -j2 $(CI_STEPS:%=build/ci/%.done); \
@@ -56,7 +56,9 @@ build/ci/%.done:
 	@touch $@
 
 # Layout steps follow one another, since each checks its stage keys.
-build/ci/synth.done: build/ci/unit.done
+build/ci/four-state.done: build/ci/unit.done
+build/ci/test-four-state.done: build/ci/four-state.done
+build/ci/synth.done: build/ci/test-four-state.done
 build/ci/place.done: build/ci/synth.done
 build/ci/equiv.done: build/ci/place.done
 build/ci/early.done: build/ci/equiv.done
@@ -130,6 +132,22 @@ unit:
 	$(call simulate,$(UNIT)/manager.log,pbd_hyp_mgr_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_hyp_mgr.sv tests/unit/pbd_hyp_mgr_tb.sv,+seed=1)
 	$(call simulate,$(UNIT)/readout.log,pbd_readout_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_readout.sv tests/unit/pbd_readout_tb.sv,+seed=1)
 	$(call simulate,$(UNIT)/registers.log,pbd_ahb_regs_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_reset_sync.sv rtl/pbd_ahb_regs.sv tests/unit/pbd_ahb_regs_tb.sv,+seed=1)
+
+# FOUR-STATE RESET CHECK
+FOURSTATE := build/fourstate
+RESET_RTL ?= $(RTL_FILES)
+RESET_LOG ?= $(FOURSTATE)/reset.log
+four-state:
+	$(call simulate,$(RESET_LOG),mieres_pbd_reset_tb,$(CELL_MODELS) tb/models/fakeram_256x64.sv $(RESET_RTL) tests/fourstate/mieres_pbd_reset_tb.sv,)
+
+# A copy whose clock gates stay closed in reset must fail the check.
+GATE_OPEN_CASE := $(FOURSTATE)/gate_open_without_reset
+test-four-state:
+	rm -rf $(GATE_OPEN_CASE) && mkdir -p $(GATE_OPEN_CASE)
+	cp -r rtl $(GATE_OPEN_CASE)/
+	patch -s -d $(GATE_OPEN_CASE) -p1 < tests/cases/gate_open_without_reset.patch
+	! $(MAKE) --no-print-directory four-state RESET_RTL="$(addprefix $(GATE_OPEN_CASE)/,$(RTL_FILES))" RESET_LOG=$(GATE_OPEN_CASE)/reset.log
+	grep -q "unknown compute output" $(GATE_OPEN_CASE)/reset.log
 
 # CHECKS
 # The bench passes, so its mutants run with it.
