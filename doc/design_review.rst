@@ -87,8 +87,8 @@ run prints when the case holds. Flow checks are make targets.
        busy for good.
      - medium
      - The synchronized reset is forced into all clock-gate enables.
-     - ``+test=compute_reset``, ``CHECK DR-8``; the four-state reset
-       simulation is not written yet
+     - ``+test=compute_reset``, ``CHECK DR-8``; ``make four-state`` (and
+       ``make test-four-state`` on a copy without the reset term)
    * - DR-9
      - The fabric releases ``ahb_hresetn`` after edge 0 and the first address
        phase is sampled at edge 2. A two-flop synchronizer releases the slave
