@@ -41,7 +41,8 @@ all: place
 
 # The bench and the layout checks run side by side, two jobs at most. Each
 # step's outcome is counted, and any failure fails the whole.
-CI_STEPS := unit four-state test-four-state bench synth place equiv early check-floorplan test-check
+CI_STEPS := unit four-state test-four-state bench synth place equiv early check-floorplan test-check \
+	scan-flush test-scan-flush
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@$(MAKE) --no-print-directory -k -j2 $(CI_STEPS:%=build/ci/%.done); \
@@ -64,6 +65,8 @@ build/ci/equiv.done: build/ci/place.done
 build/ci/early.done: build/ci/equiv.done
 build/ci/check-floorplan.done: build/ci/early.done
 build/ci/test-check.done: build/ci/check-floorplan.done
+build/ci/scan-flush.done: build/ci/test-check.done
+build/ci/test-scan-flush.done: build/ci/scan-flush.done
 
 layout-checks: equiv early check-floorplan test-check
 
@@ -174,6 +177,39 @@ test-check: $(PLACE_DEF)
 	grep -q "^FAIL .*cannot read 'export MAX_ROUTING_LAYER M7'" $(B)/test_setting.log
 	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/missing.def CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_missing.log 2>&1
 	grep -q "^FAIL cannot read $(B)/missing.def" $(B)/test_missing.log
+
+# SCAN FLUSH
+# The chain lengths and polarities come from the netlist under test, and the
+# cell models from the Liberty files, which leave out the clock gate.
+SCAN_FLUSH := build/scanflush
+SCAN_NETLIST ?= $(PLACE_NETLIST)
+SCAN_RUN ?= $(SCAN_FLUSH)/placed
+SCAN_CELL_LIBS := $(filter-out %fakeram_256x64.lib,$(SLOW_LIBS))
+scan-flush: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_RUN)
+	rm -f $(SCAN_RUN)/flush.log
+	tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_RUN)/scan_chain_pkg.sv > $(SCAN_RUN)/chains.txt
+	@cat $(SCAN_RUN)/chains.txt
+	cells=$$(grep -oE '^ [A-Za-z0-9_]+_ASAP7_75t_(R|L|SL) ' $(SCAN_NETLIST) | grep -v '^ ICG' | sort -u | tr -d ' ' | tr '\n' ' '); \
+	  TMPDIR=/tmp yosys -q -l $(SCAN_RUN)/cells.log -p "read_liberty -ignore_miss_func $(SCAN_CELL_LIBS); \
+	  select -set used $$cells; delete @used %n; write_verilog -noattr $(SCAN_RUN)/cells.v" > /dev/null
+	$(call simulate,$(SCAN_RUN)/flush.log,scan_flush_tb,$(SCAN_RUN)/cells.v $(CELL_MODELS) tb/models/fakeram_256x64.sv \
+	  $(SCAN_RUN)/scan_chain_pkg.sv $(SCAN_NETLIST) tests/scan/scan_flush_tb.sv,)
+
+# The copy has chains 0 and 1 crossed and chain 5 cut. The flush must fail on
+# exactly those chains and report the flops that the cut left on no chain.
+SCAN_BROKEN := $(SCAN_FLUSH)/broken
+test-scan-flush: $(PLACE_NETLIST)
+	mkdir -p $(SCAN_BROKEN)
+	tclsh scripts/break_scan_chains.tcl $(PLACE_NETLIST) $(SCAN_BROKEN)/$(TOP).v
+	! $(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(SCAN_BROKEN)/$(TOP).v SCAN_RUN=$(SCAN_BROKEN) \
+	  > $(SCAN_BROKEN)/make.log 2>&1
+	@for chain in 0 1 5; do \
+	  grep -q "chain $$chain: .* bits wrong" $(SCAN_BROKEN)/flush.log || { echo "FAIL chain $$chain passed"; exit 1; }; done
+	@for chain in 2 3 4 6 7; do \
+	  grep -q "chain $$chain: .* bits flushed" $(SCAN_BROKEN)/flush.log || { echo "FAIL chain $$chain did not flush"; exit 1; }; done
+	@grep -q "scan flops are on no chain" $(SCAN_BROKEN)/flush.log || { echo "FAIL unchained flops not reported"; exit 1; }
+	@grep "^ERROR" $(SCAN_BROKEN)/flush.log
 
 # PICTURE
 picture: $(B)/pictures/$(TOP).png
