@@ -19,6 +19,15 @@ P3    0f16da7       placement 38,107     +1.3     0        -1.5       n/a    n/a
 P4    8b26db5       placement 37,946     +2.9     0        -1.8       n/a    n/a      10,464 (s)  ``placement.rst``
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
+Sign-off runs that decided something:
+
+===== ============= ================================ =========================
+Run   Source        Check                            Record
+===== ============= ================================ =========================
+M1    0f16da7       mutants: 2 runs fail unmutated   ``mutants_baseline.rst``
+M2    7a0cf0f       mutants: pass, 6 survivors       ``mutants_baseline.rst``
+===== ============= ================================ =========================
+
 S1 slacks are the synthesis estimate with wires by fan-out, before any
 repair. "(s)" marks the synthesized area of that run, which is the figure the
 53% starting utilization is taken from.
