@@ -167,8 +167,10 @@ Status
 ~~~~~~
 
 Each read-out expects exactly one status for its slot. A status is outstanding
-from the handshake of the read-out's ``dec_eop`` word until a status for that
-slot is accepted. ``dst_ready`` is high outside reset.
+from the cycle after the handshake of the read-out's ``dec_eop`` word until a
+status for that slot is accepted. A status accepted earlier, in the same cycle
+as that handshake included, finds none outstanding and is counted as stray, so
+a decoder must answer after the last word has moved. ``dst_ready`` is high outside reset.
 
 Detection
 ---------
