@@ -31,5 +31,6 @@ survivors                       not drawn            6
 
 The synthesized netlist had been proved equal to the RTL by the equivalence
 check throughout, because synthesis reads the loop as the RTL simulator
-does. The survivors of M2 are listed in the README's open items and still
+does. New bench cases then caught the ``last_position`` survivor (M3, commit
+b3191ba). The five that remain are listed in the README's open items and still
 need better tests.

@@ -26,6 +26,7 @@ Run   Source        Check                            Record
 ===== ============= ================================ =========================
 M1    0f16da7       mutants: 2 runs fail unmutated   ``mutants_baseline.rst``
 M2    7a0cf0f       mutants: pass, 6 survivors       ``mutants_baseline.rst``
+M3    b3191ba       mutants: pass, 5 survivors       ``mutants_baseline.rst``
 ===== ============= ================================ =========================
 
 S1 slacks are the synthesis estimate with wires by fan-out, before any
