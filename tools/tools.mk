@@ -18,9 +18,13 @@ endef
 # The flow runs its OpenROAD steps in laypnr. A database of laypnr reaches
 # OpenROAD and the sign-off command only as DEF.
 # Its steps must run one after another, whatever -j the caller gave.
+# laypnr's tree builder takes -no_inverters and -max_skew, which the plan
+# needs: every tree net keeps the clock's polarity, so that an SRAM can hang
+# anywhere on it, and the 40 ps bound keeps port registers near the mean.
+PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40
 PNR_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
 
 # $(1) database, $(2) DEF, $(3) netlist
 define export_layout
