@@ -658,17 +658,35 @@ Clock trees
 -----------
 
 The compute tree starts at the ``clk`` pin on the west edge. Clock nets route
-on M4 to M7. The trunk runs on M6 and M7, which have the lowest resistance of
-the signal layers.
+on M4 to M7, and the tree is estimated with M5's resistance (19 ohm/um)
+instead of the platform's clock figure of 51 ohm/um, which averages the lower
+layers and would space the buffers too closely.
 
-* The eight macro clock pins are taken from the tree one buffer level above
-  the flops' leaves. This covers the macros' 50 ps hold (see the SRAM paths)
-  instead of hundreds of hold buffers.
-* Each ``pbd_icg`` drives a separate branch. The gate sits next to its
-  flops and the tree is balanced below it.
-* Port flops stay within 30 ps of the tree's mean arrival, because the port
-  budgets count from that mean.
+* The tree is built of buffers only, so that every net of it carries the
+  clock's own polarity, and its skew is bounded at 40 ps. The tree builder
+  keeps part of that bound for legalization and routing.
+* The eight SRAM clock pins are taken off the clock net before the tree is
+  built. Otherwise the builder gives them a tree of their own, which is not
+  balanced against the registers that drive them.
+* After the tree, each SRAM gets its own BUFx12f in the first row below the
+  macro. Its clock pin is at the top of the macro, about 44 um above that row,
+  and that wire costs about 35 ps at FF. The buffer is fed from the tree net two
+  levels above the leaf of the SRAM's macro-side registers, and is moved up a
+  level at a time, at most three times, until the SRAM's early clock arrival is
+  25 ps or more ahead of the mean of those registers. This covers most of the
+  50 ps hold (see the SRAM paths) without hold buffers.
+* Each ``pbd_icg`` drives a separate branch, balanced against the free part of
+  the tree.
+* Port registers stay within 30 ps of their clock's mean arrival at both
+  corners, because the port budgets count from that mean. The clock report
+  (``flow/report_clocks.tcl``) gives the insertion delay of each clock, the
+  port registers' distance from the mean, and each SRAM's lead, after the tree
+  and on the routed layout.
 * The clock slew at register pins stays below 60 ps at the typical corner.
+
+Once the tree is built, the constraints are read again, so that port delays
+count from the built tree's mean arrival, and setup and hold are repaired with
+a 10 ps hold margin.
 
 The fabric tree is small (about 600 flops) and stays in the west strip. In
 shift mode both trees are driven from their ports at 10 ns, and there is no

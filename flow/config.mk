@@ -58,6 +58,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable.tcl
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
+# The plan is in the specification, section "Clock trees". The tree
+# builder's own options (buffers only, bounded skew) come with the router.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export CTS_ARGS = $(PNR_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

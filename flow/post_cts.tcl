@@ -1,7 +1,156 @@
+# After the clock trees are built.
+
+# CONSTRAINTS
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again once it stands.
 set ::clock_tree_built 1
 read_sdc $::env(PBD_SDC)
+set_propagated_clock [all_clocks]
+
+# SRAM CLOCKS
+# Each SRAM gets a clock buffer of its own below its macro, fed from a net of
+# the tree above the leaves of its own macro-side registers, so that it is
+# clocked ahead of them and their clock to output covers the SRAM's 50 ps
+# hold (specification, "SRAM paths") in place of hold buffers on the 74
+# inputs of each SRAM. The clock pin sits at the top of the macro, about
+# 44 um above the nearest row, and that wire costs about 35 ps at FF; so the
+# feed starts two levels above the leaf and moves a level up while the SRAM's
+# early arrival is less than 25 ps ahead of the mean of its
+# registers. Hung straight on a tree net instead, the pin and its wire slowed
+# that net to 190 ps of slew and clocked the SRAM 50 ps after its registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+
+# The register that drives a net, through buffers and inverters that repair
+# may have put in; empty if none.
+proc pbd_source_register {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The tree buffer that drives a clock net, or empty for a port or a gate.
+proc pbd_tree_buffer {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+
+foreach entry $::pbd_srams {
+    lassign $entry name root
+    set sram [$block findInst $name]
+    # Leaf buffers of the registers that drive the SRAM's inputs, by count.
+    set leaves [dict create]
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set register [pbd_source_register $net]
+        if {$register eq ""} continue
+        lappend registers [$register getName]
+        set leaf [pbd_tree_buffer [[$register findITerm CLK] getNet]]
+        if {$leaf ne ""} {
+            dict incr leaves [$leaf getName]
+        }
+    }
+    set ::pbd_sram_registers($name) $registers
+    if {[dict size $leaves] == 0} {
+        utl::error FLW 731 "no macro-side register of SRAM $name hangs on a tree buffer"
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+    set source [[[$block findInst $best] findITerm A] getNet]
+    set levels 1
+    set parent [pbd_tree_buffer $source]
+    if {$parent ne ""} {
+        set source [[$parent findITerm A] getNet]
+        set levels 2
+    }
+    # The buffer and its net.
+    regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} $name] _ tag
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram${tag}"]
+    set net [odb::dbNet_create $block "clknet_sram${tag}"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set pin [$sram findITerm clk]
+    $pin disconnect
+    $pin connect $net
+    # In the first free row below the macro, under the pin's edge;
+    # legalized with the rest below.
+    set box [$pin getBBox]
+    set macro [$sram getBBox]
+    set x [expr {[$box xMin] < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] : [$macro xMax] - round(1.0 * $dbu)}]
+    $buffer setLocation $x [expr {[$macro yMin] - round(2.5 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM %s: clock buffer %s fed from %s, %d levels above leaf %s of %d of its registers" \
+        $name [$buffer getName] [$source getName] $levels $best [dict get $leaves $best]]
+}
+global_connect
+detailed_placement
+
+# Move feeds up the tree until each SRAM leads its registers.
+set lead 25.0
+foreach round {1 2 3} {
+    estimate_parasitics -placement
+    set moved 0
+    foreach entry $::pbd_srams {
+        set name [lindex $entry 0]
+        set sram [get_cells $name]
+        set arrival [get_property [get_pins -of_objects $sram -filter "name == clk"] arrival_min_rise]
+        set sum 0.0
+        set registers [lsort -unique $::pbd_sram_registers($name)]
+        foreach register $registers {
+            set sum [expr {$sum + [get_property [get_pins -of_objects [get_cells $register] -filter "name == CLK"] arrival_min_rise]}]
+        }
+        set ahead [expr {$sum / [llength $registers] - $arrival}]
+        regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} $name] _ tag
+        set buffer [$block findInst "clkbuf_sram${tag}"]
+        set source [[$buffer findITerm A] getNet]
+        set parent [pbd_tree_buffer $source]
+        puts [format "SRAM %s: round %d, fed from %s, early arrival %.1f ps, %.1f ps ahead of its %d registers" \
+            $name $round [$source getName] $arrival $ahead [llength $registers]]
+        if {$ahead < $lead && $parent ne ""} {
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [[$parent findITerm A] getNet]
+            incr moved
+        }
+    }
+    if {$moved == 0} break
+}
+# Repairs leave these buffers and nets as they are.
+foreach entry $::pbd_srams {
+    regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} [lindex $entry 0] ] _ tag
+    set_dont_touch [get_cells "clkbuf_sram${tag}"]
+    set_dont_touch [get_nets "clknet_sram${tag}"]
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
