@@ -57,7 +57,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
     place_macro -macro_name [$left getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation MY
     set x [snap_up [expr {$x + $width + $channel}] [$core xMin] $site_width]
     place_macro -macro_name [$right getName] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation R0
-    set x [snap_up [expr {$x + $width}] [$core xMin] $site_width]
+    # The next pair abuts exactly. Snapped to the site, it left 20 nm between
+    # the two macros' full-height M4 obstructions, under the M4 spacing.
+    set x [expr {$x + $width}]
 }
 
 foreach entry $order {

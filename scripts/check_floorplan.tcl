@@ -167,6 +167,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set channel [um [expr {[$right xMin] - [$left xMax]}]]
     check {abs($channel - [setting MACRO_CHANNEL]) < 0.2} [format "pair %d channel %.3f um" $pair $channel]
 }
+for {set pair 1} {$pair < 4} {incr pair} {
+    set east [[lindex $row [expr {2 * $pair}]] getBBox]
+    set west [[lindex $row [expr {2 * $pair - 1}]] getBBox]
+    set gap [expr {[$east xMin] - [$west xMax]}]
+    check {$gap == 0} [format "pairs %d and %d abut, gap %.3f um" [expr {$pair - 1}] $pair [um $gap]]
+}
 set first [[lindex $row 0] getBBox]
 set last [[lindex $row end] getBBox]
 check {[$first xMin] - $halo >= [$core xMin] && [$last xMax] + $halo <= [$core xMax]} \
@@ -199,6 +205,19 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
 check {$utilization >= 53 && $utilization <= 70} [format "placed utilization %.1f%%, from 53%% at the floorplan" $utilization]
+
+# THRESHOLD VOLTAGE
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master isEndCap] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+check {$cells > 0 && $slvt <= 0.28 * $cells} [format "SLVT %d of %d cells, %.1f%%, at most 28%%" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 
 # PINS
 # Pin order as the neighbours give it: the south edge west to east, the west
