@@ -28,6 +28,7 @@ LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 include tools/tools.mk
+-include tests/power/power.mk
 
 SYNTH := $(B)/synth
 SYNTH_NETLIST := $(SYNTH)/$(TOP).v
@@ -36,7 +37,8 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-.PHONY: all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
+PHONY_LAYOUT := cts route final check-layout check-clocks test-clocks signoff scan-flush-final
+.PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
 # The bench and the layout checks run side by side, two jobs at most. Each
@@ -87,6 +89,11 @@ $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/pins.tcl 
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/export.tcl,))
 $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
 	flow/scan_enable.tcl flow/export.tcl flow/report_place.tcl,))
+$(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl \
+	flow/export.tcl flow/report_clocks.tcl,))
+$(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl,))
+$(eval $(call stage_key,final,$(RESULTS)/5_route.odb $(FLOW_COMMON) flow/export.tcl flow/report_clocks.tcl \
+	flow/final_pre.tcl,))
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -122,6 +129,70 @@ $(PLACE_DEF): $(KEYS)/place.key
 	@cat $(REPORTS)/place_summary.txt
 
 $(PLACE_NETLIST): $(PLACE_DEF)
+$(RESULTS)/3_place.odb: $(PLACE_DEF)
+
+# CLOCK TREES
+# The clock report exits with 3 where a port register is too far from its
+# clock's mean arrival; the stage keeps going, and check-clocks fails on it.
+define run_clocks
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/report_clocks.tcl) CLOCKS_STAGE=$(1) CLOCKS_OUT=$(abspath $(2)) \
+	  CLOCKS_LIMIT=$(3) > $(2)/clocks.log 2>&1; status=$$?; \
+	  [ $$status -eq 0 ] || [ $$status -eq 3 ] || { tail -20 $(2)/clocks.log; exit 1; }; \
+	  cat $(2)/clocks.txt
+endef
+define report_clocks
+	$(call run_clocks,$(1),$(2),$(CLOCKS_LIMIT))
+endef
+CLOCKS_LIMIT ?= 30
+CTS_DEF := $(B)/cts/$(TOP).def
+cts: $(CTS_DEF)
+$(CTS_DEF): $(KEYS)/cts.key
+	mkdir -p $(@D)
+	$(PNR_FLOW) do-cts > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	@grep "^SRAM" $(@D)/flow.log
+	$(call export_layout,$(RESULTS)/4_cts.odb,$@,$(@D)/$(TOP).v)
+	$(call report_clocks,4_cts,$(@D))
+
+$(RESULTS)/4_cts.odb: $(CTS_DEF)
+
+# ROUTING
+# Global and detailed routing, antenna repair and fill cells.
+ROUTE_DEF := $(B)/route/$(TOP).def
+route: $(ROUTE_DEF)
+$(ROUTE_DEF): $(KEYS)/route.key
+	mkdir -p $(@D)
+	$(PNR_FLOW) do-route > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call export_layout,$(RESULTS)/5_route.odb,$@,$(@D)/$(TOP).v)
+
+$(RESULTS)/5_route.odb: $(ROUTE_DEF)
+
+# FINAL LAYOUT AND GDS
+# The SRAMs have no layout of their own, so the GDS holds them as empty cells
+# under their names.
+FINAL := $(B)/final
+FINAL_DEF := $(FINAL)/$(TOP).def
+FINAL_GDS := $(FINAL)/$(TOP).gds
+FINAL_NETLIST := $(FINAL)/$(TOP).v
+final: $(FINAL_GDS)
+$(FINAL_GDS): $(KEYS)/final.key
+	mkdir -p $(FINAL)
+	$(PNR_FLOW) do-finish > $(FINAL)/flow.log 2>&1 || { tail -30 $(FINAL)/flow.log; exit 1; }
+	$(call export_layout,$(RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_NETLIST))
+	$(PNR_FLOW) do-gds > $(FINAL)/gds.log 2>&1 || { tail -30 $(FINAL)/gds.log; exit 1; }
+	cp $(RESULTS)/6_final.gds $@
+	$(call report_clocks,6_final,$(FINAL))
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
+
+# The routed clock trees against the port limit, and the same report with a
+# limit of 1 ps, which it must refuse.
+check-clocks: $(FINAL_GDS)
+	$(call run_clocks,6_final,$(FINAL),$(CLOCKS_LIMIT)); exit $$status
+
+test-clocks: $(FINAL_GDS)
+	mkdir -p $(FINAL)/tight
+	$(call run_clocks,6_final,$(FINAL)/tight,1); [ $$status -eq 3 ] || { echo "FAIL a 1 ps limit passed"; exit 1; }
+	grep "^FAIL clk: .* port register arrivals lie over 1 ps" $(FINAL)/tight/clocks.txt
 
 # UNIT BENCHES
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv
@@ -153,9 +224,9 @@ test-four-state:
 	grep -q "unknown compute output" $(GATE_OPEN_CASE)/reset.log
 
 # CHECKS
-# The bench passes, so its mutants run with it.
+# The bench passes, so its mutants and coverage run with it.
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 early: $(PLACE_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/signoff/early
@@ -177,6 +248,14 @@ test-check: $(PLACE_DEF)
 	grep -q "^FAIL .*cannot read 'export MAX_ROUTING_LAYER M7'" $(B)/test_setting.log
 	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/missing.def CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_missing.log 2>&1
 	grep -q "^FAIL cannot read $(B)/missing.def" $(B)/test_missing.log
+	sed 's/_ASAP7_75t_R + /_ASAP7_75t_SL + /' $(PLACE_DEF) > $(B)/slvt.def
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/slvt.def CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_slvt.log 2>&1
+	grep -q "^FAIL SLVT .*at most 28%" $(B)/test_slvt.log
+
+# The same checks on the routed layout.
+check-layout: $(FINAL_DEF)
+	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) CHECK_LEFS="$(LEFS)" $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
+	  status=$$?; grep -v "^ok" $(FINAL)/check_layout.log | tail -20; exit $$status
 
 # SCAN FLUSH
 # The chain lengths and polarities come from the netlist under test, and the
@@ -211,11 +290,31 @@ test-scan-flush: $(PLACE_NETLIST)
 	@grep -q "scan flops are on no chain" $(SCAN_BROKEN)/flush.log || { echo "FAIL unchained flops not reported"; exit 1; }
 	@grep "^ERROR" $(SCAN_BROKEN)/flush.log
 
+# SIGN-OFF
+# The layout to GDS, then the checks that the sign-off command does not make,
+# then the command itself. Every step runs, and any failure fails the whole.
+SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
+	power test-power
+signoff: $(FINAL_GDS)
+	@rm -rf build/signoff-checks && mkdir -p build/signoff-checks
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=build/signoff-checks/%.done); \
+	  for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo "failed: $$step"; done
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP); status=$$?; \
+	  missing=$$(for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo $$step; done); \
+	  [ -z "$$missing" ] || { echo "own checks failed: $$missing"; exit 1; }; exit $$status
+
+build/signoff-checks/%.done:
+	$(MAKE) --no-print-directory $*
+	@touch $@
+
+scan-flush-final: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(FINAL_NETLIST) SCAN_RUN=$(SCAN_FLUSH)/final
+
 # PICTURE
 picture: $(B)/pictures/$(TOP).png
-$(B)/pictures/$(TOP).png: $(PLACE_DEF) flow/picture.tcl
+$(B)/pictures/$(TOP).png: $(FINAL_DEF) flow/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(PLACE_DEF)) LEFS="$(LEFS)" PICTURE=$(abspath $@) \
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(FINAL_DEF)) LEFS="$(LEFS)" PICTURE=$(abspath $@) \
 	  openroad -exit -no_splash -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
 
 clean:

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/mieres_pbd.v"
-def = "build/flow/place/mieres_pbd.def"
+def = "build/flow/final/mieres_pbd.def"
+gds = "build/flow/final/mieres_pbd.gds"
 
 [[mode]]
 name = "func"

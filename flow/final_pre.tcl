@@ -1,0 +1,5 @@
+# POWER MESH RESISTANCE
+# The platform gives M8 and M9 no resistance, which stops the static drop
+# analysis of the final report. These are the kit's extraction figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
