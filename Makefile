@@ -37,7 +37,7 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-PHONY_LAYOUT := cts route final check-layout check-clocks test-clocks signoff scan-flush-final
+PHONY_LAYOUT := views cts route final check-layout check-clocks test-clocks signoff scan-flush-final
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
@@ -184,6 +184,19 @@ $(FINAL_GDS): $(KEYS)/final.key
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
 
+# HAND-OFF VIEWS
+# GDS, netlist, LEF, a timing model and SPEF for each corner, and the
+# functional constraints as the layout reads them.
+VIEWS := $(B)/views
+views: $(FINAL_GDS)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$$corner VIEW_CORNER=$$corner \
+	    VIEWS_OUT=$(abspath $(VIEWS)) > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS)/
+	@ls $(VIEWS)
+
 # The routed clock trees against the port limit, and the same report with a
 # limit of 1 ps, which it must refuse.
 check-clocks: $(FINAL_GDS)
@@ -295,7 +308,7 @@ test-scan-flush: $(PLACE_NETLIST)
 # then the command itself. Every step runs, and any failure fails the whole.
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
 	power test-power
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) views
 	@rm -rf build/signoff-checks && mkdir -p build/signoff-checks
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=build/signoff-checks/%.done); \
 	  for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo "failed: $$step"; done
