@@ -60,3 +60,15 @@ define simulate
 	  status=$$?; tail -2 $(1); \
 	  if [ $$status -ne 0 ] || ! tail -5 $(1) | grep -q "BENCH PASS"; then echo "FAIL $(2)"; exit 1; fi
 endef
+
+# POWER SIMULATION
+# The testbench and the dump module are both tops. One thread a run, since
+# the three workloads run side by side.
+# $(1) log, $(2) tops, $(3) include folders, $(4) files, $(5) plusargs
+define simulate_activity
+	mkdir -p $(dir $(1))
+	$(SIMULATOR) sim --timescale 1ns/1ps --threads 1 $(foreach top,$(2),--top $(top)) $(addprefix -I,$(3)) \
+	  $(4) $(5) > $(1) 2>&1; \
+	  status=$$?; tail -2 $(1); \
+	  if [ $$status -ne 0 ] || ! tail -5 $(1) | grep -q "BENCH PASS"; then echo "FAIL $(1)"; exit 1; fi
+endef
