@@ -1,0 +1,94 @@
+# POWER
+POWER := build/power
+POWER_NETLIST := $(B)/final/$(TOP).v
+POWER_DEF := $(B)/final/$(TOP).def
+POWER_WORKLOADS := workload one_carrier idle
+POWER_JOBS := 3
+# Full load streams at a steady rate from about 1 us to 11 us, so the window
+# leaves out configuration, the first occasions and the drain at the end.
+POWER_FROM_NS := 2000
+POWER_TO_NS := 10000
+POWER_IDLE_LIMIT := 0.15
+POWER_ONE_CARRIER_LIMIT := 0.40
+POWER_MIN_ANNOTATED := 0.99
+TYPICAL_LIBS := $(subst _SS_nldm_,_TT_nldm_,$(SLOW_LIBS))
+TYPICAL_CELL_LIBS := $(filter-out %fakeram_256x64.lib,$(TYPICAL_LIBS))
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
+POWER_ACTIVITY := $(POWER_WORKLOADS:%=$(POWER)/%/activity.vcd)
+POWER_RESULTS := $(POWER_WORKLOADS:%=$(POWER)/%/power.json)
+POWER_CHECK = python3 tests/power/power_ratios.py --window $(POWER_FROM_NS) $(POWER_TO_NS) \
+	--idle-limit $(POWER_IDLE_LIMIT) --one-carrier-limit $(POWER_ONE_CARRIER_LIMIT) \
+	--min-annotated $(POWER_MIN_ANNOTATED)
+
+.PHONY: power test-power
+
+# The layout may be rewritten while the runs go on, so its hash is taken
+# again at the end.
+power:
+	@$(MAKE) --no-print-directory -j$(POWER_JOBS) $(POWER_RESULTS)
+	@sha256sum --check --quiet $(POWER)/inputs.key || { echo "FAIL the layout changed during the run"; exit 1; }
+	$(POWER_CHECK) --report $(POWER)/report.txt \
+	  --full $(POWER)/workload --one-carrier $(POWER)/one_carrier --idle $(POWER)/idle
+
+# INPUTS
+# The layout's files are no prerequisites, or make would go on to rebuild
+# the flow. Their hash stands in for them.
+$(POWER)/inputs.key: FORCE
+	@mkdir -p $(@D)
+	@for file in $(POWER_NETLIST) $(POWER_DEF); do \
+	  [ -s $$file ] || { echo "FAIL cannot read $$file"; exit 1; }; done
+	@sha256sum $(POWER_NETLIST) $(POWER_DEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# CELL MODELS
+# From the typical Liberty files. The clock gate and the SRAM have models of
+# their own.
+$(POWER)/cells.v: $(POWER)/inputs.key tests/power/cell_models.py
+	cells=$$(grep -oE '^ [A-Za-z0-9_]+_ASAP7_75t_(R|L|SL) ' $(POWER_NETLIST) | grep -v '^ ICG' | sort -u | tr -d ' ' | tr '\n' ' '); \
+	  TMPDIR=/tmp yosys -q -l $(POWER)/cells.log -p "read_liberty -ignore_miss_func $(TYPICAL_CELL_LIBS); \
+	  select -set used $$cells; delete @used %n; opt_merge; opt_clean -purge; \
+	  write_verilog -noattr $(POWER)/liberty_cells.v" > /dev/null
+	python3 tests/power/cell_models.py $(POWER)/liberty_cells.v $(POWER_NETLIST) > $@.new
+	mv $@.new $@
+
+# ACTIVITY
+$(POWER_ACTIVITY): $(POWER)/%/activity.vcd: $(POWER)/cells.v $(BENCH_FILES) $(wildcard tb/*.svh) \
+		tests/power/power_dump.sv tests/power/power.mk
+	rm -f $@ $(@D)/dump.vcd
+	$(call simulate_activity,$(@D)/sim.log,mieres_pbd_tb power_dump,$(BENCH_INCLUDES),\
+	  $(POWER)/cells.v $(CELL_MODELS) tb/models/fakeram_256x64.sv $(POWER_NETLIST) $(BENCH_FILES) \
+	  tests/power/power_dump.sv,+test=$* +power_vcd=$(@D)/dump.vcd \
+	  +power_from_ns=$(POWER_FROM_NS) +power_to_ns=$(POWER_TO_NS))
+	@grep -q "^POWER WINDOW $(POWER_FROM_NS) ns to $(POWER_TO_NS) ns" $(@D)/sim.log \
+	  || { echo "FAIL $*: the run ended inside the power window"; exit 1; }
+	@grep -q '^\$$dumpoff' $(@D)/dump.vcd || { echo "FAIL $*: the dump was not closed"; exit 1; }
+	sed '/^\$$dumpoff/,$$d' $(@D)/dump.vcd > $@.new
+	mv $@.new $@
+	rm $(@D)/dump.vcd
+
+# POWER ANALYSIS
+$(POWER_RESULTS): $(POWER)/%/power.json: $(POWER)/%/activity.vcd scripts/power_report.tcl $(SDC)
+	rm -f $@ $(@D)/sram.json $(@D)/annotation.txt $(@D)/power.rpt
+	POWER_LEFS="$(LEFS)" POWER_LIBS="$(TYPICAL_LIBS)" POWER_DEF=$(POWER_DEF) POWER_SDC=$(SDC) \
+	  POWER_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules POWER_VCD=$< POWER_SCOPE=mieres_pbd_tb/dut \
+	  POWER_OUT=$(@D) openroad -exit -no_splash -no_init -threads 1 scripts/power_report.tcl \
+	  > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; rm -f $@; exit 1; }
+
+# CHECKS OF THE CHECK
+# With the results of full load and idle swapped, idle must fail at a ratio
+# above 100%, which no real run can give. A missing activity file must stop
+# the analysis before it reads anything.
+POWER_CASES := $(POWER)/cases
+test-power:
+	@$(MAKE) --no-print-directory -j$(POWER_JOBS) $(POWER_RESULTS)
+	mkdir -p $(POWER_CASES)
+	! $(POWER_CHECK) --report $(POWER_CASES)/swapped.txt \
+	  --full $(POWER)/idle --one-carrier $(POWER)/one_carrier --idle $(POWER)/workload \
+	  > $(POWER_CASES)/swapped.log 2>&1
+	grep -E "^FAIL idle is [1-9][0-9]{2,}\.[0-9]% of full load, above [0-9]+%" $(POWER_CASES)/swapped.log
+	! POWER_LEFS="$(LEFS)" POWER_LIBS="$(TYPICAL_LIBS)" POWER_DEF=$(POWER_DEF) POWER_SDC=$(SDC) \
+	  POWER_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules POWER_VCD=$(POWER_CASES)/missing.vcd \
+	  POWER_SCOPE=mieres_pbd_tb/dut POWER_OUT=$(POWER_CASES)/missing \
+	  openroad -exit -no_splash -no_init -threads 1 scripts/power_report.tcl > $(POWER_CASES)/missing.log 2>&1
+	grep "^FAIL cannot read $(POWER_CASES)/missing.vcd" $(POWER_CASES)/missing.log
