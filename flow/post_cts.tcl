@@ -8,16 +8,16 @@ read_sdc $::env(PBD_SDC)
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own below its macro, fed from a net of
-# the tree above the leaves of its own macro-side registers, so that it is
-# clocked ahead of them and their clock to output covers the SRAM's 50 ps
-# hold (specification, "SRAM paths") in place of hold buffers on the 74
-# inputs of each SRAM. The clock pin sits at the top of the macro, about
-# 44 um above the nearest row, and that wire costs about 35 ps at FF; so the
-# feed starts two levels above the leaf and moves a level up while the SRAM's
-# early arrival is less than 25 ps ahead of the mean of its
-# registers. Hung straight on a tree net instead, the pin and its wire slowed
-# that net to 190 ps of slew and clocked the SRAM 50 ps after its registers.
+# Each SRAM gets a clock buffer of its own below its macro, fed from the free
+# part of the tree above its macro-side registers, so that it is clocked ahead
+# of them and their clock to output covers the SRAM's 50 ps hold
+# (specification, "SRAM paths") in place of hold buffers on its 74 inputs.
+# The clock pin sits at the top of the macro, about 44 um above the nearest
+# row, and that wire costs about 35 ps at FF. So the feed starts at the input
+# of the registers' clock gate and moves a level up while the SRAM's early
+# arrival is less than 25 ps ahead of the mean of its registers. Hung straight
+# on a tree net instead, the pin and its wire slowed that net to 190 ps of
+# slew and clocked the SRAM 50 ps after its registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -61,11 +61,42 @@ proc pbd_tree_buffer {net} {
     return ""
 }
 
+# The net of the free tree nearest a register: the input of its clock gate,
+# or the input of its leaf buffer where it has no gate. An SRAM must never
+# hang below a gate, which would pass only the edges of its own enable.
+proc pbd_free_net {net} {
+    set first $net
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [[$driver findITerm CLK] getNet]
+        }
+        if {![string match BUF* $master]} {
+            utl::error FLW 733 "clock net [$net getName] is driven by a $master"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    set leaf [pbd_tree_buffer $first]
+    if {$leaf eq ""} {
+        return $first
+    }
+    return [[$leaf findITerm A] getNet]
+}
+
 foreach entry $::pbd_srams {
     lassign $entry name root
     set sram [$block findInst $name]
-    # Leaf buffers of the registers that drive the SRAM's inputs, by count.
-    set leaves [dict create]
+    # Free nets above the registers that drive the SRAM's inputs, by count.
+    set feeds [dict create]
     set registers {}
     foreach iterm [$sram getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
@@ -74,23 +105,14 @@ foreach entry $::pbd_srams {
         set register [pbd_source_register $net]
         if {$register eq ""} continue
         lappend registers [$register getName]
-        set leaf [pbd_tree_buffer [[$register findITerm CLK] getNet]]
-        if {$leaf ne ""} {
-            dict incr leaves [$leaf getName]
-        }
+        dict incr feeds [[pbd_free_net [[$register findITerm CLK] getNet]] getName]
     }
     set ::pbd_sram_registers($name) $registers
-    if {[dict size $leaves] == 0} {
-        utl::error FLW 731 "no macro-side register of SRAM $name hangs on a tree buffer"
+    if {[dict size $feeds] == 0} {
+        utl::error FLW 731 "no macro-side register found for SRAM $name"
     }
-    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
-    set source [[[$block findInst $best] findITerm A] getNet]
-    set levels 1
-    set parent [pbd_tree_buffer $source]
-    if {$parent ne ""} {
-        set source [[$parent findITerm A] getNet]
-        set levels 2
-    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $feeds] 0]
+    set source [$block findNet $best]
     # The buffer and its net.
     regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} $name] _ tag
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram${tag}"]
@@ -108,8 +130,8 @@ foreach entry $::pbd_srams {
     set x [expr {[$box xMin] < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] : [$macro xMax] - round(1.0 * $dbu)}]
     $buffer setLocation $x [expr {[$macro yMin] - round(2.5 * $dbu)}]
     $buffer setPlacementStatus PLACED
-    puts [format "SRAM %s: clock buffer %s fed from %s, %d levels above leaf %s of %d of its registers" \
-        $name [$buffer getName] [$source getName] $levels $best [dict get $leaves $best]]
+    puts [format "SRAM %s: clock buffer %s fed from %s, above %d of its %d registers" \
+        $name [$buffer getName] [$source getName] [dict get $feeds $best] [llength $registers]]
 }
 global_connect
 detailed_placement
@@ -144,6 +166,18 @@ foreach round {1 2 3} {
     }
     if {$moved == 0} break
 }
+# No gate may lie between the clock port and an SRAM.
+foreach entry $::pbd_srams {
+    regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} [lindex $entry 0] ] _ tag
+    set net [[[$block findInst "clkbuf_sram${tag}"] findITerm A] getNet]
+    while {[set driver [pbd_tree_buffer $net]] ne ""} {
+        set net [[$driver findITerm A] getNet]
+    }
+    if {[llength [$net getBTerms]] == 0} {
+        utl::error FLW 734 "SRAM [lindex $entry 0] is clocked through [$net getName], not from the clock port"
+    }
+}
+
 # Repairs leave these buffers and nets as they are.
 foreach entry $::pbd_srams {
     regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} [lindex $entry 0] ] _ tag
