@@ -644,10 +644,13 @@ straps, and a third to the mesh and the via stacks.
 * An M5 strap (0.12 um, 3.9 ohm/um) between two M6 straps carries the current
   of 10.8 x 10.8 um, 0.36 mA, with a worst drop of 0.36 mA x 42 ohm / 8 =
   1.9 mV, or 3.8 mV in the lane band.
-* A macro is crossed by one or two M5 straps of each net. With one, a 10.8 um
-  strap segment over it carries 4.3 mA x 10.8 / 42 = 1.1 mA, a drop of about
-  5.8 mV. This is the tightest place, and if the static analysis confirms it,
-  the M5 pitch over the macro row is halved.
+* A macro is crossed by one or two M5 straps of each net at the core pitch.
+  The static analysis of the first routed layout confirmed that this is the
+  tightest place: 28 mV (4.0%) at the centre of an SRAM, carried by one strap's
+  few vias to M6 and the macro's own M4 pins. The SRAM grid therefore has its
+  own M5 straps, 0.312 um wide at a 3.6 um pitch (four or five of each net per
+  macro), with vias to the M6 straps above. The worst drop is then 14.8 mV
+  (2.1%).
 * M8 runs over the M6 straps at 10.8 um and M9 at 21.6 um, 1.6 um wide.
 
 The resistances above are the platform's extraction figures. The static
@@ -704,8 +707,9 @@ enable is ``scan_en``.
 =================== ============================================ ==========================================
 Gate                Behind it                                    Open while
 =================== ============================================ ==========================================
-detector            Gold generators, correlators, sums           a beat waits, the Gold skip runs, or the
-                                                                 sums drain into the descriptor
+detector            Gold generators, correlators, sums           a beat waits in IDLE or BURST, the Gold
+                                                                 skip runs, the sums drain, or a finished
+                                                                 burst can push its descriptor
 lane half (two)     operand, read data and sum registers of      a word operation is waiting or in the
                     half of the lanes                            pipeline
 written-word map    the slot's 256-bit map (one per slot)        the map is cleared, or an operation for
@@ -717,7 +721,17 @@ address generator   placement state and operation register       a plan or a bea
 read-out            scheduling and output stage, read-out data   a read-out starts, streams or ends
                     register
 manager registers   configuration shadow, counters, snapshot     a copy, a counted event or a snapshot
+SRAM inputs (two    address and write enable, or write data,     the macro is accessed, or written, in the
+per macro)          of one macro                                 next cycle
+LLR beat entry      one entry of the address generator's         the entry is written (``llr_ready`` and
+(three)             three-beat buffer                            its write pointer)
+DMRS skid entry     one entry of the detector's two-beat skid    the port takes a beat into the entry
+(two)               buffer
 =================== ============================================ ==========================================
+
+The last three rows came after the first power report, which found 1,240
+flops of the SRAM input stage and the two beat buffers clocked in every cycle.
+At idle they and their clock leaves took about 1.5 mW of the 3.6 mW.
 
 The lane's multiplier operands are loaded only with a word operation, and are
 held while the operation is applied to each slot and while the lane is idle. An
@@ -796,15 +810,28 @@ address generator                   5,000           3,846
 DMRS detector                       7,000           6,988
 read-out                            3,000           2,547
 manager and registers               4,000           5,675
-clock tree, hold and repair         8,000           not built yet
-whole design, LANES = 16            48,000          34,631 (38,107 placed)
+clock tree, hold and repair         8,000           about 2,800 (1,491 hold
+                                                    buffers)
+whole design, LANES = 16            48,000          34,631 (38,107 placed,
+                                                    40,710 routed)
 whole design, LANES = 8             about 43,000    32,096 (34,790 placed)
 =================================== =============== ===========================
 
-LANES is 16. The design is about 12,000 cells below the plan's 50,000, and the
-corrected planned size is 42,000 to 45,000 cells after the clock tree, hold
-repair and routing.
+LANES is 16. The design is about 12,000 cells below the plan's 50,000. Routed,
+it has 40,710 cells without fill and taps, below the corrected plan of 42,000
+to 45,000, because the tree, hold and repair cells came to about 2,800
+instead of 8,000. The SRAMs, clocked ahead of their registers, needed few
+hold buffers of their own.
 
 At LANES = 8 the lane arithmetic halves, but the pipeline still holds whole
 words, so the combiner drops by only about 3,200 cells. The design has about
 7,400 flops (7,437 in the synthesized netlist at LANES = 16).
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. At that
+point the routed layout met every sign-off check but the run record, coverage
+stood at 99.6% of lines and 99.0% of branches, and no run asked for an RTL
+change. Later RTL changes need a reason from a report, a review or a failing
+test, given in the commit message. Coverage runs in CI from the freeze on.

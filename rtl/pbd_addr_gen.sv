@@ -67,7 +67,16 @@ module pbd_addr_gen (
   assign llr_ready = ready_q;
 
   for (genvar e = 0; e < 3; e++) begin : gen_entry
-    always_ff @(posedge clk) begin
+    logic entry_clk;
+
+    pbd_icg u_icg (
+      .clk     (clk),
+      .en      (gate_open | (ready_q & write_ptr[e])),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (ready_q && write_ptr[e]) begin
         beat_data[e] <= llr_data;
         beat_sop[e] <= llr_sop;

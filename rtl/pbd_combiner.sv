@@ -302,6 +302,8 @@ module pbd_combiner #(
   ) u_slot_mem (
     .clk         (clk),
     .rst_n       (rst_n),
+    .gate_open   (gate_open),
+    .scan_en     (scan_en),
     .write_valid (stage_valid[4]),
     .write_slot  (stage_slot[4]),
     .write_word  (stage_word[4]),

@@ -50,9 +50,9 @@ module pbd_dmrs_det (
   logic              drained;
   logic              desc_push;
 
-  logic [1:0][127:0] skid_data;
-  logic [1:0]        skid_sop;
-  logic [1:0]        skid_eop;
+  logic [127:0]      skid_data [2];
+  logic              skid_sop [2];
+  logic              skid_eop [2];
   logic [1:0]        skid_count;
   logic [1:0]        skid_count_next;
   logic              skid_write;
@@ -148,11 +148,22 @@ module pbd_dmrs_det (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_take) begin
-      skid_data[skid_write] <= dmrs_data;
-      skid_sop[skid_write] <= dmrs_sop;
-      skid_eop[skid_write] <= dmrs_eop;
+  for (genvar e = 0; e < 2; e++) begin : gen_skid
+    logic entry_clk;
+
+    pbd_icg u_icg (
+      .clk     (clk),
+      .en      (gate_open | (port_take & (skid_write == 1'(e)))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (port_take && skid_write == 1'(e)) begin
+        skid_data[e] <= dmrs_data;
+        skid_sop[e] <= dmrs_sop;
+        skid_eop[e] <= dmrs_eop;
+      end
     end
   end
 
@@ -457,10 +468,18 @@ module pbd_dmrs_det (
   assign desc_bad = desc_entry[0];
 
   // CLOCK GATE
+  // A finished burst may wait in ENDING for the manager to take a descriptor,
+  // and a new header may wait behind it. Nothing moves then, so the gate stays
+  // shut until the spare entry frees.
+
+  logic core_active;
+
+  assign core_active = (head_valid && (state == IDLE || state == BURST)) || state == ADVANCE
+                    || (state == ENDING && !spare_valid) || !drained;
 
   pbd_icg u_icg (
     .clk     (clk),
-    .en      (head_valid || state == ADVANCE || state == ENDING || !drained || gate_open),
+    .en      (core_active || gate_open),
     .test_en (scan_en),
     .gclk    (core_clk)
   );

@@ -4,6 +4,8 @@ module pbd_slot_mem #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               gate_open,
+  input  logic               scan_en,
 
   // combine write, presented in the next cycle
   input  logic               write_valid,
@@ -100,23 +102,27 @@ module pbd_slot_mem #(
     assign wdata_hi = write_data[LANES*8-1 -: 64];
 
     pbd_sram_256x64 u_lo (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .access (write_lo[b] | read_go_lo[b] | ro_go[b]),
-      .write  (write_lo[b]),
-      .addr   (addr_lo),
-      .wdata  (wdata_lo),
-      .rdata  (rdata_lo[b])
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .gate_open (gate_open),
+      .scan_en   (scan_en),
+      .access    (write_lo[b] | read_go_lo[b] | ro_go[b]),
+      .write     (write_lo[b]),
+      .addr      (addr_lo),
+      .wdata     (wdata_lo),
+      .rdata     (rdata_lo[b])
     );
 
     pbd_sram_256x64 u_hi (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .access (write_hi[b] | read_go_hi[b] | ro_go[b]),
-      .write  (write_hi[b]),
-      .addr   (addr_hi),
-      .wdata  (wdata_hi),
-      .rdata  (rdata_hi[b])
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .gate_open (gate_open),
+      .scan_en   (scan_en),
+      .access    (write_hi[b] | read_go_hi[b] | ro_go[b]),
+      .write     (write_hi[b]),
+      .addr      (addr_hi),
+      .wdata     (wdata_hi),
+      .rdata     (rdata_hi[b])
     );
   end
 

@@ -2,6 +2,8 @@
 module pbd_sram_256x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_open,
+  input  logic        scan_en,
   input  logic        access,     // the macro is used in the next cycle
   input  logic        write,
   input  logic [7:0]  addr,
@@ -22,14 +24,32 @@ module pbd_sram_256x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CLOCK GATES
+  logic access_clk;
+  logic write_clk;
+
+  pbd_icg u_icg_access (
+    .clk     (clk),
+    .en      (gate_open | access),
+    .test_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  pbd_icg u_icg_write (
+    .clk     (clk),
+    .en      (gate_open | (access & write)),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (access) begin
       we_q <= write;
       addr_q <= addr;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (access && write) begin
       wdata_q <= wdata;
     end
