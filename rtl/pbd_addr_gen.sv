@@ -76,13 +76,23 @@ module pbd_addr_gen (
       .gclk    (entry_clk)
     );
 
+    // Each entry is a register of its own on its own gated clock, and the
+    // buffer arrays are wires over them.
+    logic [127:0] data;
+    logic         sop;
+    logic         eop;
+
     always_ff @(posedge entry_clk) begin
       if (ready_q && write_ptr[e]) begin
-        beat_data[e] <= llr_data;
-        beat_sop[e] <= llr_sop;
-        beat_eop[e] <= llr_eop;
+        data <= llr_data;
+        sop <= llr_sop;
+        eop <= llr_eop;
       end
     end
+
+    assign beat_data[e] = data;
+    assign beat_sop[e] = sop;
+    assign beat_eop[e] = eop;
   end
 
   // Pointers are one-hot over the three entries.

@@ -158,13 +158,23 @@ module pbd_dmrs_det (
       .gclk    (entry_clk)
     );
 
+    // As in the address generator's beat buffer, each entry is a register
+    // of its own, and the skid arrays are wires over them.
+    logic [127:0] data;
+    logic         sop;
+    logic         eop;
+
     always_ff @(posedge entry_clk) begin
       if (port_take && skid_write == 1'(e)) begin
-        skid_data[e] <= dmrs_data;
-        skid_sop[e] <= dmrs_sop;
-        skid_eop[e] <= dmrs_eop;
+        data <= dmrs_data;
+        sop <= dmrs_sop;
+        eop <= dmrs_eop;
       end
     end
+
+    assign skid_data[e] = data;
+    assign skid_sop[e] = sop;
+    assign skid_eop[e] = eop;
   end
 
   // BURST CONTROL
