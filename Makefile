@@ -132,13 +132,15 @@ $(PLACE_NETLIST): $(PLACE_DEF)
 $(RESULTS)/3_place.odb: $(PLACE_DEF)
 
 # CLOCK TREES
-# The clock report exits with 3 where a port register is too far from its
-# clock's mean arrival; the stage keeps going, and check-clocks fails on it.
+# The clock report ends with RESULT PASS or RESULT FAIL, the latter where a
+# port register is too far from its clock's mean arrival. The stages keep
+# going on a FAIL, and check-clocks fails on it.
 define run_clocks
+	rm -f $(2)/clocks.txt
 	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/report_clocks.tcl) CLOCKS_STAGE=$(1) CLOCKS_OUT=$(abspath $(2)) \
-	  CLOCKS_LIMIT=$(3) > $(2)/clocks.log 2>&1; status=$$?; \
-	  [ $$status -eq 0 ] || [ $$status -eq 3 ] || { tail -20 $(2)/clocks.log; exit 1; }; \
-	  cat $(2)/clocks.txt
+	  CLOCKS_LIMIT=$(3) > $(2)/clocks.log 2>&1 || { tail -20 $(2)/clocks.log; exit 1; }
+	grep -q "^RESULT \(PASS\|FAIL\)" $(2)/clocks.txt || { echo "FAIL the clock report did not finish"; exit 1; }
+	cat $(2)/clocks.txt
 endef
 define report_clocks
 	$(call run_clocks,$(1),$(2),$(CLOCKS_LIMIT))
@@ -200,11 +202,13 @@ views: $(FINAL_GDS)
 # The routed clock trees against the port limit, and the same report with a
 # limit of 1 ps, which it must refuse.
 check-clocks: $(FINAL_GDS)
-	$(call run_clocks,6_final,$(FINAL),$(CLOCKS_LIMIT)); exit $$status
+	$(call run_clocks,6_final,$(FINAL),$(CLOCKS_LIMIT))
+	grep -q "^RESULT PASS" $(FINAL)/clocks.txt
 
 test-clocks: $(FINAL_GDS)
 	mkdir -p $(FINAL)/tight
-	$(call run_clocks,6_final,$(FINAL)/tight,1); [ $$status -eq 3 ] || { echo "FAIL a 1 ps limit passed"; exit 1; }
+	$(call run_clocks,6_final,$(FINAL)/tight,1)
+	grep -q "^RESULT FAIL" $(FINAL)/tight/clocks.txt
 	grep "^FAIL clk: .* port register arrivals lie over 1 ps" $(FINAL)/tight/clocks.txt
 
 # UNIT BENCHES

@@ -1,5 +1,6 @@
-# Exits with 3 where a port register lies further than CLOCKS_LIMIT (ps) from
-# its clock's mean arrival, or where nothing is found to judge.
+# The last line is RESULT FAIL where a port register lies further than
+# CLOCKS_LIMIT (ps) from its clock's mean arrival, or where nothing is found
+# to judge, and RESULT PASS otherwise. A run without it did not finish.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(CLOCKS_STAGE)
 load_design $stage.odb $stage.sdc
@@ -146,7 +147,5 @@ if {[dict size $port_regs] == 0} {
 say ""
 report_clock_skew -digits 1 > $::env(CLOCKS_OUT)/skew.txt
 report_clock_skew -hold -digits 1 >> $::env(CLOCKS_OUT)/skew.txt
+say [expr {$failures > 0 ? "RESULT FAIL" : "RESULT PASS"}]
 close $out
-if {$failures > 0} {
-    exit 3
-}
