@@ -13,4 +13,4 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-save_image -resolution 0.15 $::env(PICTURE)
+save_image -resolution 0.22 $::env(PICTURE)
