@@ -121,9 +121,10 @@ run prints when the case holds. Flow checks are make targets.
      - medium
      - The three power workloads share {0,2,3,1}, K = 4 and one status
        pattern, and the ratios are stated for that configuration.
-     - the three-workload power report from routed parasitics, not run
-       yet; the workloads are ``+test=workload``, ``+test=one_carrier`` and
-       ``+test=idle``
+     - the three-workload power report from routed parasitics
+       (``make power``) on ``+test=workload``, ``+test=one_carrier`` and
+       ``+test=idle``: idle 10.0% and one carrier 35.8% of full load (run
+       W4)
    * - DR-13
      - Event counters in the fabric domain, fed by pulse synchronizers, pass
        one event per 8 ns. Nine stray statuses in a row count as one.

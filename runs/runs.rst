@@ -17,6 +17,11 @@ P1    working copy  placement 37,738     +0.8     0        -2.4       n/a    n/a
 P2    working copy  placement 37,943     +21.2    0        -1.6       n/a    n/a      n/a         ``placement.rst``
 P3    0f16da7       placement 38,107     +1.3     0        -1.5       n/a    n/a      10,499 (s)  ``placement.rst``
 P4    8b26db5       placement 37,946     +2.9     0        -1.8       n/a    n/a      10,464 (s)  ``placement.rst``
+R1    working copy  routing   n/a        n/a      n/a      n/a        0      3        n/a         ``routed.rst``
+F1    working copy  sign-off  40,710     +23.9    0        +10.7      0      0        6,019       ``routed.rst``
+F2    6008cf8       sign-off  40,768     +33.1    0        +9.4       0      0        6,019       ``routed.rst``
+F3    f9b83a8       sign-off  39,775     +22.1    0        +8.6       0      0        5,938       ``routed.rst``
+F4    d2d076b       sign-off  40,901     +27.7    0        +9.3       0      0        6,036       ``routed.rst``
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -27,8 +32,18 @@ Run   Source        Check                            Record
 M1    0f16da7       mutants: 2 runs fail unmutated   ``mutants_baseline.rst``
 M2    7a0cf0f       mutants: pass, 6 survivors       ``mutants_baseline.rst``
 M3    b3191ba       mutants: pass, 5 survivors       ``mutants_baseline.rst``
+F1    working copy  whole: fail on IR drop (4.0%)    ``routed.rst``
+F2    6008cf8       whole: SIGNOFF PASS              ``routed.rst``
+W1    6d6d1a8       power ratios: 20.1%, 47.9%, fail ``power.rst``
+W2    working copy  power ratios: 9.2%, 40.9%, fail  ``power.rst``
+W3    f9b83a8       power ratios: 10.2%, 35.9%       ``power.rst``
+F3    f9b83a8       whole: rtl check error           ``routed.rst``
+F4    d2d076b       whole: SIGNOFF PASS              ``routed.rst``
+W4    d2d076b       power ratios: 10.0%, 35.8%       ``power.rst``
 ===== ============= ================================ =========================
 
 S1 slacks are the synthesis estimate with wires by fan-out, before any
-repair. "(s)" marks the synthesized area of that run, which is the figure the
+repair. From F1 on, slacks are the sign-off command's, with extracted
+parasitics, setup in ``func`` at SS and hold at FF, and the area is its cell
+area without fill and taps. "(s)" marks the synthesized area of that run, which is the figure the
 53% starting utilization is taken from.
