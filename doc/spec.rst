@@ -830,8 +830,11 @@ words, so the combiner drops by only about 3,200 cells. The design has about
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that declares it in the README. At that
-point the routed layout met every sign-off check but the run record, coverage
-stood at 99.6% of lines and 99.0% of branches, and no run asked for an RTL
-change. Later RTL changes need a reason from a report, a review or a failing
-test, given in the commit message. Coverage runs in CI from the freeze on.
+The RTL is frozen from the commit that declares it in the README. The last
+changes before it came from the first power report (the gates of the SRAM
+input stage and the beat buffers, and the detector's gate) and from a
+sign-off run whose RTL reading could not map the gated buffers. At the freeze
+the routed layout passed the whole sign-off (run F4), coverage stood at 99.6%
+of lines and 99.0% of branches, and the power ratios were 10.0% and 35.8%.
+Later RTL changes need a reason from a report, a review or a failing test,
+given in the commit message. Coverage runs in CI from the freeze on.
