@@ -257,7 +257,8 @@ check-floorplan: $(PLACE_DEF)
 	  status=$$?; grep -v "^ok" $(B)/check_floorplan.log | tail -20; exit $$status
 
 # The check must refuse settings that route signals on the supply layers, a
-# setting it cannot read, and a layout that is missing.
+# setting it cannot read, a layout that is missing, one with most cells in
+# SLVT, and one with two south pins swapped.
 test-check: $(PLACE_DEF)
 	! CHECK_CONFIG=tests/cases/routing_on_m9.mk CHECK_DEF=$(PLACE_DEF) CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_layers.log 2>&1
 	grep -q "^FAIL signals end on M7" $(B)/test_layers.log
@@ -268,6 +269,9 @@ test-check: $(PLACE_DEF)
 	sed 's/_ASAP7_75t_R + /_ASAP7_75t_SL + /' $(PLACE_DEF) > $(B)/slvt.def
 	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/slvt.def CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_slvt.log 2>&1
 	grep -q "^FAIL SLVT .*at most 28%" $(B)/test_slvt.log
+	sed 's/\bdmrs_valid\b/PINSWAP/g; s/\bllr_valid\b/dmrs_valid/g; s/\bPINSWAP\b/llr_valid/g' $(PLACE_DEF) > $(B)/pins.def
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/pins.def CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_pins.log 2>&1
+	grep -q "^FAIL llr_valid is out of order on the south edge" $(B)/test_pins.log
 
 # The same checks on the routed layout.
 check-layout: $(FINAL_DEF)
