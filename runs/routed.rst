@@ -99,6 +99,12 @@ lines, branches covered     99.6, 99.0 99.6, 99.0 99.6, 99.0 99.6, 99.0 90, 90
 verdict                     FAIL       PASS       FAIL       PASS
 =========================== ========== ========== ========== ========== ==========
 
+F5 is ``make signoff`` on a clean clone of commit dce8ecc: the flow rebuilt
+the layout from the RTL, the project's own checks passed, and the whole
+sign-off, with the record of F4, ended in SIGNOFF PASS (29 passed) after 20
+minutes.
+
 Not checked by these runs: the standard-cell power ratios of the three
-workloads, which the project's own power report gives, and the scan shift
-flush of the routed netlist, which ``make signoff`` runs.
+workloads, which the project's own power report gives (``runs/power.rst``),
+and the scan shift flush of the routed netlist, which ``make signoff`` runs
+and which passed in F5.

@@ -40,6 +40,7 @@ W3    f9b83a8       power ratios: 10.2%, 35.9%       ``power.rst``
 F3    f9b83a8       whole: rtl check error           ``routed.rst``
 F4    d2d076b       whole: SIGNOFF PASS              ``routed.rst``
 W4    d2d076b       power ratios: 10.0%, 35.8%       ``power.rst``
+F5    dce8ecc       make signoff, clean clone: PASS  ``routed.rst``
 ===== ============= ================================ =========================
 
 S1 slacks are the synthesis estimate with wires by fan-out, before any
