@@ -251,31 +251,38 @@ early: $(PLACE_DEF)
 equiv: $(PLACE_NETLIST)
 	$(call equivalence,$(PLACE_NETLIST),$(SYNTH)/stages,$(B)/equivalence)
 
-CHECK = openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+CHECK = CHECK_LEFS="$(LEFS)" CHECK_NETLIST=$${CHECK_NETLIST:-$(SYNTH_NETLIST)} \
+	openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 check-floorplan: $(PLACE_DEF)
-	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/check_floorplan.log 2>&1; \
+	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/check_floorplan.log 2>&1; \
 	  status=$$?; grep -v "^ok" $(B)/check_floorplan.log | tail -20; exit $$status
 
 # The check must refuse settings that route signals on the supply layers, a
 # setting it cannot read, a layout that is missing, one with most cells in
-# SLVT, and one with two south pins swapped.
+# SLVT, one with two south pins swapped, and a netlist grown by 2,000 flops,
+# which no longer fits the frozen outline.
 test-check: $(PLACE_DEF)
-	! CHECK_CONFIG=tests/cases/routing_on_m9.mk CHECK_DEF=$(PLACE_DEF) CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_layers.log 2>&1
+	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M9/' $(CONFIG) > $(B)/routing_on_m9.mk
+	! CHECK_CONFIG=$(B)/routing_on_m9.mk CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/test_layers.log 2>&1
 	grep -q "^FAIL signals end on M7" $(B)/test_layers.log
-	! CHECK_CONFIG=tests/cases/setting_without_value.mk CHECK_DEF=$(PLACE_DEF) CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_setting.log 2>&1
+	! CHECK_CONFIG=tests/cases/setting_without_value.mk CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/test_setting.log 2>&1
 	grep -q "^FAIL .*cannot read 'export MAX_ROUTING_LAYER M7'" $(B)/test_setting.log
-	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/missing.def CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_missing.log 2>&1
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/missing.def $(CHECK) > $(B)/test_missing.log 2>&1
 	grep -q "^FAIL cannot read $(B)/missing.def" $(B)/test_missing.log
 	sed 's/_ASAP7_75t_R + /_ASAP7_75t_SL + /' $(PLACE_DEF) > $(B)/slvt.def
-	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/slvt.def CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_slvt.log 2>&1
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/slvt.def $(CHECK) > $(B)/test_slvt.log 2>&1
 	grep -q "^FAIL SLVT .*at most 28%" $(B)/test_slvt.log
 	sed 's/\bdmrs_valid\b/PINSWAP/g; s/\bllr_valid\b/dmrs_valid/g; s/\bPINSWAP\b/llr_valid/g' $(PLACE_DEF) > $(B)/pins.def
-	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/pins.def CHECK_LEFS="$(LEFS)" $(CHECK) > $(B)/test_pins.log 2>&1
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/pins.def $(CHECK) > $(B)/test_pins.log 2>&1
 	grep -q "^FAIL llr_valid is out of order on the south edge" $(B)/test_pins.log
+	awk '/^endmodule/ { for (i = 0; i < 2000; i++) printf "  DFFHQNx1_ASAP7_75t_R grown_%d ( );\n", i } { print }' \
+	  $(SYNTH_NETLIST) > $(B)/grown.v
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(B)/grown.v $(CHECK) > $(B)/test_grown.log 2>&1
+	grep -q "^FAIL starting utilization .*53% +/- 2" $(B)/test_grown.log
 
 # The same checks on the routed layout.
 check-layout: $(FINAL_DEF)
-	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) CHECK_LEFS="$(LEFS)" $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
+	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
 	  status=$$?; grep -v "^ok" $(FINAL)/check_layout.log | tail -20; exit $$status
 
 # SCAN FLUSH

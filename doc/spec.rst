@@ -485,6 +485,24 @@ against DFFHQNx1), and about 8,000 tree, hold and repair cells add roughly
 800 um2. The placed utilization should then be near
 (4,500 + 437 + 800 + 5,619) / 19,092 = 59%.
 
+The outline was frozen with the RTL, from the netlist of the frozen RTL, so
+that pins, SRAM row and die stay put through later netlists and tool versions.
+
+* Frozen netlist: 10,574 um2 of cells and macros (35,118 cells).
+* Core area at 53%: 10,574 / 0.53 = 19,951 um2, or 172.99 x 115.33 um at 3:2.
+* Die: that core plus 3.24 um at each side and 2.16 um at top and bottom,
+  179.465 x 119.649 um (21,473 um2).
+* Core: rounded inward to whole sites and rows, 3,203 sites of 0.054 um and
+  427 rows of 0.27 um, from (3.24, 2.16) to (176.202, 117.45) um, which is
+  19,941 um2 and a starting utilization of 53.03%.
+
+The flow takes these two boxes as they stand. The floorplan check computes
+the starting utilization of the current netlist in the frozen core and fails
+outside 51% to 55%. Below that band the block wastes area, and above it the
+placed utilization would pass about 62%, beyond what we have routed (58.6%
+routed from 53%). A netlist outside the band means the outline must be planned
+again with the chip.
+
 Macro row
 ~~~~~~~~~
 

@@ -25,10 +25,10 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE_CELLS
 
 # FLOORPLAN
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.6667
-# Side margins half as wide again as top and bottom keep the die at 3:2 too.
-export CORE_MARGIN = 2.16 2.16 3.24 3.24
+# The outline was frozen with the RTL (specification, "Outline"), so that a
+# later netlist keeps the die, the pins and the SRAM row where they are.
+export DIE_AREA = 0 0 179.465 119.649
+export CORE_AREA = 3.24 2.16 176.202 117.45
 # Pins are placed in the floorplan step. With this hook set, the flow's own
 # pin placer leaves them there.
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl

@@ -24,12 +24,12 @@ proc stop {message} {
 }
 
 # INPUTS
-foreach name {CHECK_CONFIG CHECK_DEF CHECK_LEFS} {
+foreach name {CHECK_CONFIG CHECK_DEF CHECK_LEFS CHECK_NETLIST} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
 }
-foreach file [concat $::env(CHECK_CONFIG) $::env(CHECK_DEF) $::env(CHECK_LEFS)] {
+foreach file [concat $::env(CHECK_CONFIG) $::env(CHECK_DEF) $::env(CHECK_LEFS) $::env(CHECK_NETLIST)] {
     if {![file readable $file]} {
         stop "cannot read $file"
     }
@@ -75,8 +75,14 @@ proc layer_index {name} {
 
 check {[setting MIN_ROUTING_LAYER] eq "M2"} "signals start on M2"
 check {[setting MAX_ROUTING_LAYER] eq "M7"} "signals end on M7 (set [setting MAX_ROUTING_LAYER])"
-check {[setting CORE_UTILIZATION] == 53} "starting utilization 53%"
-check {abs([setting CORE_ASPECT_RATIO] - 2.0 / 3) < 0.001} "core height two thirds of its width"
+# The frozen outline, in um
+set frozen_die {0 0 179.465 119.649}
+set frozen_core {3.24 2.16 176.202 117.45}
+proc same_box {setting box} {
+    expr {[llength $setting] == 4 && [tcl::mathop::+ {*}[lmap a $setting b $box {expr {abs($a - $b)}}]] < 1e-6}
+}
+check {[same_box [setting DIE_AREA] $frozen_die]} "die box is the frozen one ($frozen_die)"
+check {[same_box [setting CORE_AREA] $frozen_core]} "core box is the frozen one ($frozen_core)"
 check {[setting MACRO_HALO] == 2} "2 um SRAM halo"
 check {abs([setting MACRO_CHANNEL] - 5) <= 1} "SRAM pin channel of about 5 um"
 check {[layer_index [setting PIN_LAYER_SOUTH]] <= 6 && [layer_index [setting PIN_LAYER_WEST]] <= 6} "pins on signal layers"
@@ -94,23 +100,63 @@ if {$block eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-# The rows are cut under the SRAMs. The core's top is the last whole row
-# below the top margin, as the floorplan makes it.
-set rows [$block getCoreArea]
-set margin [setting CORE_MARGIN]
-set top_margin [expr {round([lindex $margin [expr {[llength $margin] == 4 ? 1 : 0}]] * $dbu)}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_count [expr {([$die yMax] - $top_margin - [$rows yMin]) / $row_height}]
-set core [odb::Rect]
-$core init [$rows xMin] [$rows yMin] [$rows xMax] [expr {[$rows yMin] + $row_count * $row_height}]
 proc um {value} {
     global dbu
     expr {double($value) / $dbu}
 }
+proc dbu_box {box} {
+    global dbu
+    lmap value $box {expr {round($value * $dbu)}}
+}
 
 # OUTLINE
+# The rows are cut under the SRAMs, so they give the core's bottom and sides
+# but not its top.
+lassign [dbu_box $frozen_die] die_x0 die_y0 die_x1 die_y1
+check {[$die xMin] == $die_x0 && [$die yMin] == $die_y0 && [$die xMax] == $die_x1 && [$die yMax] == $die_y1} \
+    [format "die %.3f x %.3f um as frozen" [um [$die dx]] [um [$die dy]]]
+set rows [$block getCoreArea]
+lassign [dbu_box $frozen_core] core_x0 core_y0 core_x1 core_y1
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+check {[$rows xMin] == $core_x0 && [$rows yMin] == $core_y0 && [$rows xMax] == $core_x1 && [$rows yMax] <= $core_y1
+    && ($core_y1 - $core_y0) % $row_height == 0} [format "rows fill the frozen core, %.3f um wide" [um [$rows dx]]]
+set core [odb::Rect]
+$core init $core_x0 $core_y0 $core_x1 $core_y1
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check {abs($ratio - 1.5) < 0.015} [format "die %.2f x %.2f um, 3:2 with the long side south" [um [$die dx]] [um [$die dy]]]
+
+# STARTING UTILIZATION
+# The synthesized netlist, SRAMs included, in the frozen core. The outline
+# holds while this stays within two points of 53%.
+set netlist [open $::env(CHECK_NETLIST)]
+set start_area 0.0
+set start_cells 0
+set unknown {}
+set module_count 0
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*module\s} $line]} {
+        incr module_count
+        continue
+    }
+    if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> cell]} continue
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+        dict set unknown $cell 1
+        continue
+    }
+    set start_area [expr {$start_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr start_cells
+}
+close $netlist
+if {[dict size $unknown]} {
+    stop "the netlist uses cells without LEF: [lrange [dict keys $unknown] 0 4]"
+}
+if {$module_count != 1 || $start_cells == 0} {
+    stop "$::env(CHECK_NETLIST) is not one flat module with cells"
+}
+set start_utilization [expr {100.0 * $start_area / ([um [$core dx]] * [um [$core dy]])}]
+check {abs($start_utilization - 53) <= 2} [format "starting utilization %.2f%% (%d cells, %.0f um2), 53%% +/- 2" \
+    $start_utilization $start_cells $start_area]
 
 # SRAMS
 set halo [expr {round([setting MACRO_HALO] * $dbu)}]
