@@ -24,18 +24,18 @@ included, comes straight from a flop.
 Clocks, resets and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-============== === ===== ======================================================
-Port           Dir Width Description
-============== === ===== ======================================================
-``clk``        in  1     compute clock, 1.125 GHz
-``rst_n``      in  1     compute reset, active low, asynchronous assertion
-``ahb_hclk``   in  1     fabric clock, 250 MHz, asynchronous to ``clk``
-``ahb_hresetn``in  1     fabric reset, active low, released synchronously
-``scan_en``    in  1     scan shift enable, also the clock gates' test enable
-``scan_mode``  in  1     test mode: holds resets inactive, opens clock gates
-``scan_in``    in  8     scan chain inputs (chains 0 to 6 ``clk``, 7 ``ahb_hclk``)
-``scan_out``   out 8     scan chain outputs, tied low in the RTL
-============== === ===== ======================================================
+================ === ===== ====================================================
+Port             Dir Width Description
+================ === ===== ====================================================
+``clk``          in  1     compute clock, 1.125 GHz
+``rst_n``        in  1     compute reset, active low, asynchronous assertion
+``ahb_hclk``     in  1     fabric clock, 250 MHz, asynchronous to ``clk``
+``ahb_hresetn``  in  1     fabric reset, active low, released synchronously
+``scan_en``      in  1     scan shift enable, also the clock gates' test enable
+``scan_mode``    in  1     test mode: holds resets inactive, opens clock gates
+``scan_in``      in  8     scan chain inputs (chains 0 to 6 ``clk``, 7 ``ahb_hclk``)
+``scan_out``     out 8     scan chain outputs, tied low in the RTL
+================ === ===== ====================================================
 
 DMRS stream (from the front end)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,6 +272,49 @@ wait. A chain whose last occasion (i = K - 1) has been read out and has had a
 failing status is closed. A status for a slot with none outstanding is dropped
 and counted as an error.
 
+Latencies
+---------
+
+Two latencies are fixed at ``LANES`` = 16. Each counts ``clk`` cycles from the
+cycle of a handshake, so an event with latency 5 falls in the fifth cycle after
+the handshake cycle.
+
+================================== ====================================== ======
+From                               To                                     Cycles
+================================== ====================================== ======
+the last LLR beat of an occasion   the first cycle in which word 0 of     16
+moves (``llr_eop``)                its read-out is offered
+                                   (``dec_valid`` with ``dec_sop``)
+a status is accepted, after which  ``llr_ready`` rises for the burst of   5
+its slot is free                   the start that waited for a slot
+================================== ====================================== ======
+
+The read-out latency holds when the occasion is alone in the block:
+
+* it is combined into one chain, and its burst has ceil(E / 16) beats,
+* its LLRs do not wrap (k0 + E <= Lcb), and those of its last beat fall in
+  one word, (k0 mod 16) + ((E - 1) mod 16) <= 15, which always holds for
+  k0 = 0,
+* ``llr_ready`` was low in each of the 128 cycles before the burst's first
+  beat moved, so the previous occasion's combine has ended,
+* when the last beat moves, every earlier read-out has ended or been cancelled
+  by a pass, and the slot's previous read-out has had its status,
+* no beat of another burst moves before word 0 is offered, so no combine uses
+  the read-out's bank pair.
+
+Word 0 is offered whatever the level of ``dec_ready``. Outside these
+conditions the figure depends on the traffic. Each word operation still queued
+behind the last beat adds a cycle (a last beat across a word boundary, a wrap,
+or a beat taken before its plan started), a read-out waits while a combine uses
+its bank pair, and at eight lanes a word operation takes two cycles.
+
+The start latency holds for every status after which its slot is free, a CRC
+pass included, when a permitted start waits for a free slot, its DMRS burst
+ended at least 32 cycles before the status, and ``llr_ready`` was low in each
+of the 128 cycles up to the status. The rise of ``llr_ready`` is the first sign
+of the start at the ports. The first beat of the waiting occasion's burst moves
+in that cycle if ``llr_valid`` is high.
+
 Outcomes where requests meet
 ----------------------------
 
@@ -296,6 +339,10 @@ counter snapshot against events   the snapshot holds the counts before the
                                   cycle in which it is taken
 configuration write against       the occasion in progress and its read-out
 an occasion in progress           keep the parameters they started with
+configuration copy against a      the new chain takes the configuration that
+start waiting for a slot          was held when its evaluation began, and a
+                                  copy that changed the carrier drops the
+                                  chain at the next evaluation
 two AHB writes, same register     the later one wins; each counts as a change
 ================================= ============================================
 
