@@ -32,9 +32,8 @@ if {$mode eq "func"} {
     # Functional mode: test mode off.
     set_case_analysis 0 [get_ports scan_mode]
 } elseif {$shift} {
-    # Shift mode: scan flops take scan_in and every clock gate is open.
-    set_case_analysis 1 [get_ports scan_en]
-    # Shift mode: test mode holds both synchronized resets inactive.
+    # Shift mode: test mode holds both synchronized resets inactive. Scan
+    # enable stays free, so that its tree is timed at the shift rate.
     set_case_analysis 1 [get_ports scan_mode]
 } else {
     # Test mode is static in both modes that are signed off, so the flow
@@ -104,16 +103,24 @@ set_input_delay {*}$compute -min 0 -add_delay $test_controls
 set_input_delay {*}$fabric -max $fabric_scan -add_delay $test_controls
 set_input_delay {*}$fabric -min 0 -add_delay $test_controls
 if {$mode eq "flow"} {
-    # With scan enable left free, its delay on one clock must not launch paths
-    # into the other domain. Both modes that are signed off hold it constant.
+    # Scan enable is timed across domains only in the shift mode, where both
+    # clocks have one period. Here the 889 and 4000 ps periods would pair
+    # unrelated edges.
     set_false_path -from [get_clocks ahb_hclk] -through [get_ports scan_en] -to [get_clocks clk]
     # As above, for the other clock.
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ahb_hclk]
-    # Scan enable moves only at the shift rate of 10 ns, eleven compute
-    # periods, so its paths get that time here and keep their hold check.
-    set_multicycle_path 11 -setup -from [get_ports scan_en]
+    # Scan enable moves only at the shift rate, and the shift mode signs its
+    # tree off with 6000 ps after the 4000 ps port budget. Seven compute
+    # periods less this mode's 444 ps budget give 5779 ps, a little tighter, so
+    # that repair builds the tree the shift mode checks.
+    set_multicycle_path 7 -setup -from [get_ports scan_en] -to [get_clocks clk]
     # Hold stays at the launch edge.
-    set_multicycle_path 10 -hold -from [get_ports scan_en]
+    set_multicycle_path 6 -hold -from [get_ports scan_en] -to [get_clocks clk]
+    # On the fabric clock, two periods less its 2000 ps budget give the same
+    # 6000 ps.
+    set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_clocks ahb_hclk]
+    # Hold stays at the launch edge.
+    set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_clocks ahb_hclk]
 }
 
 # RESETS

@@ -624,6 +624,7 @@ Ports                                          Clock      Outside      Left
                                                                        1,774 ps
 scan inputs and outputs, shift (10 ns)         both       4.0 ns       5,660 ps,
                                                                        5,584 ps
+``scan_en``, shift (10 ns)                     both       4.0 ns       5,660 ps
 ============================================== ========== ============ ==========
 
 Port budgets count from the mean clock arrival at the registers, so a port
@@ -807,6 +808,15 @@ about 600. At 10 ns a load takes about 7.7 us.
   buffer.
 * ``scan_mode`` holds both synchronized resets inactive and opens all clock
   gates, so capture clocks reach all flops.
+
+The ``shift`` mode holds only ``scan_mode`` (at 1) by case analysis.
+``scan_en`` is an input there, with the 4 ns shift budget on both clocks, so
+its tree to every SE pin and clock-gate test enable is signed off for setup at
+SS and hold at FF, and the change from shift to capture is timed. The ``func``
+mode holds ``scan_en`` at 0. The flow's own mode leaves ``scan_en`` free under
+a multicycle of seven compute periods (5,779 ps after its 444 ps budget) or two
+fabric periods (6,000 ps after 2 ns), no looser than the 6,000 ps that the
+shift mode allows, so that repair builds the tree that sign-off checks.
 
 Sizing
 ------
