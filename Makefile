@@ -22,6 +22,13 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
 	$(LIB_DIR)/fakeram_256x64.lib
+FAST_LIBS := $(foreach vt,LVT RVT SLVT, \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz) \
+	$(LIB_DIR)/fakeram_256x64.lib
 LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
 # The platform's list, and DFFHQx4, which has no scan twin.
@@ -37,7 +44,7 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-PHONY_LAYOUT := views cts route final check-layout check-clocks test-clocks signoff scan-flush-final
+PHONY_LAYOUT := views endpoints test-endpoints cts route final check-layout check-clocks test-clocks signoff scan-flush-final
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
@@ -94,6 +101,7 @@ $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.t
 $(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl,))
 $(eval $(call stage_key,final,$(RESULTS)/5_route.odb $(FLOW_COMMON) flow/export.tcl flow/report_clocks.tcl \
 	flow/final_pre.tcl,))
+$(eval $(call stage_key,views,$(FINAL_GDS) $(FLOW_COMMON) flow/views.tcl,))
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -190,7 +198,9 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
 # GDS, netlist, LEF, a timing model and SPEF for each corner, and the
 # functional constraints as the layout reads them.
 VIEWS := $(B)/views
-views: $(FINAL_GDS)
+VIEWS_DONE := $(VIEWS)/done
+views: $(VIEWS_DONE)
+$(VIEWS_DONE): $(KEYS)/views.key
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$$corner VIEW_CORNER=$$corner \
@@ -198,6 +208,7 @@ views: $(FINAL_GDS)
 	done
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS)/
 	@ls $(VIEWS)
+	touch $@
 
 # The routed clock trees against the port limit, and the same report with a
 # limit of 1 ps, which it must refuse.
@@ -210,6 +221,46 @@ test-clocks: $(FINAL_GDS)
 	$(call run_clocks,6_final,$(FINAL)/tight,1)
 	grep -q "^RESULT FAIL" $(FINAL)/tight/clocks.txt
 	grep "^FAIL clk: .* port register arrivals lie over 1 ps" $(FINAL)/tight/clocks.txt
+
+# WORST ENDPOINTS
+# Setup at the slow corner and hold at the fast one, each in a session of its
+# own, on the routed layout and the parasitics of the views.
+ENDPOINTS := $(B)/endpoints
+# $(1) mode, $(2) setup or hold, $(3) corner, $(4) libraries, $(5) SPEF
+define report_endpoints
+	@REPORT_LEFS="$(LEFS)" REPORT_DEF=$(FINAL_DEF) REPORT_LIBS="$(4)" REPORT_SPEF=$(5) REPORT_SDC=$(SDC) \
+	  REPORT_MODE=$(1) REPORT_CHECK=$(2) REPORT_OUT=$(ENDPOINTS)/$(1)_$(2)_$(3).txt \
+	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS)/$(1)_$(2)_$(3).log 2>&1; \
+	  grep -q "^RESULT" $(ENDPOINTS)/$(1)_$(2)_$(3).log || { grep "^FAIL\|^Error" $(ENDPOINTS)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+# The timer passes no clock edge through a clock gate whose arcs carry the
+# condition ENA + SE while scan_mode holds SE at 1, as in the shift mode, and
+# its registers would go untimed. The copies of the sequential libraries drop
+# that condition, which the gate's function does not need.
+SEQ_LIBS = $(filter %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_RVT_$(1)_nldm_220123.lib %_SEQ_SLVT_$(1)_nldm_220123.lib,$(2))
+ENDPOINT_LIBS = $(filter-out $(call SEQ_LIBS,$(1),$(2)),$(2)) $(addprefix $(ENDPOINTS)/lib/,$(notdir $(call SEQ_LIBS,$(1),$(2))))
+endpoints: $(VIEWS_DONE)
+	rm -rf $(ENDPOINTS) && mkdir -p $(ENDPOINTS)/lib
+	for lib in $(call SEQ_LIBS,SS,$(SLOW_LIBS)) $(call SEQ_LIBS,FF,$(FAST_LIBS)); do \
+	  grep -v 'when : "(ENA) + (!ENA \* SE)";' $$lib > $(ENDPOINTS)/lib/$$(basename $$lib); \
+	  [ $$(( $$(wc -l < $$lib) - $$(wc -l < $(ENDPOINTS)/lib/$$(basename $$lib)) )) -eq 40 ] || { echo "FAIL $$lib"; exit 1; }; \
+	done
+	$(call report_endpoints,func,setup,SS,$(call ENDPOINT_LIBS,SS,$(SLOW_LIBS)),$(VIEWS)/$(TOP)_slow.spef)
+	$(call report_endpoints,func,hold,FF,$(call ENDPOINT_LIBS,FF,$(FAST_LIBS)),$(VIEWS)/$(TOP)_fast.spef)
+	$(call report_endpoints,shift,setup,SS,$(call ENDPOINT_LIBS,SS,$(SLOW_LIBS)),$(VIEWS)/$(TOP)_slow.spef)
+	$(call report_endpoints,shift,hold,FF,$(call ENDPOINT_LIBS,FF,$(FAST_LIBS)),$(VIEWS)/$(TOP)_fast.spef)
+	cat $(ENDPOINTS)/*.txt
+
+# The report must refuse parasitics that miss half the nets.
+ENDPOINTS_CUT := $(B)/endpoints_cut
+test-endpoints: $(VIEWS_DONE)
+	rm -rf $(ENDPOINTS_CUT) && mkdir -p $(ENDPOINTS_CUT)
+	nets=$$(grep -c '^\*D_NET' $(VIEWS)/$(TOP)_slow.spef); \
+	  awk -v half=$$((nets / 2)) '/^\*D_NET/ { count++ } count <= half' $(VIEWS)/$(TOP)_slow.spef > $(ENDPOINTS_CUT)/half.spef
+	! REPORT_LEFS="$(LEFS)" REPORT_DEF=$(FINAL_DEF) REPORT_LIBS="$(SLOW_LIBS)" REPORT_SPEF=$(ENDPOINTS_CUT)/half.spef \
+	  REPORT_SDC=$(SDC) REPORT_MODE=func REPORT_CHECK=setup REPORT_OUT=$(ENDPOINTS_CUT)/setup.txt \
+	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS_CUT)/setup.log 2>&1
+	grep "^FAIL the parasitics leave [1-9][0-9]* loaded drivers without annotation" $(ENDPOINTS_CUT)/setup.log
 
 # UNIT BENCHES
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv
@@ -322,8 +373,8 @@ test-scan-flush: $(PLACE_NETLIST)
 # The layout to GDS, then the checks that the sign-off command does not make,
 # then the command itself. Every step runs, and any failure fails the whole.
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
-	power test-power
-signoff: $(FINAL_GDS) views
+	power test-power endpoints test-endpoints
+signoff: $(FINAL_GDS) $(VIEWS_DONE)
 	@rm -rf build/signoff-checks && mkdir -p build/signoff-checks
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=build/signoff-checks/%.done); \
 	  for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo "failed: $$step"; done
