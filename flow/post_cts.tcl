@@ -187,4 +187,25 @@ foreach entry $::pbd_srams {
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# UNLOADED BUFFERS
+# Repair in placement leaves some buffer chains whose last output drives
+# nothing. They are taken out from the end of each chain.
+set unloaded 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr unloaded
+        set found 1
+    }
+}
+utl::info FLW 742 "removed $unloaded buffers and inverters without loads"
 detailed_placement
