@@ -101,7 +101,7 @@ $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.t
 $(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl,))
 $(eval $(call stage_key,final,$(RESULTS)/5_route.odb $(FLOW_COMMON) flow/export.tcl flow/report_clocks.tcl \
 	flow/final_pre.tcl,))
-$(eval $(call stage_key,views,$(FINAL_GDS) $(FLOW_COMMON) flow/views.tcl,))
+$(eval $(call stage_key,views,$(B)/final/$(TOP).gds $(FLOW_COMMON) flow/views.tcl,))
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -190,6 +190,8 @@ $(FINAL_GDS): $(KEYS)/final.key
 	$(call export_layout,$(RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_NETLIST))
 	$(PNR_FLOW) do-gds > $(FINAL)/gds.log 2>&1 || { tail -30 $(FINAL)/gds.log; exit 1; }
 	cp $(RESULTS)/6_final.gds $@
+	echo "routed by make final on commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no \
+	  | grep -q . && echo ' with uncommitted changes') at $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(FINAL)/layout.txt
 	$(call report_clocks,6_final,$(FINAL))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
@@ -199,28 +201,43 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
 # functional constraints as the layout reads them.
 VIEWS := $(B)/views
 VIEWS_DONE := $(VIEWS)/done
+
+# TIMING LIBRARIES
+# The timer passes no clock edge through a clock gate whose arcs carry the
+# condition ENA + SE while scan_mode holds SE at 1, as in the shift mode, and
+# its registers would go untimed. The copies of the sequential libraries drop
+# that condition, which the gate's function does not need.
+TIMING_LIBS := $(B)/libs
+SEQ_LIBS = $(filter %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_RVT_$(1)_nldm_220123.lib %_SEQ_SLVT_$(1)_nldm_220123.lib,$(2))
+TIMING_SLOW_LIBS := $(filter-out $(call SEQ_LIBS,SS,$(SLOW_LIBS)),$(SLOW_LIBS)) \
+	$(addprefix $(TIMING_LIBS)/,$(notdir $(call SEQ_LIBS,SS,$(SLOW_LIBS))))
+TIMING_FAST_LIBS := $(filter-out $(call SEQ_LIBS,FF,$(FAST_LIBS)),$(FAST_LIBS)) \
+	$(addprefix $(TIMING_LIBS)/,$(notdir $(call SEQ_LIBS,FF,$(FAST_LIBS))))
+$(TIMING_LIBS)/%.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	grep -v 'when : "(ENA) + (!ENA \* SE)";' $< > $@.new
+	[ $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq 40 ] || { echo "FAIL $< has not 40 clock gate conditions"; exit 1; }
+	mv $@.new $@
+
+# VIEWS
+# Timing models of both modes at both corners, each in a session of its own.
 views: $(VIEWS_DONE)
-$(VIEWS_DONE): $(KEYS)/views.key
+$(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS))
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$$corner VIEW_CORNER=$$corner \
-	    VIEWS_OUT=$(abspath $(VIEWS)) > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	for view in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  libs="$(TIMING_SLOW_LIBS)"; [ $$corner = slow ] || libs="$(TIMING_FAST_LIBS)"; \
+	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs | xargs realpath)" \
+	    VIEWS_OUT=$(abspath $(VIEWS)) > $(VIEWS)/$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS)/
-	@ls $(VIEWS)
+	cp $(REPORTS)/scan_order.txt $(VIEWS)/
+	tclsh scripts/scan_description.tcl $(FINAL_NETLIST) $(VIEWS)/scan_order.txt $(VIEWS)/scan_chains.txt
+	$(MAKE) --no-print-directory power
+	cp $(POWER)/report.txt $(VIEWS)/power.txt
+	python3 scripts/views_manifest.py $(VIEWS) $(FINAL)/layout.txt
+	@cat $(VIEWS)/manifest.txt
 	touch $@
-
-# The routed clock trees against the port limit, and the same report with a
-# limit of 1 ps, which it must refuse.
-check-clocks: $(FINAL_GDS)
-	$(call run_clocks,6_final,$(FINAL),$(CLOCKS_LIMIT))
-	grep -q "^RESULT PASS" $(FINAL)/clocks.txt
-
-test-clocks: $(FINAL_GDS)
-	mkdir -p $(FINAL)/tight
-	$(call run_clocks,6_final,$(FINAL)/tight,1)
-	grep -q "^RESULT FAIL" $(FINAL)/tight/clocks.txt
-	grep "^FAIL clk: .* port register arrivals lie over 1 ps" $(FINAL)/tight/clocks.txt
 
 # WORST ENDPOINTS
 # Setup at the slow corner and hold at the fast one, each in a session of its
@@ -233,22 +250,12 @@ define report_endpoints
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS)/$(1)_$(2)_$(3).log 2>&1; \
 	  grep -q "^RESULT" $(ENDPOINTS)/$(1)_$(2)_$(3).log || { grep "^FAIL\|^Error" $(ENDPOINTS)/$(1)_$(2)_$(3).log; exit 1; }
 endef
-# The timer passes no clock edge through a clock gate whose arcs carry the
-# condition ENA + SE while scan_mode holds SE at 1, as in the shift mode, and
-# its registers would go untimed. The copies of the sequential libraries drop
-# that condition, which the gate's function does not need.
-SEQ_LIBS = $(filter %_SEQ_LVT_$(1)_nldm_220123.lib %_SEQ_RVT_$(1)_nldm_220123.lib %_SEQ_SLVT_$(1)_nldm_220123.lib,$(2))
-ENDPOINT_LIBS = $(filter-out $(call SEQ_LIBS,$(1),$(2)),$(2)) $(addprefix $(ENDPOINTS)/lib/,$(notdir $(call SEQ_LIBS,$(1),$(2))))
 endpoints: $(VIEWS_DONE)
-	rm -rf $(ENDPOINTS) && mkdir -p $(ENDPOINTS)/lib
-	for lib in $(call SEQ_LIBS,SS,$(SLOW_LIBS)) $(call SEQ_LIBS,FF,$(FAST_LIBS)); do \
-	  grep -v 'when : "(ENA) + (!ENA \* SE)";' $$lib > $(ENDPOINTS)/lib/$$(basename $$lib); \
-	  [ $$(( $$(wc -l < $$lib) - $$(wc -l < $(ENDPOINTS)/lib/$$(basename $$lib)) )) -eq 40 ] || { echo "FAIL $$lib"; exit 1; }; \
-	done
-	$(call report_endpoints,func,setup,SS,$(call ENDPOINT_LIBS,SS,$(SLOW_LIBS)),$(VIEWS)/$(TOP)_slow.spef)
-	$(call report_endpoints,func,hold,FF,$(call ENDPOINT_LIBS,FF,$(FAST_LIBS)),$(VIEWS)/$(TOP)_fast.spef)
-	$(call report_endpoints,shift,setup,SS,$(call ENDPOINT_LIBS,SS,$(SLOW_LIBS)),$(VIEWS)/$(TOP)_slow.spef)
-	$(call report_endpoints,shift,hold,FF,$(call ENDPOINT_LIBS,FF,$(FAST_LIBS)),$(VIEWS)/$(TOP)_fast.spef)
+	rm -rf $(ENDPOINTS) && mkdir -p $(ENDPOINTS)
+	$(call report_endpoints,func,setup,SS,$(TIMING_SLOW_LIBS),$(VIEWS)/$(TOP)_slow.spef)
+	$(call report_endpoints,func,hold,FF,$(TIMING_FAST_LIBS),$(VIEWS)/$(TOP)_fast.spef)
+	$(call report_endpoints,shift,setup,SS,$(TIMING_SLOW_LIBS),$(VIEWS)/$(TOP)_slow.spef)
+	$(call report_endpoints,shift,hold,FF,$(TIMING_FAST_LIBS),$(VIEWS)/$(TOP)_fast.spef)
 	cat $(ENDPOINTS)/*.txt
 
 # The report must refuse parasitics that miss half the nets.

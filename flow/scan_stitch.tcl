@@ -209,6 +209,7 @@ proc drive_port {bterm net index} {
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set order [open $::env(REPORTS_DIR)/scan_order.txt w]
 set index 0
 foreach chain $chains {
     set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -221,6 +222,7 @@ foreach chain $chains {
     foreach unit $chain {
         foreach inst [lindex $unit 2] {
             [$inst findITerm SI] connect $net
+            puts $order "$index [$inst getName]"
             set output [$inst findITerm QN]
             set net [$output getNet]
             if {$net eq "NULL"} {
@@ -237,4 +239,5 @@ foreach chain $chains {
     incr index
 }
 close $report
+close $order
 global_connect
