@@ -195,8 +195,8 @@ with the carrier's 16-bit threshold (unsigned Q8.8) taken at the header beat.
 Descriptor checks
 -----------------
 
-The descriptor of an occasion is dropped, and the burst consumed without
-changing any chain, when any of these holds:
+The descriptor of an occasion is dropped, and its burst consumed, when any of
+these holds:
 
 ================================================== ================== ========
 Case                                               Counted as         Flag
@@ -210,9 +210,16 @@ DMRS burst length not 1 + 6 x prb_count beats      occasion, error    no
 ================================================== ================== ========
 
 A carrier configuration is invalid when Zc is 0 or above 81, F is above 8 Zc,
-or the RV sequence code is 3. An LLR burst whose length differs from
-ceil(E / 16) beats is combined up to the shorter of the two, the rest of the
-burst is discarded, and one error is counted.
+or the RV sequence code is 3.
+
+A dropped descriptor is evaluated as far as step 1 in "Chains, slots and
+combining" and no further. The chains of every reloaded carrier are therefore
+dropped, but no other chain changes, and the descriptor's position does not
+become the carrier's last.
+
+An LLR burst whose length differs from ceil(E / 16) beats is combined up to
+the shorter of the two, the rest of the burst is discarded, and one error is
+counted.
 
 Chains, slots and combining
 ---------------------------
@@ -232,7 +239,8 @@ once the previous occasion's plan has started its combine (or was empty). An
 evaluation takes these steps, for the descriptor's carrier unless stated:
 
 1. A carrier whose configuration was reloaded since the last evaluation loses
-   its chains (counted as dropped, any carrier) and its last position.
+   its chains (counted as dropped, any carrier) and its last position. This
+   step is taken at every evaluation, that of a dropped descriptor included.
 2. A position at or below the carrier's last one starts a new bundle and closes
    the previous bundle's chains. The position becomes the carrier's last.
 3. An occasion that is not flagged drops every open chain of the carrier
