@@ -154,6 +154,64 @@ The k-th LLR burst belongs to the k-th DMRS burst, always. It carries the
 occasion's E LLRs in ceil(E / 16) beats, LLR j of the occasion in beat j / 16,
 lane j mod 16. Lanes of the last beat past E are ignored.
 
+LLR throughput
+~~~~~~~~~~~~~~
+
+The block combines one word of the circular buffer a cycle (a word
+operation), or one every two cycles with LANES = 8. Until its occasion
+starts, at most two beats of a burst are accepted. A read-out never delays
+combining.
+
+Consider bursts that the source sends back to back, with ``llr_valid`` held
+high, each as long as its E asks and combined into one chain. Each occasion
+must be able to start (its descriptor evaluated and its slots free of combines
+and read-outs) before the previous occasion's last word operation.
+``llr_ready`` then falls only for the cycles in which the block places no beat,
+and these come only from the events below. Here j is the index in the occasion
+of the first LLR after a wrap, and r = Lcb - 16 (ceil(Lcb / 16) - 1) is the
+number of positions in the last word.
+
+========================== ======== ======== ==================================
+Event                      LANES 16 LANES 8  Condition
+========================== ======== ======== ==================================
+first word operation       1 cycle  2 cycles k0 is not a multiple of 16
+first read                 1 cycle  none     the previous occasion used the
+                                             same bank pair, and word k0 / 16
+                                             and that occasion's last word are
+                                             both even or both odd
+extra operation at a wrap  1 cycle  2 cycles j mod 16 >= r
+bank stall at a wrap       1 cycle  none     ceil(Lcb / 16) is odd
+========================== ======== ======== ==================================
+
+The first word operation comes before beat 0 is placed, and the first read
+stall just after that operation. The extra operation at a wrap comes before
+beat (j - 1) / 16 is placed (integer division), and the bank stall just after
+the word operation that takes LLR j.
+
+The input buffer holds three beats and ``llr_ready`` comes from a flop, so at
+LANES = 16 the port runs three beats ahead of the placement. The beat accepted
+in a cycle is the third after the beat placed in the cycle before, and each
+cycle without a placement holds ``llr_ready`` low once. The last word
+operation of an occasion places two beats when it takes LLRs from both of the
+last two. That leaves one entry spare and a lead of two beats, and the next
+cycle without a placement then costs nothing at the port and restores the lead
+of three.
+
+A burst of B beats that follows a burst of B' beats is accepted over B + N
+cycles, from its first beat to its last. N counts the cycles without a
+placement after the placement of the previous burst's beat B' - 3 and up to
+the placement of its own beat B - 4 (beats numbered from 0, and one beat later
+at either end while the lead is two), less one that a spare entry absorbs. The
+costs of a burst's last three beats therefore fall in the next burst's span,
+and those of the previous burst's last two beats in this one. With W wraps
+and Lcb of at least 48, N is at most 2W + 4.
+
+At LANES = 8 the lead is three beats by word operations. The burst is accepted
+over 2 (B + N) - 1 cycles, where N counts the word operations that place no
+beat after the one that places beat B' - 3 of the previous burst and up to the
+one that places its own beat B - 4, less one for an operation there that
+places two beats.
+
 Read-out stream
 ~~~~~~~~~~~~~~~
 

@@ -101,7 +101,8 @@ Manager to address generator and combiner (plan)
 Signal                Width From   Meaning
 ===================== ===== ====== =============================================
 ``plan_valid``        1     mgr    a plan is ready to start
-``plan_ready``        1     agen   the generator is idle and takes it
+``plan_ready``        1     agen   the generator is idle or ends its occasion
+                                   in this cycle, and takes it
 ``plan_carrier``      2     mgr    carrier
 ``plan_e``            16    mgr    E
 ``plan_k0``           12    mgr    k0, fillers removed
@@ -430,12 +431,8 @@ three slots, x, y, x, y for four). The cases that cost cycles are these.
 =================================================== ==========================
 Case                                                Cost
 =================================================== ==========================
-wrap, even word count                               one cycle (the extra word
-                                                    operation)
-wrap, odd word count, K of 1 or 3                   two cycles (the extra word
-                                                    operation and one stall)
-wrap at LANES = 8                                   two cycles (the extra word
-                                                    operation)
+start of an occasion, one chain                     0 to 2 cycles (below)
+wrap, one chain                                     0 to 2 cycles (below)
 one-cycle gap in the LLR stream                     one more stall cycle
 two chains of one occasion in one bank pair         4 words in 7 cycles (0.57)
 three chains in slot order 0, 1, 2 (not used)       6 words in 7 cycles (0.86)
@@ -443,24 +440,71 @@ read-out in the bank pair of a running combine      the read-out waits, the
                                                     combine does not
 =================================================== ==========================
 
-At a wrap with an odd word count, the last word and word 0 fall in the same
-bank. The bank rule then stalls one read, which restores the alternation, so no
-idle cycle is inserted on purpose. The allocator avoids two chains of one
-carrier in one pair where it can.
+The allocator avoids two chains of one carrier in one pair where it can.
+
+One chain at LANES = 16
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The address generator places one word operation a cycle. It takes the next
+plan in the cycle that places the last operation of an occasion, so occasions
+whose plans are ready lose no cycle between them. A cycle costs throughput
+only when it places no beat, either because its operation completes no beat or
+because the operation's read waits under the bank rule. For an occasion
+combined into one chain these are the only such cycles.
+
+=========================== ====== ============================================
+Event                       Cycles Condition
+=========================== ====== ============================================
+first operation             1      k0 is not a multiple of 16, so the first
+                                   operation takes only part of beat 0
+first read                  1      the occasion follows the previous one
+                                   without a gap in the same bank pair, and
+                                   word k0 / 16 and that occasion's last word
+                                   are both even or both odd
+extra operation at a wrap   1      j mod 16 >= r, where j is the index in the
+                                   occasion of the first LLR after the wrap
+                                   and r = Lcb - 16 (ceil(Lcb / 16) - 1) is
+                                   the number of positions in the last word
+bank stall at a wrap        1      ceil(Lcb / 16) is odd
+=========================== ====== ============================================
+
+Both stalls come from the bank rule. A write lands five cycles after its read,
+so a read waits when the read five cycles earlier used the same bank. At a wrap
+with an odd word count the last word and word 0 share a bank, and the first
+read of an occasion can meet the last writes of the one before. One stall
+restores the alternation in both cases. Where a wrap falls within the first
+five operations of an occasion, the bank rule itself decides.
+
+A wrap therefore costs at most two cycles, and the start of an occasion at most
+two more. How these cycles show at ``llr_ready``, and in which burst's span, is
+given in the interface note. With two to four chains every slot's read follows
+the same bank rule, but the table does not apply.
+
+Eight lanes
+~~~~~~~~~~~
+
+With LANES = 8 every word operation takes two cycles, and the halves alternate
+macros, so no read waits and the plan handover is hidden. Only the first
+operation and the extra operation at a wrap cost, under the conditions above,
+and each costs two cycles.
+
+Testbench figure
+~~~~~~~~~~~~~~~~
 
 The testbench figure ``llr_per_lane_cycle`` is the LLRs accepted divided by
 LANES times every cycle from a burst's first accepted beat to its last, over
-bursts combined into one chain with no read-out in their pair. A burst of E
-LLRs has B = ceil(E / 16) beats and takes at most B + 2W cycles with W wraps,
-so the figure is at least E / (16 (B + 2W)) at LANES = 16.
+bursts combined into one chain with no read-out in their pair. Each occasion's
+cost falls in its own span or in the next burst's, so over a long workload the
+figure is close to E / (16 (B + c)), where B = ceil(E / 16) and c is the mean
+cost of an occasion.
 
-* With Lcb at least E, a burst wraps at most once, and for E from 2,400 to
-  4,000 the worst case is E = 2,401: 2,401 / (16 x 153) = 0.981.
-* Two wraps in a burst of 2,400 give 2,400 / (16 x 154) = 0.974, below the
-  goal of 0.98. The sustained workload must therefore keep Lcb at least E, or
-  E above 3,857 where a burst wraps twice.
-* At LANES = 8 the same burst takes 2B + 2W cycles, and the figure is at least
-  2,401 / (8 x 304) = 0.987.
+* An occasion with W wraps costs at most 2 + 2W cycles. With every cost
+  present, 2,401 LLRs and two wraps give 2,401 / (16 x 157) = 0.956, so the
+  goal of 0.98 rests on the workload's mix and is not a bound.
+* The workload's carriers (Zc 32 to 44, F up to 100, RV sequence {0,2,3,1})
+  give a k0 that is not a multiple of 16 for 5 of their 16 RVs, and about 1.7
+  wraps a burst. Over 20 seeds (952 bursts) an occasion cost 1.9 cycles on
+  average and the figure was 0.990 to 0.991.
 
 Floorplan
 ---------

@@ -263,33 +263,38 @@ module pbd_addr_gen (
   end
 
   // PLAN AND PLACEMENT REGISTERS
-  logic take_plan;
+  logic   take_plan;
+  state_t state_done;             // next state before a new plan is taken
 
-  assign plan_ready = state == IDLE && rst_n;
+  // The next plan is also taken in the cycle that ends the occasion, so that
+  // back-to-back occasions lose no cycle between them.
+  assign plan_ready = state_done == IDLE && rst_n;
   assign take_plan = plan_valid && plan_ready;
   assign plan_start = take_plan;
 
   always_comb begin
-    state_next = state;
+    state_done = state;
     case (state)
-      IDLE: begin
-        if (take_plan) begin
-          state_next = plan_count == 3'd0 ? DISCARD : COMBINE;
-        end
-      end
       COMBINE: begin
         if (place && burst_end) begin
-          state_next = IDLE;
+          state_done = IDLE;
         end else if (place && e_done) begin
-          state_next = DISCARD;
+          state_done = DISCARD;
         end
       end
       default: begin
         if (discard && head_eop) begin
-          state_next = IDLE;
+          state_done = IDLE;
         end
       end
     endcase
+  end
+
+  always_comb begin
+    state_next = state_done;
+    if (take_plan) begin
+      state_next = plan_count == 3'd0 ? DISCARD : COMBINE;
+    end
   end
 
   always_ff @(posedge gclk) begin
