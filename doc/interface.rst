@@ -188,6 +188,16 @@ stall just after that operation. The extra operation at a wrap comes before
 beat (j - 1) / 16 is placed (integer division), and the bank stall just after
 the word operation that takes LLR j.
 
+The first read and the bank stall hold while the reads of the bank pair are in
+step, so that each read that they stall meets the read granted five cycles
+before it, in the same bank. A pair's reads start in step after they have
+paused for five cycles, as they do while an occasion in the other pair is
+combined. They fall out of step when one of these stalls is due within the
+first five word operations after that start (a wrap whose LLR j is taken by
+one of them), or five cycles after another of these stalls. The bank rule alone
+then decides the stalls in that pair until its reads pause again, so the spans
+below do not hold for those bursts or for the burst after each.
+
 The input buffer holds three beats and ``llr_ready`` comes from a flop, so at
 LANES = 16 the port runs three beats ahead of the placement. The beat accepted
 in a cycle is the third after the beat placed in the cycle before, and each
