@@ -102,6 +102,8 @@ $(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tc
 $(eval $(call stage_key,final,$(RESULTS)/5_route.odb $(FLOW_COMMON) flow/export.tcl flow/report_clocks.tcl \
 	flow/final_pre.tcl,))
 $(eval $(call stage_key,views,$(B)/final/$(TOP).gds $(FLOW_COMMON) flow/views.tcl,))
+$(eval $(call stage_key,endpoints,$(B)/views/$(TOP)_slow.spef $(B)/views/$(TOP)_fast.spef $(SDC) \
+	scripts/report_endpoints.tcl scripts/compare_model.tcl,))
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -247,20 +249,37 @@ ENDPOINTS := $(B)/endpoints
 define report_endpoints
 	@REPORT_LEFS="$(LEFS)" REPORT_DEF=$(FINAL_DEF) REPORT_LIBS="$(4)" REPORT_SPEF=$(5) REPORT_SDC=$(SDC) \
 	  REPORT_MODE=$(1) REPORT_CHECK=$(2) REPORT_OUT=$(ENDPOINTS)/$(1)_$(2)_$(3).txt \
+	  REPORT_PORTS=$(ENDPOINTS)/$(1)_$(2)_$(3)_ports.tsv \
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS)/$(1)_$(2)_$(3).log 2>&1; \
 	  grep -q "^RESULT" $(ENDPOINTS)/$(1)_$(2)_$(3).log || { grep "^FAIL\|^Error" $(ENDPOINTS)/$(1)_$(2)_$(3).log; exit 1; }
 endef
-endpoints: $(VIEWS_DONE)
+# Each timing model read back against the block's own port slacks.
+# $(1) mode, $(2) setup or hold, $(3) corner, $(4) view corner
+define compare_model
+	@COMPARE_MODEL=$(VIEWS)/$(TOP)_$(1)_$(4).lib COMPARE_PORTS=$(ENDPOINTS)/$(1)_$(2)_$(3)_ports.tsv \
+	  COMPARE_MODE=$(1) COMPARE_CHECK=$(2) COMPARE_OUT=$(ENDPOINTS)/model_$(1)_$(2)_$(3).txt \
+	  sta -no_splash -exit scripts/compare_model.tcl > $(ENDPOINTS)/model_$(1)_$(2)_$(3).log 2>&1; \
+	  grep "^RESULT" $(ENDPOINTS)/model_$(1)_$(2)_$(3).log || { grep "^FAIL\|^Error" $(ENDPOINTS)/model_$(1)_$(2)_$(3).log; exit 1; }
+endef
+ENDPOINTS_DONE := $(ENDPOINTS)/done
+endpoints: $(ENDPOINTS_DONE)
+$(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef: $(VIEWS_DONE)
+$(ENDPOINTS_DONE): $(KEYS)/endpoints.key
 	rm -rf $(ENDPOINTS) && mkdir -p $(ENDPOINTS)
 	$(call report_endpoints,func,setup,SS,$(TIMING_SLOW_LIBS),$(VIEWS)/$(TOP)_slow.spef)
 	$(call report_endpoints,func,hold,FF,$(TIMING_FAST_LIBS),$(VIEWS)/$(TOP)_fast.spef)
 	$(call report_endpoints,shift,setup,SS,$(TIMING_SLOW_LIBS),$(VIEWS)/$(TOP)_slow.spef)
 	$(call report_endpoints,shift,hold,FF,$(TIMING_FAST_LIBS),$(VIEWS)/$(TOP)_fast.spef)
+	$(call compare_model,func,setup,SS,slow)
+	$(call compare_model,func,hold,FF,fast)
+	$(call compare_model,shift,setup,SS,slow)
+	$(call compare_model,shift,hold,FF,fast)
+	touch $@
 	cat $(ENDPOINTS)/*.txt
 
 # The report must refuse parasitics that miss half the nets.
 ENDPOINTS_CUT := $(B)/endpoints_cut
-test-endpoints: $(VIEWS_DONE)
+test-endpoints: $(ENDPOINTS_DONE)
 	rm -rf $(ENDPOINTS_CUT) && mkdir -p $(ENDPOINTS_CUT)
 	nets=$$(grep -c '^\*D_NET' $(VIEWS)/$(TOP)_slow.spef); \
 	  awk -v half=$$((nets / 2)) '/^\*D_NET/ { count++ } count <= half' $(VIEWS)/$(TOP)_slow.spef > $(ENDPOINTS_CUT)/half.spef
@@ -268,6 +287,11 @@ test-endpoints: $(VIEWS_DONE)
 	  REPORT_SDC=$(SDC) REPORT_MODE=func REPORT_CHECK=setup REPORT_OUT=$(ENDPOINTS_CUT)/setup.txt \
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS_CUT)/setup.log 2>&1
 	grep "^FAIL the parasitics leave [1-9][0-9]* loaded drivers without annotation" $(ENDPOINTS_CUT)/setup.log
+	head -n 100 $(ENDPOINTS)/func_setup_SS_ports.tsv > $(ENDPOINTS_CUT)/ports.tsv
+	! COMPARE_MODEL=$(VIEWS)/$(TOP)_func_slow.lib COMPARE_PORTS=$(ENDPOINTS_CUT)/ports.tsv COMPARE_MODE=func \
+	  COMPARE_CHECK=setup COMPARE_OUT=$(ENDPOINTS_CUT)/model.txt sta -no_splash -exit scripts/compare_model.tcl \
+	  > $(ENDPOINTS_CUT)/model.log 2>&1
+	grep "^FAIL only 100 ports compared" $(ENDPOINTS_CUT)/model.log
 
 # UNIT BENCHES
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv

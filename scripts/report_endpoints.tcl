@@ -202,6 +202,32 @@ foreach class {"scan chains" "manager and address arithmetic" "lanes and combine
 }
 close $report
 
+# PORT SLACKS
+# Each port's worst path, with the arrival at an input port and the required
+# time at an output port as the constraints set them, for the timing models'
+# comparison.
+if {[info exists ::env(REPORT_PORTS)] && $::env(REPORT_PORTS) ne ""} {
+    set table [open $::env(REPORT_PORTS) w]
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {$name in {clk ahb_hclk rst_n ahb_hresetn scan_en scan_mode}} continue
+        set direction [get_property $port direction]
+        set option [expr {$direction eq "input" ? "-from" : "-to"}]
+        set found [find_timing_paths -path_delay $side $option $port -group_path_count 1 -sort_by_slack]
+        if {[llength $found] == 0} continue
+        set end [lindex $found 0]
+        set slack [expr {[$end slack] * 1e12}]
+        # Point arrivals come in the libraries' unit, ps.
+        set points [get_property $end points]
+        set start_arrival [get_property [lindex $points 0] arrival]
+        set end_arrival [get_property [lindex $points end] arrival]
+        set required [expr {$side eq "max" ? $end_arrival + $slack : $end_arrival - $slack}]
+        set clock [get_property $end [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
+        puts $table [join [list $name $direction $slack $start_arrival $required [get_name $clock]] \t]
+    }
+    close $table
+}
+
 # PATHS
 # The worst path of all, the worst out of an SRAM and the worst into its
 # write data.
