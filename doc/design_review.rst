@@ -5,7 +5,8 @@ Before design work the plan was checked against the requirements by working
 concrete cases through it: ordinary operation, limits, errors and mode
 changes, and the budgets. Each row below is a fault shown by such a case. The
 fixes are in the specification and the interface note. Rows DR-14 to DR-16 came
-from a second reading of the plan after the first fixes.
+from a second reading of the plan after the first fixes, and rows DR-17 to
+DR-22 from a reading of the signed-off block as a hand-off.
 
 Bench runs are named by their plusarg, and ``CHECK ...`` is the line that the
 run prints when the case holds. Flow checks are make targets.
@@ -161,3 +162,51 @@ run prints when the case holds. Flow checks are make targets.
        low until the copy is complete.
      - ``+test=compute_reset``, ``CHECK DR-6 ... traffic resumed on the kept
        registers``
+   * - DR-17
+     - A one-line RTL fix that adds 200 cells. The die was derived from each
+       netlist's area at 53%, so the outline and every pin moved.
+     - high
+     - The die and core boxes are fixed settings, derived once from the
+       frozen netlist. The floorplan check reports the starting utilization
+       of the current netlist in that core and fails outside 53% +/- 2.
+     - ``make check-floorplan``, ``make check-layout``, and ``make
+       test-check`` with a netlist grown by 2,000 flops
+   * - DR-18
+     - Repair leaves the scan-enable tree slower than a shift period, or an
+       SE pin misses hold at FF. Both modes held ``scan_en`` by case
+       analysis, so no signed-off mode timed it.
+     - medium
+     - The shift mode holds only ``scan_mode``, and ``scan_en`` is an input
+       with the shift budget on both clocks.
+     - sign-off timing of the ``shift`` mode, and ``make endpoints`` (class
+       "scan enable")
+   * - DR-19
+     - A change that slows the read-combine-write loop shows only as a
+       smaller WNS.
+     - low
+     - The ten worst endpoints of each check and the worst slack of each
+       path class are reported on the routed layout.
+     - ``make endpoints``
+   * - DR-20
+     - A read-out or a slot's release one cycle late passes, because the
+       interface bounded neither latency (two manager mutants survived).
+     - medium
+     - The interface gives both latencies, and the scoreboard checks them
+       exactly.
+     - every run, ``read-out latency`` and ``start latency`` checks
+   * - DR-21
+     - A change that adds four cycles to every wrap passes, since the bench
+       allowed five cycles over two a wrap.
+     - medium
+     - The idle cycle between occasions is removed, and the interface gives
+       the exact cost of each event. The bench checks every burst and wrap
+       that meets the rule's conditions.
+     - every run, the throughput checks of spans, beat gaps and wraps (60
+       bursts and 100 wraps in ``+test=workload``, 15 and 319 in
+       ``+test=wraps``)
+   * - DR-22
+     - A configuration copy lands while a start waits for a slot. The
+       interface did not say which configuration the start uses.
+     - low
+     - The start takes the configuration held when its evaluation began.
+     - ``+test=chains``, the case whose read-out has 63 or 94 words

@@ -472,8 +472,15 @@ Both stalls come from the bank rule. A write lands five cycles after its read,
 so a read waits when the read five cycles earlier used the same bank. At a wrap
 with an odd word count the last word and word 0 share a bank, and the first
 read of an occasion can meet the last writes of the one before. One stall
-restores the alternation in both cases. Where a wrap falls within the first
-five operations of an occasion, the bank rule itself decides.
+restores the alternation in both cases. These stalls follow the table only
+while the bank pair's reads are in step (see the interface note). Where a
+stall falls due within the first five operations after the pair's reads
+start, or five cycles after another stall, the bank rule alone decides until
+the pair's reads pause. With short buffers, where wraps come every few beats,
+that can cost far more than two cycles a wrap: a 90-LLR buffer combined back
+to back ran at two reads in three cycles. The sustained workload, with Lcb of
+1,600 or more, is never affected. We have not changed the bank rule for short
+buffers, and the cost there is an open item.
 
 A wrap therefore costs at most two cycles, and the start of an occasion at most
 two more. How these cycles show at ``llr_ready``, and in which burst's span, is
@@ -910,3 +917,8 @@ the routed layout passed the whole sign-off (run F4), coverage stood at 99.6%
 of lines and 99.0% of branches, and the power ratios were 10.0% and 35.8%.
 Later RTL changes need a reason from a report, a review or a failing test,
 given in the commit message. Coverage runs in CI from the freeze on.
+
+One change has been made since: the address generator takes the next plan in
+the cycle that ends an occasion (commit 8da1a34). A trace of the workload run
+showed it idle for a cycle between back-to-back occasions, which cost a port
+cycle each time. The outline was frozen with the RTL and did not move.
