@@ -403,13 +403,15 @@ test-scan-flush: $(PLACE_NETLIST)
 # SIGN-OFF
 # The layout to GDS, then the checks that the sign-off command does not make,
 # then the command itself. Every step runs, and any failure fails the whole.
+# SIGNOFF_ARGS passes --record or --release to the command.
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
 	power test-power endpoints test-endpoints
 signoff: $(FINAL_GDS) $(VIEWS_DONE)
 	@rm -rf build/signoff-checks && mkdir -p build/signoff-checks
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=build/signoff-checks/%.done); \
 	  for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo "failed: $$step"; done
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP); status=$$?; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP); status=$$?; \
 	  missing=$$(for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo $$step; done); \
 	  [ -z "$$missing" ] || { echo "own checks failed: $$missing"; exit 1; }; exit $$status
 
