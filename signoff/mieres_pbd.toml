@@ -62,6 +62,23 @@ from = ["ahb_hresetn"]
 modes = ["func"]
 reason = "fabric reset, asserted asynchronously and released synchronously to ahb_hclk by AMBA, retimed by one flop"
 
+# In the shift mode scan_mode holds both synchronized resets inactive at the
+# synchronizers' outputs, but the reset ports still reach the synchronizer
+# stages, which are not scan flops.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_compute.stage"]
+modes = ["shift"]
+reason = "compute reset into its two-flop synchronizer in the shift mode, whose output scan_mode holds inactive"
+
+[[crossing]]
+scheme = "other"
+from = ["ahb_hresetn"]
+to = ["u_reset_sync_fabric.stage"]
+modes = ["shift"]
+reason = "fabric reset into its retiming flop in the shift mode, whose output scan_mode holds inactive; released synchronously to ahb_hclk by AMBA"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
