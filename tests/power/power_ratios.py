@@ -179,6 +179,11 @@ def main():
         f"Power at the typical corner (TT, 0.7 V, 25 C) with routed parasitics and the activity "
         f"of each run from {window[0]} ns to {window[1]} ns.",
         "",
+        "full load    +test=workload: four carriers, RV sequence {0,2,3,1}, K = 4, Zc 36, 40, 32, 44",
+        "             with F 0, 40, 0, 100, bundles of four occasions of 2,400 to 3,999 LLRs, back to back",
+        "one carrier  +test=one_carrier: the same configuration, traffic on carrier 0 alone",
+        "idle         +test=idle: the same configuration, no traffic",
+        "",
         f"{'workload':<12} {'LLR beats':>10} {'DMRS beats':>11} {'decoder words':>14}",
     ]
     for workload in workloads:
