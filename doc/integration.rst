@@ -8,6 +8,25 @@ over AHB-Lite. The baseband holds two instances, and each is integrated in the
 same way. Ports, registers and behaviour are in the interface note, and sizes
 and budgets in the specification.
 
+Outline
+-------
+
+The block is a hard macro of 179.465 x 119.649 um (21,473 um2) with its
+origin at the south-west corner, the long side south. The outline was frozen
+with the RTL and does not move with later netlists. The eight SRAMs form a row
+under the north edge, and no pin lies beside them.
+
+========================= =========================================================
+Feature                   Place
+========================= =========================================================
+south signal pins         405 pins on M5, x from 4.272 to 175.176 um, y = 0
+west signal pins          108 pins on M4, x = 0, y from 3.168 to 71.448 um
+VDD, VSS                  eight 1.6 um M9 stripes each, north to south from
+                          y = 2.151 to 117.459 um, VDD from x = 9.04 um and VSS
+                          from x = 6.44 um, both at a pitch of 21.6 um
+routing obstruction       M1 to M9 over the whole outline
+========================= =========================================================
+
 Pin order
 ---------
 
@@ -61,6 +80,22 @@ streams, the status and scan chains 0 to 6 against ``clk``, the AHB pins and
 scan chain 7 against ``ahb_hclk``. In shift mode both clocks are driven at
 10 ns from the same two pins.
 
+The parent balances its clocks at the neighbours' flops against the block's
+mean insertion delay, from the clock pin to the registers, given below from
+the sign-off run F7. The port registers lie within 21 ps of that
+mean (limit 44 ps, 5% of the period).
+
+============ ========== ========== ==========
+Clock        SS, mean   TT, mean   FF, mean
+============ ========== ========== ==========
+``clk``      287.6 ps   203.8 ps   157.2 ps
+``ahb_hclk`` 114.3 ps   79.6 ps    60.6 ps
+============ ========== ========== ==========
+
+The SRAMs are clocked 30 to 60 ps ahead of the mean by their own buffers, so
+that their inputs meet hold without buffers. The timing models carry these
+delays in their arcs, and the parent must time them with propagated clocks.
+
 Resets
 ------
 
@@ -100,8 +135,17 @@ the first ``ahb_hclk`` edge after release is accepted. While the reset is
 asserted ``ahb_hreadyout`` stays high and no transfer is accepted. A fabric whose
 reset is released asynchronously must synchronize it before this pin.
 
-Either domain can be reset alone while the other keeps running. The interface
-note gives what each reset does.
+The two resets need no order. Either may be asserted or released first, and
+either domain can be reset alone while the other keeps running:
+
+* ``rst_n`` alone drops every chain and read-out, keeps the AHB registers,
+  and holds ``dmrs_ready`` low until the compute side has copied the
+  configuration of all four carriers again.
+* ``ahb_hresetn`` alone clears the registers, which disables every carrier,
+  and the compute side drops each carrier's chains at its next evaluation.
+  Traffic of a disabled carrier is consumed and counted.
+
+The interface note gives what each reset does in full.
 
 Port timing
 -----------
@@ -125,52 +169,175 @@ Ports                                               Clock      Input      Output
 =================================================== ========== ========== ========
 
 Percentages are of the period of the pin's clock. Inputs are driven by a BUFx4
-(RVT). Outputs drive 5 fF on the south edge and 10 fF on the west edge.
+(RVT). Outputs drive 5 fF on the south edge and 10 fF on the west edge (10 fF
+everywhere in shift).
+
+With these budgets the block's worst port slack, from ``make endpoints`` on
+the layout of run F7, is:
+
+============ ========== ========== ========== ==========
+Ports        func setup func hold  shift      shift hold
+             (SS)       (FF)       setup (SS) (FF)
+============ ========== ========== ========== ==========
+``dmrs_`` in 70 ps      11 ps      5,581 ps   11 ps
+``llr_`` in  165 ps     12 ps      5,632 ps   12 ps
+``dec_`` in  55 ps      19 ps      5,692 ps   19 ps
+``dst_`` in  226 ps     7 ps       5,781 ps   7 ps
+``ahb_`` in  1,201 ps   9 ps       5,201 ps   9 ps
+``scan_`` in 178 ps     16 ps      5,733 ps   16 ps
+outputs      189 ps     59 ps      5,702 ps   59 ps
+============ ========== ========== ========== ==========
+
+In shift mode ``scan_en`` is timed as an input with the same 40% budget on
+both clocks, to every scan flop and clock-gate test enable: 4.8 ns of setup
+slack at SS and 103 ps of hold at FF.
+
+Each timing model was read back into the timer as one instance, with the
+block's arrival and required times as plain port delays, the same
+uncertainty, loads and 5% OCV on the model (``make endpoints``, run F7). At
+FF the hold slacks agree within 5 ps on the ``clk`` ports and 11 ps on the
+``ahb_hclk`` ports. At SS the ``clk`` ports agree within 13 ps except the
+status inputs (``dst_slot``, ``dst_crc_pass``), where the model reads up to
+23 ps more slack. The ``ahb_hclk`` ports differ by up to 46 ps at SS, the
+model's inputs reading about 32 ps less setup slack and its outputs 36 ps
+more, against more than 1.2 ns of slack. The shift models give the same
+differences. Lines from the report (func, setup, SS, in ps)::
+
+    port               dir    clock        block     model    diff
+    dmrs_valid         input  clk           70.3      65.8    -4.5
+    dec_data[5]        output clk          276.4     289.0    12.6
+    dst_slot[0]        input  clk          226.4     249.7    23.3
+    ahb_hsel           input  ahb_hclk    1614.9    1582.6   -32.3
+    ahb_hsize[2]       input  ahb_hclk    1355.6    1309.5   -46.1
+    largest difference -46.1 ps at ahb_hsize[2]
+
+The models come without the block's OCV derate, so the parent's own 5% on
+cell delays must also cover the block instance.
 
 Power
 -----
 
-VDD and VSS come in on M9 stripes, 1.6 um wide at a pitch of 21.6 um, which
-the parent's grid must land on. Our first estimate is 70 mA per rail at full
-load, 24 mW of it for the eight SRAMs, until the power report replaces it.
+VDD and VSS come in on the M9 stripes of the outline table, which the parent's
+grid must land on. Below them the block has its own mesh on M8, M7 and M6,
+dense M5 straps over the SRAMs, and rails on M1 and M2.
 
-The block holds its static drop to 3% of the supply, measured from its M9 pins
-at the typical corner. In a hierarchy the drops of the levels add, so the
-chip's drop budget is divided between them. The parent's grid, from the chip's
-supply to these pins, may use the chip's budget less the block's 3%.
+Power at the typical corner with routed parasitics, from the three workloads
+of run W5 (2 to 10 us of each simulation):
 
-Scan
-----
+============== ========== ========== ==========
+Workload       cells (mW) SRAMs (mW) total (mW)
+============== ========== ========== ==========
+full load      14.869     25.331     40.200
+one carrier    5.300      25.262     30.562
+idle           1.495      25.238     26.734
+============== ========== ========== ==========
+
+The SRAM figures are estimates from the SRAM's typical-only model, and the
+SRAM clocks are not gated, so the SRAMs draw about the same in every
+workload. For static drop each active SRAM counts 3 mW, as the limits set.
+
+The block holds its static drop to 3% of the supply, measured from its M9
+pins at the typical corner, and run F7 read 2.1% (14.7 mV) at its worst point. In a
+hierarchy the drops of the levels add, so the parent's grid, from the chip's
+supply to these pins, may use the chip's budget less the block's own
+2.1% (14.7 mV). The block takes no more than 3% in any case.
+
+Routing over the block
+----------------------
+
+The abstract obstructs M1 to M9 over the whole outline, and the parent must
+route no signal over the block on any layer. Its signals reach the pins from
+the south and west edges, and its supply lands only on the M9 stripes.
+
+Test mode and scan
+------------------
 
 Scan chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are
 clocked by ``clk`` and chain 7 by ``ahb_hclk``, so no chain crosses a clock.
 
-* Shift: ``scan_en`` = 1 and ``scan_mode`` = 1, both clocks at 10 ns.
-* Capture: ``scan_en`` = 0 with ``scan_mode`` still 1, which holds both
-  synchronized resets inactive and opens all clock gates.
-* Functional operation: ``scan_en`` = 0 and ``scan_mode`` = 0.
+========== =============== ================ ====================================
+Mode       ``scan_mode``   ``scan_en``      Clocks
+========== =============== ================ ====================================
+function   0               0                1.125 GHz and 250 MHz
+shift      1               1                both 10 ns, from their own pins
+capture    1               0                the tester's, not a signed-off mode
+========== =============== ================ ====================================
 
-The compute chains hold about 770 flops each and chain 7 about 600. The exact
-lengths and order are those of the scan-inserted netlist. The reset
-synchronizers stay out of the chains, and the SRAMs are not tested through
-them.
+``scan_mode`` holds both synchronized resets inactive and opens every clock
+gate, so capture clocks reach all flops. ``scan_en`` selects the scan inputs
+of all flops, and its change between shift and capture is timed in the shift
+mode. The reset synchronizers and the fabric retiming flop are not scan flops
+and stay out of the chains. The SRAMs are not tested through the chains.
+
+The chains of run F7, from the scan chain description of ``make views``:
+
+===== ======== ====== ========= ==============================================
+Chain Clock    Flops  Polarity  First flop, last flop
+===== ======== ====== ========= ==============================================
+0     clk      978    true      ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[35]$_DFFE_PP_``,
+                                ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[1]$_DFFE_PP_``
+1     clk      978    true      ``u_combiner.u_slot_mem.gen_bank[1].u_lo.wdata_q[16]$_DFFE_PP_``,
+                                ``u_hyp_mgr.count_open[30]$_SDFF_PP0_``
+2     clk      978    true      ``u_hyp_mgr.count_occ[31]$_SDFF_PP0_``,
+                                ``u_hyp_mgr.count_det[31]$_SDFF_PP0_``
+3     clk      977    inverting ``u_hyp_mgr.count_pass[28]$_SDFF_PP0_``,
+                                ``u_hyp_mgr.count_err[30]$_SDFF_PP0_``
+4     clk      978    true      ``u_hyp_mgr.count_pass[30]$_SDFF_PP0_``,
+                                ``u_hyp_mgr.shadow_thr[31]$_DFFE_PP_``
+5     clk      978    true      ``u_dmrs_det.x1_state[22]$_DFFE_PP_``,
+                                ``u_dmrs_det.x2_state[8]$_DFFE_PP_``
+6     clk      977    inverting ``u_dmrs_det.dmrs_ready$_SDFF_PP0_``,
+                                ``u_dmrs_det.gen_skid[0].data[7]$_DFFE_PP_``
+7     ahb_hclk 590    true      ``u_ahb_regs.write_pending$_SDFF_PP0_``,
+                                ``u_ahb_regs.ahb_hrdata[24]$_SDFF_PP0_``
+===== ======== ====== ========= ==============================================
+
+Two chains invert between ``scan_in`` and ``scan_out``, as the scan flops have
+only an inverted output. The order file of the views gives every flop of each
+chain in shift order.
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed block.
+``make views`` builds the hand-off views from the routed block, into
+``build/flow/views``, and ends with ``manifest.txt``, which names each file,
+its contents and the commits of the views and of the layout.
 
-============================ =============================== ==================================
-View                         Corner or mode                  Use
-============================ =============================== ==================================
-GDS                          none                            the chip's layout merge
-LEF                          none                            the parent's floor plan and routing
-Liberty                      SS (0.63 V, 100 C), FF          the parent's timing, func mode
-scan-inserted netlist        none                            equivalence checking, patterns
-SPEF                         SS and FF                       flat timing across the hierarchy
-SDC                          func, shift                     the block's constraints by mode
-power report                 full load, one carrier, idle    the parent's power budget
-============================ =============================== ==================================
+============================== ============================= =================================
+View                           Corner or mode                Use
+============================== ============================= =================================
+``mieres_pbd.gds``             none                          the chip's layout merge
+``mieres_pbd.lef``             none                          the parent's floor plan, routing
+``mieres_pbd_func_slow.lib``   func, SS                      the parent's timing
+``mieres_pbd_func_fast.lib``   func, FF                      the parent's timing
+``mieres_pbd_shift_slow.lib``  shift, SS                     the parent's shift timing
+``mieres_pbd_shift_fast.lib``  shift, FF                     the parent's shift timing
+``mieres_pbd.v``               none                          equivalence, patterns
+``mieres_pbd_slow.spef``,      SS, FF                        flat timing across the hierarchy
+``mieres_pbd_fast.spef``
+``mieres_pbd_func.sdc``,       func, shift                   the block's constraints as signed
+``mieres_pbd_shift.sdc``                                     off
+``scan_chains.txt``,           none                          test pattern generation
+``scan_order.txt``
+``power.txt``                  TT, three workloads           the parent's power budget
+============================== ============================= =================================
 
-The SRAM paths in the Liberty models rest on the SRAM's typical-only view and
-are estimates.
+Each timing model was written in a session of its own, so the fast model has
+the fast corner's clock to output. The LEF is a block of SIZE 179.465 BY
+119.649, the die. Its obstruction covers M1 to M9 over the whole outline, so
+the M1 to M7 keep-out of the signal layers is complete and the M8 mesh lies
+inside it too. Its supply pins are the M9 stripes alone, which is where the
+parent connects. The GDS holds the SRAMs as empty cells
+under their names, because the kit ships no layout for them, and the chip's
+merge must supply them. The netlist has no fill or tap cells.
+
+Estimates
+---------
+
+These figures rest on models rather than on the layout alone:
+
+* Every path to or from an SRAM, in the block's timing and in the models,
+  uses the SRAM's typical-only view with 10% derates.
+* The SRAM power uses the same view and is the same in every workload.
+* The power figures come from one simulated window of each workload, at the
+  typical corner, without glitches.

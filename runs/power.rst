@@ -1,4 +1,4 @@
-Three-workload power (W1 to W4)
+Three-workload power (W1 to W5)
 ===============================
 
 ``make power`` runs the testbench's three power workloads (``+test=workload``,
@@ -30,19 +30,22 @@ Standard-cell power in mW (everything but the eight SRAMs). W1 ran on the
 layout of commit 6d6d1a8, W2 on a working copy with the new gates of the SRAM
 input stage and the beat buffers, W3 on commit f9b83a8, which adds the
 detector's gate change, and W4 on commit d2d076b, where each beat buffer entry
-became a register of its own (``runs/routed.rst``). The full table of W4 is
-in ``build/power/report.txt``.
+became a register of its own (``runs/routed.rst``). W5 is the power report of
+the clean-checkout ``make signoff`` run F7 on commit 3d0d835, after the plan
+handover fix and the removal of unloaded buffers (``runs/closure.rst``). The
+full table is in ``build/power/report.txt`` and, as a view, in
+``build/flow/views/power.txt``.
 
-============================ ======== ======== ======== ======== =======
-Figure                       W1       W2       W3       W4       Limit
-============================ ======== ======== ======== ======== =======
-full load                    17.839   16.065   14.734   15.078
-one carrier                  8.539    6.564    5.293    5.399
-idle                         3.591    1.470    1.499    1.512
-clock network, full load     3.961    3.187    2.826    2.870
-idle / full load             20.1%    9.2%     10.2%    10.0%    15%
-one carrier / full load      47.9%    40.9%    35.9%    35.8%    40%
-============================ ======== ======== ======== ======== =======
+============================ ======== ======== ======== ======== ======== =======
+Figure                       W1       W2       W3       W4       W5       Limit
+============================ ======== ======== ======== ======== ======== =======
+full load                    17.839   16.065   14.734   15.078   14.869
+one carrier                  8.539    6.564    5.293    5.399    5.300
+idle                         3.591    1.470    1.499    1.512    1.495
+clock network, full load     3.961    3.187    2.826    2.870    2.809
+idle / full load             20.1%    9.2%     10.2%    10.0%    10.1%    15%
+one carrier / full load      47.9%    40.9%    35.9%    35.8%    35.6%    40%
+============================ ======== ======== ======== ======== ======== =======
 
 The eight SRAMs draw about 25.3 mW in every workload, because the typical
 model charges 1.345 pJ on every clock edge and the SRAM clocks are not gated.
@@ -54,15 +57,15 @@ Cause and fix
 W1 missed both limits. We split its power by instance name (a one-off
 ``report_power -instances`` on the same files, not part of ``make power``):
 
-=============================== ========= =========== =====
-Standard-cell power (mW), W1    Full load One carrier Idle
-=============================== ========= =========== =====
-clock tree                      3.747     2.340       1.350
-flops of ``u_combiner.u_slot_mem`` 0.935  0.757       0.668
-flops of ``u_addr_gen``         1.118     0.866       0.448
-flops of ``u_dmrs_det``         1.662     1.366       0.377
-flops of ``u_hyp_mgr``          0.504     0.340       0.235
-=============================== ========= =========== =====
+==================================== ========= =========== =====
+Standard-cell power (mW), W1         Full load One carrier Idle
+==================================== ========= =========== =====
+clock tree                           3.747     2.340       1.350
+flops of ``u_combiner.u_slot_mem``   0.935     0.757       0.668
+flops of ``u_addr_gen``              1.118     0.866       0.448
+flops of ``u_dmrs_det``              1.662     1.366       0.377
+flops of ``u_hyp_mgr``               0.504     0.340       0.235
+==================================== ========= =========== =====
 
 At idle about 2,200 flops kept their clock. The largest groups were the SRAM
 input stage (576 flops of address, write enable and write data, loaded only

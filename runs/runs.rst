@@ -22,6 +22,10 @@ F1    working copy  sign-off  40,710     +23.9    0        +10.7      0      0  
 F2    6008cf8       sign-off  40,768     +33.1    0        +9.4       0      0        6,019       ``routed.rst``
 F3    f9b83a8       sign-off  39,775     +22.1    0        +8.6       0      0        5,938       ``routed.rst``
 F4    d2d076b       sign-off  40,901     +27.7    0        +9.3       0      0        6,036       ``routed.rst``
+T1    f6daf02 (w)   timing    n/a        +21.8    0        +10.2      n/a    n/a      n/a         ``closure.rst``
+T2    1f69156 (w)   timing    n/a        +38.6    0        +8.5       n/a    n/a      n/a         ``closure.rst``
+F6    41a69dc       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       ``closure.rst``
+F7    3d0d835       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       ``closure.rst``
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -41,9 +45,18 @@ F3    f9b83a8       whole: rtl check error           ``routed.rst``
 F4    d2d076b       whole: SIGNOFF PASS              ``routed.rst``
 W4    d2d076b       power ratios: 10.0%, 35.8%       ``power.rst``
 F5    dce8ecc       make signoff, clean clone: PASS  ``routed.rst``
+M4    aaa2c25 (w)   mutants: 19 of 20 control, 1     ``mutants_baseline.rst``
+                    survivor
+T1    f6daf02 (w)   timing groups: pass, both modes  ``closure.rst``
+T2    1f69156 (w)   timing groups: pass, both modes  ``closure.rst``
+F6    41a69dc       make signoff, clean clone: fail  ``closure.rst``
+                    on shift-mode reset crossings
+F7    3d0d835       make signoff, clean clone: PASS  ``closure.rst``
+W5    3d0d835       power ratios: 10.1%, 35.6%       ``power.rst``
 ===== ============= ================================ =========================
 
-S1 slacks are the synthesis estimate with wires by fan-out, before any
+"(w)" marks a working copy whose changes were committed as or after the
+commit named. S1 slacks are the synthesis estimate with wires by fan-out, before any
 repair. From F1 on, slacks are the sign-off command's, with extracted
 parasitics, setup in ``func`` at SS and hold at FF, and the area is its cell
 area without fill and taps. "(s)" marks the synthesized area of that run, which is the figure the
