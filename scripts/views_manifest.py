@@ -5,7 +5,7 @@ import sys
 
 VIEWS = [
     ("mieres_pbd.gds", "layout, SRAMs as empty cells of the kit's abstract (the kit ships no SRAM layout)"),
-    ("mieres_pbd.lef", "abstract: outline, pins, M1 to M7 obstruction, M8 and M9 supply pins"),
+    ("mieres_pbd.lef", "abstract: outline, signal pins on M4 and M5, obstruction on M1 to M9, supply pins on M9"),
     ("mieres_pbd.v", "scan-inserted netlist of the routed layout, without fill and tap cells"),
     ("mieres_pbd_func_slow.lib", "timing model, functional mode, SS corner"),
     ("mieres_pbd_func_fast.lib", "timing model, functional mode, FF corner"),
