@@ -26,6 +26,7 @@ T1    f6daf02 (w)   timing    n/a        +21.8    0        +10.2      n/a    n/a
 T2    1f69156 (w)   timing    n/a        +38.6    0        +8.5       n/a    n/a      n/a         ``closure.rst``
 F6    41a69dc       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       ``closure.rst``
 F7    3d0d835       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       ``closure.rst``
+F8    677c0cc       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       README
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -53,6 +54,9 @@ F6    41a69dc       make signoff, clean clone: fail  ``closure.rst``
                     on shift-mode reset crossings
 F7    3d0d835       make signoff, clean clone: PASS  ``closure.rst``
 W5    3d0d835       power ratios: 10.1%, 35.6%       ``power.rst``
+F8    677c0cc       make signoff, clean clone: PASS  README, "Release 1.0"
+F9    677c0cc       --release on the F8 build:       README, "Release 1.0"
+                    SIGNOFF PASS
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
