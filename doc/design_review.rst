@@ -8,6 +8,21 @@ fixes are in the specification and the interface note. Rows DR-14 to DR-16 came
 from a second reading of the plan after the first fixes, and rows DR-17 to
 DR-22 from a reading of the signed-off block as a hand-off.
 
+Rows DR-23 to DR-26 came from a review of the SRAM clock gates of release 1.1,
+before the RTL change, with only the requirements, the specification and the
+proposed change in hand. These cases were worked through and hold: the
+enable's setup at SS (about 490 ps from ``ce_q``, 250 ps from ``gate_open``)
+and hold at FF (about 135 ps, since the gate is clocked early and its enable
+hold is negative); the first access after an idle stretch; a combine write
+and a read-out read in one bank pair in one cycle; the write at T+5 into the
+stripe's other bank; a compute reset asserted at any phase of ``clk`` in
+mid-access, and its release; scan shift and capture, in which ``scan_mode``
+keeps every SRAM gate open as in release 1.0; and the read data held in a
+macro while its clock is stopped. A simulation of the 1.0 and 1.1 wrappers side
+by side, 2,000 cycles of random traffic with ten resets at random phases,
+gave the same read data and memory contents. The review's scratch files are
+not part of the project.
+
 Bench runs are named by their plusarg, and ``CHECK ...`` is the line that the
 run prints when the case holds. Flow checks are make targets.
 
@@ -210,3 +225,42 @@ run prints when the case holds. Flow checks are make targets.
      - low
      - The start takes the configuration held when its evaluation began.
      - ``+test=chains``, the case whose read-out has 63 or 94 words
+   * - DR-23
+     - The SRAM edge count is taken from the reset port. The two edges of
+       the reset synchronizer after each release clock the macros with no
+       access, so a correct design fails. A check that compares only edges
+       at the macro with ``ce_in`` at those edges also misses an access whose
+       edge the gate swallowed.
+     - medium
+     - Edges count from the third ``clk`` edge after the reset port rises.
+       For each macro the check compares its edges, the ``clk`` edges at
+       which its ``ce_in`` is 1, and its edges at which ``ce_in`` is 1, and
+       all three must be equal.
+     - ``make power`` (three workloads on the routed netlist), and ``make
+       test-sram-clocks`` with one enable forced open
+   * - DR-24
+     - A mutant that holds a new enable at 1 behaves at the ports exactly as
+       release 1.0 did, so no bench run can catch it.
+     - low
+     - No RTL change. The edge count fails on such a netlist. The sign-off
+       mutant run sets aside a mutant that changes only an SRAM's pins while
+       it is idle.
+     - ``make test-sram-clocks``; sign-off ``mutants``
+   * - DR-25
+     - The post-tree script walks up from the SRAM's clock through buffers
+       only, so it stops at the new gate and the flow fails. Its feed loop
+       also ends after its last round without a word if an SRAM still lags.
+     - low
+     - The walk starts above the SRAM's own gate and moves the gate's clock
+       input. The clock report gives each SRAM's lead over its own
+       registers, and fails on any SRAM input that passes a hold buffer.
+     - ``make check-clocks`` after the tree and on the routed layout
+   * - DR-26
+     - The gate lengthens the part of the SRAM's clock path that its
+       registers do not share, so OCV adds 3 to 4 ps of hold pessimism at the
+       SRAM inputs at the same lead. Only a risk: release 1.0 had 30 ps of
+       hold there at FF.
+     - low
+     - The feed is moved up until the lead is 35 ps (25 ps in release 1.0),
+       after a first layout put hold buffers on six write data pins at 25.
+     - sign-off hold at FF, and ``make endpoints`` (SRAM classes)

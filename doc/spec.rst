@@ -646,6 +646,11 @@ macro-side register to macro   (889 - 70 - 27 - 55) / 1.05 - 105            597 
 The grant in T-1 and the write data in T+4 are ordinary register stages, which
 carry the word across the distance between the lane band and the macro row.
 
+The clock lead is kept when the SRAM clocks are gated, because each gate is
+fed high enough in the tree (see the clock trees). No hold buffer may sit
+between a macro-side register and an SRAM pin, and the clock report fails on
+one. Repair may still buffer a long wire there for slew or setup.
+
 Hold at FF needs the inputs to stay 50 + 8 = 58 ps after the macro's clock. The
 macro-side register gives about 42 ps of clock to output, 40 ps with the early
 derate, plus a few picoseconds of wire. With both clocks at the same level that
@@ -741,13 +746,22 @@ layers and would space the buffers too closely.
 * The eight SRAM clock pins are taken off the clock net before the tree is
   built. Otherwise the builder gives them a tree of their own, which is not
   balanced against the registers that drive them.
-* After the tree, each SRAM gets its own BUFx12f in the first row below the
-  macro. Its clock pin is at the top of the macro, about 44 um above that row,
-  and that wire costs about 35 ps at FF. The buffer is fed from the tree net two
-  levels above the leaf of the SRAM's macro-side registers, and is moved up a
-  level at a time, at most three times, until the SRAM's early clock arrival is
-  25 ps or more ahead of the mean of those registers. This covers most of the
-  50 ps hold (see the SRAM paths) without hold buffers.
+* After the tree, each SRAM's own clock gate (see the clock gates) is placed
+  in the first row below the macro, with a BUFx12f behind it that drives the
+  SRAM's clock pin. The pin is at the top of the macro, about 44 um above that
+  row, and that wire costs about 35 ps at FF. The gate is fed from the tree net
+  above the clock gate of the SRAM's macro-side registers, and is moved up a
+  level at a time, at most five times, until the SRAM's early clock arrival is
+  35 ps or more ahead of the mean of those registers. This covers most of the
+  50 ps hold (see the SRAM paths) without hold buffers. Release 1.0 stopped
+  at 25 ps, but with the gate in the path that left six write data pins with
+  hold buffers, since the gate lengthens the part of the SRAM's clock path that
+  its registers do not share, and the early derate acts on it.
+* The SRAM gate adds 20 to 22 ps at FF and 42 to 46 ps at SS to the SRAM's
+  clock, about one and a half tree levels. The feed therefore sits higher than
+  the plain buffer did in release 1.0: on the 1.1 layout all eight gates hang on
+  the second level below the port. No other gate lies between the port and an
+  SRAM.
 * Each ``pbd_icg`` drives a separate branch, balanced against the free part of
   the tree.
 * Port registers stay within 30 ps of their clock's mean arrival at both
@@ -793,15 +807,42 @@ read-out            scheduling and output stage, read-out data   a read-out star
 manager registers   configuration shadow, counters, snapshot     a copy, a counted event or a snapshot
 SRAM inputs (two    address and write enable, or write data,     the macro is accessed, or written, in the
 per macro)          of one macro                                 next cycle
+SRAM clock (one     the macro's clock pin                        the macro takes an access in this cycle
+per macro)                                                       (``ce_q``)
 LLR beat entry      one entry of the address generator's         the entry is written (``llr_ready`` and
 (three)             three-beat buffer                            its write pointer)
 DMRS skid entry     one entry of the detector's two-beat skid    the port takes a beat into the entry
 (two)               buffer
 =================== ============================================ ==========================================
 
-The last three rows came after the first power report, which found 1,240
-flops of the SRAM input stage and the two beat buffers clocked in every cycle.
-At idle they and their clock leaves took about 1.5 mW of the 3.6 mW.
+The SRAM input and beat-buffer rows came after the first power report, which
+found 1,240 flops of the SRAM input stage and the two beat buffers clocked in
+every cycle. At idle they and their clock leaves took about 1.5 mW of the
+3.6 mW.
+
+The SRAM clock gates came with release 1.1. The kit's SRAM model charges
+every clock edge, whatever the macro does, and with free clocks the eight
+macros drew about 25.3 mW in every workload, more than all standard cells at
+full load. Each gate passes exactly the edges at which its macro takes a
+combine read, a combine write or a read-out read. Its enable is the
+macro-side ``ce_q``, which is registered one cycle before the macro samples
+its pins, so the gate's latch sees it for the whole low phase.
+
+* We gate each macro, not each bank. At LANES = 16 the lo and hi macros of a
+  bank are always accessed together, so both give the same edges, but a gate
+  per macro sits beside its own macro and clock buffer, and at LANES = 8 the
+  halves are accessed apart.
+* A gate per bank pair would keep both banks of a pair in combine clocked in
+  every cycle, because consecutive words alternate between them.
+* At full load a cycle has about one combine read and one combine write, two
+  macros each, and 0.57 read-out reads on two macros, so about 5.1 of the
+  eight macros take an edge. That scales the SRAM estimate from 25.3 mW to
+  about 16 mW. At idle only leakage is left.
+
+Outside reset and test mode a macro's clock edges must equal its accesses.
+The power runs count both for each macro on the routed netlist (``make
+power``), and a copy with one enable forced open must fail
+(``make test-sram-clocks``).
 
 The lane's multiplier operands are loaded only with a word operation, and are
 held while the operation is applied to each slot and while the lane is idle. An
@@ -869,6 +910,64 @@ a multicycle of seven compute periods (5,779 ps after its 444 ps budget) or two
 fabric periods (6,000 ps after 2 ns), no looser than the 6,000 ps that the
 shift mode allows, so that repair builds the tree that sign-off checks.
 
+Spare cells
+-----------
+
+The base layers hold groups of spare cells, so that a fix found after
+hand-off can be made in metal alone. A group is placed by
+``flow/spares.tcl`` after global placement, from the plan in
+``flow/spare_plan.tcl``, and legalized with the rest of the cells.
+
+================= ===== ==================================================
+Cell              Count Use
+================= ===== ==================================================
+INVx2             3     inversion, and the select of a mux
+BUFx4             2     a long wire, or a hold fix
+NAND2x1, NOR2x1   2+2   small logic changes
+AOI21x1, OAI21x1  2+2   and-or terms
+AOI22x1, OAI22x1  1+1   wider and-or terms
+AO22x1            2     a 2:1 mux, with an inverter for the select (the
+                        kit's 28-track library has no mux cell)
+TIEHIx1, TIELOx1  1+1   a changed constant
+DFFHQNx1          2     a new register stage
+================= ===== ==================================================
+
+A group has 21 spare cells, all LVT, in 2.4 um2, and its four tie cells take 0.17 um2 more. The routed design has
+about 41,000 cells, so 20 groups (420 cells) make about 1%. Each region of the
+data flow gets groups by its share of the logic, with two at least, and each
+region is found by its own registers.
+
+============================= ============================== ====== ======= ===========
+Region                        Registers                      Groups Cells   Flop clock
+============================= ============================== ====== ======= ===========
+lane band                     ``u_combiner.gen_lane*``       8      168     ``clk``
+manager, address generator    ``u_hyp_mgr.*``,               4      84      ``clk``
+                              ``u_addr_gen.*``
+read-out                      ``u_readout.*``,               3      63      ``clk``
+                              ``u_combiner.ro_data*``
+detector                      ``u_dmrs_det.*``               3      63      ``clk``
+AHB registers                 ``u_ahb_regs.*``               2      42      ``ahb_hclk``
+============================= ============================== ====== ======= ===========
+
+The registers of a region are sorted west to east and cut into as many equal
+slices as it has groups, and a group goes to the median of its slice.
+
+* Every input is tied low, through tie cells of the group with at most 12
+  pins each, and every output is open.
+* The gates and their tie nets are dont_touch, so repair and the removal of
+  unloaded buffers keep them.
+* The flops hang on their clock's port net before the tree is built, so that
+  the tree reaches them balanced, and are left free of dont_touch, which the
+  tree builder refuses on a sink. Their data input is tied low.
+* They come after stitching and are plain flops, so they are on no scan
+  chain.
+
+The spare check (``make check-spares``) counts the spare cells of each region
+and kind on the routed layout against the plan, requires them to lie among
+the region's registers, with inputs tied low, outputs open, flops on the
+right clock and no scan flop, and the total within 0.8% to 1.5% of the placed
+cells. ``make test-spares`` moves one group of the lane band and must fail.
+
 Sizing
 ------
 
@@ -918,7 +1017,10 @@ of lines and 99.0% of branches, and the power ratios were 10.0% and 35.8%.
 Later RTL changes need a reason from a report, a review or a failing test,
 given in the commit message. Coverage runs in CI from the freeze on.
 
-One change has been made since: the address generator takes the next plan in
-the cycle that ends an occasion (commit 8da1a34). A trace of the workload run
-showed it idle for a cycle between back-to-back occasions, which cost a port
-cycle each time. The outline was frozen with the RTL and did not move.
+Two changes have been made since. The address generator takes the next plan
+in the cycle that ends an occasion (commit 8da1a34). A trace of the workload
+run showed it idle for a cycle between back-to-back occasions, which cost a
+port cycle each time. Release 1.1 adds a clock gate in front of each SRAM, for
+the power goal of 58 mW (see the clock gates). Neither changes what the ports
+or registers show, and the outline, pins and SRAM places of release 1.0 did
+not move.
