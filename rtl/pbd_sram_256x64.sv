@@ -27,6 +27,7 @@ module pbd_sram_256x64 (
   // CLOCK GATES
   logic access_clk;
   logic write_clk;
+  logic macro_clk;
 
   pbd_icg u_icg_access (
     .clk     (clk),
@@ -40,6 +41,14 @@ module pbd_sram_256x64 (
     .en      (gate_open | (access & write)),
     .test_en (scan_en),
     .gclk    (write_clk)
+  );
+
+  // The macro sees an edge only in the cycle that ce_q presents an access.
+  pbd_icg u_icg_macro (
+    .clk     (clk),
+    .en      (gate_open | ce_q),
+    .test_en (scan_en),
+    .gclk    (macro_clk)
   );
 
   always_ff @(posedge access_clk) begin
@@ -56,7 +65,7 @@ module pbd_sram_256x64 (
   end
 
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),
