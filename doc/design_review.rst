@@ -261,6 +261,10 @@ run prints when the case holds. Flow checks are make targets.
        SRAM inputs at the same lead. Only a risk: release 1.0 had 30 ps of
        hold there at FF.
      - low
-     - The feed is moved up until the lead is 35 ps (25 ps in release 1.0),
-       after a first layout put hold buffers on six write data pins at 25.
-     - sign-off hold at FF, and ``make endpoints`` (SRAM classes)
+     - The lead stays at 25 ps at least, as in release 1.0. Hold repair on
+       estimated wires put buffers on six write data pins of the first 1.1
+       layout, so the nets from the macro-side registers to the SRAM pins
+       are left out of repair, and their hold is signed off on the routed
+       layout. The clock report fails on a hold buffer there.
+     - sign-off hold at FF, ``make endpoints`` (SRAM classes), ``make
+       check-clocks``

@@ -752,16 +752,18 @@ layers and would space the buffers too closely.
   row, and that wire costs about 35 ps at FF. The gate is fed from the tree net
   above the clock gate of the SRAM's macro-side registers, and is moved up a
   level at a time, at most five times, until the SRAM's early clock arrival is
-  35 ps or more ahead of the mean of those registers. This covers most of the
-  50 ps hold (see the SRAM paths) without hold buffers. Release 1.0 stopped
-  at 25 ps, but with the gate in the path that left six write data pins with
-  hold buffers, since the gate lengthens the part of the SRAM's clock path that
-  its registers do not share, and the early derate acts on it.
+  25 ps or more ahead of the mean of those registers. This covers most of the
+  50 ps hold (see the SRAM paths) without hold buffers.
+* The nets from each macro-side register to its SRAM pin are left out of
+  repair after the tree. Hold repair judges them on estimated wires, and on
+  the first 1.1 layout it put buffers on six write data pins whose routed
+  lead was 39 ps and more. A target of 35 ps instead moved every gate to the
+  trunk, 58 to 86 ps ahead at FF and about twice that at SS, which the SRAM
+  input setup would pay for.
 * The SRAM gate adds 20 to 22 ps at FF and 42 to 46 ps at SS to the SRAM's
   clock, about one and a half tree levels. The feed therefore sits higher than
-  the plain buffer did in release 1.0: on the 1.1 layout all eight gates hang on
-  the second level below the port. No other gate lies between the port and an
-  SRAM.
+  the plain buffer did in release 1.0. No other gate lies between the port and
+  an SRAM.
 * Each ``pbd_icg`` drives a separate branch, balanced against the free part of
   the tree.
 * Port registers stay within 30 ps of their clock's mean arrival at both

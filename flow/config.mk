@@ -65,6 +65,10 @@ export CTS_ARGS = $(PNR_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Repair stops at zero slack without a margin, so a small change in placement
+# moves the worst path freely. A layout with spare cells and gated SRAM clocks
+# came out 20 ps below release 1.0 that way.
+export SETUP_SLACK_MARGIN = 40
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

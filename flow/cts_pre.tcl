@@ -8,9 +8,10 @@
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
-# The eight SRAMs leave the tree while it is built, so that the builder does
-# not give them a tree of their own. post_cts.tcl hangs each one a buffer
-# level above the leaves of its own macro-side registers.
+# The eight SRAMs and their clock gates leave the tree while it is built, so
+# that the builder does not give them a tree of their own. post_cts.tcl feeds
+# each gate from the tree a level or more above the leaves of its macro-side
+# registers, with a buffer between gate and macro.
 set block [ord::get_db_block]
 set ::pbd_srams {}
 foreach inst [$block getInsts] {
@@ -20,10 +21,20 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         utl::error FLW 721 "SRAM [$inst getName] has no clock"
     }
-    lappend ::pbd_srams [list [$inst getName] [$net getName]]
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        utl::error FLW 723 "SRAM [$inst getName] is not clocked by a gate of its own"
+    }
+    lappend ::pbd_srams [list [$inst getName] [$gate getName]]
     $pin disconnect
+    [$gate findITerm CLK] disconnect
 }
 if {[llength $::pbd_srams] != 8} {
     utl::error FLW 722 "expected eight SRAMs, found [llength $::pbd_srams]"
 }
-puts "SRAM clock pins taken off the tree: [llength $::pbd_srams]"
+puts "SRAM clock pins and gates taken off the tree: [llength $::pbd_srams]"

@@ -8,16 +8,15 @@ read_sdc $::env(PBD_SDC)
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS
-# Each SRAM gets a clock buffer of its own below its macro, fed from the free
-# part of the tree above its macro-side registers, so that it is clocked ahead
-# of them and their clock to output covers the SRAM's 50 ps hold
+# Each SRAM is clocked through its own gate, which passes only the edges of
+# its accesses, and a BUFx12f below the macro. The gate is fed from the free
+# part of the tree above the SRAM's macro-side registers, so that the SRAM is
+# clocked ahead of them and their clock to output covers its 50 ps hold
 # (specification, "SRAM paths") in place of hold buffers on its 74 inputs.
 # The clock pin sits at the top of the macro, about 44 um above the nearest
 # row, and that wire costs about 35 ps at FF. So the feed starts at the input
 # of the registers' clock gate and moves a level up while the SRAM's early
-# arrival is less than 25 ps ahead of the mean of its registers. Hung straight
-# on a tree net instead, the pin and its wire slowed that net to 190 ps of
-# slew and clocked the SRAM 50 ps after its registers.
+# arrival is less than 25 ps ahead of the mean of its registers.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
@@ -62,8 +61,8 @@ proc pbd_tree_buffer {net} {
 }
 
 # The net of the free tree nearest a register: the input of its clock gate,
-# or the input of its leaf buffer where it has no gate. An SRAM must never
-# hang below a gate, which would pass only the edges of its own enable.
+# or the input of its leaf buffer where it has no gate. An SRAM gate must
+# never hang below another gate.
 proc pbd_free_net {net} {
     set first $net
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -92,9 +91,15 @@ proc pbd_free_net {net} {
     return [[$leaf findITerm A] getNet]
 }
 
+proc pbd_sram_tag {name} {
+    regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} $name] _ tag
+    return $tag
+}
+
 foreach entry $::pbd_srams {
-    lassign $entry name root
+    lassign $entry name gate_name
     set sram [$block findInst $name]
+    set gate [$block findInst $gate_name]
     # Free nets above the registers that drive the SRAM's inputs, by count.
     set feeds [dict create]
     set registers {}
@@ -113,36 +118,37 @@ foreach entry $::pbd_srams {
     }
     set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $feeds] 0]
     set source [$block findNet $best]
-    # The buffer and its net.
-    regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} $name] _ tag
+    # Gate, buffer and the buffer's net.
+    set tag [pbd_sram_tag $name]
     set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram${tag}"]
     set net [odb::dbNet_create $block "clknet_sram${tag}"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
+    [$gate findITerm CLK] connect $source
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
     [$buffer findITerm Y] connect $net
-    set pin [$sram findITerm clk]
-    $pin disconnect
-    $pin connect $net
+    [$sram findITerm clk] connect $net
     # In the first free row below the macro, under the pin's edge;
     # legalized with the rest below.
-    set box [$pin getBBox]
+    set box [[$sram findITerm clk] getBBox]
     set macro [$sram getBBox]
     set x [expr {[$box xMin] < ([$macro xMin] + [$macro xMax]) / 2 ? [$macro xMin] : [$macro xMax] - round(1.0 * $dbu)}]
-    $buffer setLocation $x [expr {[$macro yMin] - round(2.5 * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "SRAM %s: clock buffer %s fed from %s, above %d of its %d registers" \
-        $name [$buffer getName] [$source getName] [dict get $feeds $best] [llength $registers]]
+    foreach inst [list $gate $buffer] {
+        $inst setLocation $x [expr {[$macro yMin] - round(2.5 * $dbu)}]
+        $inst setPlacementStatus PLACED
+    }
+    puts [format "SRAM %s: gate %s fed from %s, above %d of its %d registers" \
+        $name $gate_name [$source getName] [dict get $feeds $best] [llength $registers]]
 }
 global_connect
 detailed_placement
 
 # Move feeds up the tree until each SRAM leads its registers.
 set lead 25.0
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5} {
     estimate_parasitics -placement
     set moved 0
     foreach entry $::pbd_srams {
-        set name [lindex $entry 0]
+        lassign $entry name gate_name
         set sram [get_cells $name]
         set arrival [get_property [get_pins -of_objects $sram -filter "name == clk"] arrival_min_rise]
         set sum 0.0
@@ -151,14 +157,13 @@ foreach round {1 2 3} {
             set sum [expr {$sum + [get_property [get_pins -of_objects [get_cells $register] -filter "name == CLK"] arrival_min_rise]}]
         }
         set ahead [expr {$sum / [llength $registers] - $arrival}]
-        regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} $name] _ tag
-        set buffer [$block findInst "clkbuf_sram${tag}"]
-        set source [[$buffer findITerm A] getNet]
+        set gate [$block findInst $gate_name]
+        set source [[$gate findITerm CLK] getNet]
         set parent [pbd_tree_buffer $source]
         puts [format "SRAM %s: round %d, fed from %s, early arrival %.1f ps, %.1f ps ahead of its %d registers" \
             $name $round [$source getName] $arrival $ahead [llength $registers]]
         if {$ahead < $lead && $parent ne ""} {
-            set input [$buffer findITerm A]
+            set input [$gate findITerm CLK]
             $input disconnect
             $input connect [[$parent findITerm A] getNet]
             incr moved
@@ -166,10 +171,10 @@ foreach round {1 2 3} {
     }
     if {$moved == 0} break
 }
-# No gate may lie between the clock port and an SRAM.
+
+# Only the SRAM's own gate may lie between the clock port and an SRAM.
 foreach entry $::pbd_srams {
-    regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} [lindex $entry 0] ] _ tag
-    set net [[[$block findInst "clkbuf_sram${tag}"] findITerm A] getNet]
+    set net [[[$block findInst [lindex $entry 1]] findITerm CLK] getNet]
     while {[set driver [pbd_tree_buffer $net]] ne ""} {
         set net [[$driver findITerm A] getNet]
     }
@@ -178,9 +183,39 @@ foreach entry $::pbd_srams {
     }
 }
 
-# Repairs leave these buffers and nets as they are.
+# Hold repair judges the SRAM inputs on estimated wires, which put buffers on
+# a few write data pins although the routed lead is larger. The nets from
+# each macro-side register to its SRAM pin are therefore left alone, and
+# their hold rests on the lead, which sign-off judges on the routed layout.
+set held 0
 foreach entry $::pbd_srams {
-    regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} [lindex $entry 0] ] _ tag
+    set sram [$block findInst [lindex $entry 0]]
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            $net setDoNotTouch 1
+            incr held
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || [$driver findITerm CLK] ne "NULL" || [$driver findITerm A] eq "NULL"} break
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+}
+utl::info FLW 743 "$held nets between macro-side registers and SRAM pins left out of repair"
+
+# Repairs leave the gates, buffers and nets as they are.
+foreach entry $::pbd_srams {
+    lassign $entry name gate_name
+    set tag [pbd_sram_tag $name]
+    set gate [$block findInst $gate_name]
+    $gate setDoNotTouch 1
+    [[$gate findITerm GCLK] getNet] setDoNotTouch 1
     set_dont_touch [get_cells "clkbuf_sram${tag}"]
     set_dont_touch [get_nets "clknet_sram${tag}"]
 }

@@ -136,6 +136,73 @@ dict for {clock pins} $by_clock {
         say [format "  SRAM %s: early arrival %.1f, %+.1f from the mean" $name $min [expr {$min - $early_mean}]]
     }
 }
+# SRAM INPUTS
+# Hold at the SRAM pins rests on the clock plan: no input may pass a hold
+# buffer between its register and the pin. Repair may still buffer a long
+# wire there for slew or setup.
+set block [ord::get_db_block]
+say ""
+foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
+    set inst [$block findInst [get_full_name $sram]]
+    set direct 0
+    set buffered 0
+    set held {}
+    set loose {}
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
+        set net [$iterm getNet]
+        set chain {}
+        set register ""
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq ""} break
+            if {[$driver findITerm CLK] ne "NULL"} {
+                set register $driver
+                break
+            }
+            if {![regexp {^(INV|BUF|HB)} [[$driver getMaster] getName]]} break
+            lappend chain [$driver getName]
+            set net [[$driver findITerm A] getNet]
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$register eq ""} {
+            lappend loose $pin
+            continue
+        }
+        lappend registers [$register getName]
+        if {[lsearch -glob $chain hold*] >= 0} {
+            lappend held $pin
+        } elseif {[llength $chain] <= 1} {
+            incr direct
+        } else {
+            incr buffered
+        }
+    }
+    set sum 0.0
+    set registers [lsort -unique $registers]
+    foreach register $registers {
+        set sum [expr {$sum + [get_property [get_pins -of_objects [get_cells $register] -filter "name == CLK"] arrival_min_rise]}]
+    }
+    set own [get_property [get_pins -of_objects $sram -filter "name == clk"] arrival_min_rise]
+    set lead [expr {[llength $registers] > 0 ? $sum / [llength $registers] - $own : 0.0}]
+    say [format "SRAM %s: %d registers, clocked %.1f ps ahead of them (early); inputs direct %d, through repair buffers %d, through hold buffers %d" \
+        [get_full_name $sram] [llength $registers] $lead $direct $buffered [llength $held]]
+    if {[llength $held] > 0} {
+        say [format "FAIL SRAM %s: %d inputs pass a hold buffer: %s" [get_full_name $sram] [llength $held] [lrange $held 0 7]]
+        incr failures
+    }
+    if {[llength $loose] > 0} {
+        say [format "FAIL SRAM %s: %d inputs not traced to a register: %s" [get_full_name $sram] [llength $loose] [lrange $loose 0 7]]
+        incr failures
+    }
+}
+
 if {[dict size $by_clock] == 0} {
     say "FAIL no register clock pins found"
     incr failures
