@@ -44,7 +44,7 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-PHONY_LAYOUT := views endpoints test-endpoints cts route final check-layout check-clocks test-clocks signoff scan-flush-final
+PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts route final check-layout check-clocks test-clocks signoff scan-flush-final
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
@@ -95,7 +95,8 @@ $(eval $(call stage_key,synth,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk
 $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/export.tcl,))
 $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
-	flow/scan_enable.tcl flow/export.tcl flow/report_place.tcl,))
+	flow/scan_enable.tcl flow/global_place_post.tcl flow/spares.tcl flow/spare_plan.tcl flow/export.tcl \
+	flow/report_place.tcl,))
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl \
 	flow/export.tcl flow/report_clocks.tcl,))
 $(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl,))
@@ -367,6 +368,19 @@ check-layout: $(FINAL_DEF)
 	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
 	  status=$$?; grep -v "^ok" $(FINAL)/check_layout.log | tail -20; exit $$status
 
+# SPARE CELLS
+# The copy moves the first group of the lane band to the registers' corner,
+# and the check must find that region short.
+SPARES_CHECK = CHECK_LEFS="$(LEFS)" openroad -exit -no_splash -no_init scripts/check_spares.tcl
+check-spares: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) CHECK_PLAN=flow/spare_plan.tcl $(SPARES_CHECK) > $(FINAL)/check_spares.log 2>&1; \
+	  status=$$?; grep "^FAIL\|^RESULT" $(FINAL)/check_spares.log; exit $$status
+
+test-spares: $(FINAL_DEF)
+	awk '/^ *- spare_lanes_0_/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 4000 4000 )") } { print }' $(FINAL_DEF) > $(FINAL)/spares_moved.def
+	! CHECK_DEF=$(FINAL)/spares_moved.def CHECK_PLAN=flow/spare_plan.tcl $(SPARES_CHECK) > $(FINAL)/test_spares.log 2>&1
+	grep "^FAIL lanes: [0-9]* spare cells placed among the region's registers" $(FINAL)/test_spares.log
+
 # SCAN FLUSH
 # The chain lengths and polarities come from the netlist under test, and the
 # cell models from the Liberty files, which leave out the clock gate.
@@ -406,7 +420,7 @@ test-scan-flush: $(PLACE_NETLIST)
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
-	power test-power endpoints test-endpoints
+	check-spares test-spares power test-power endpoints test-endpoints
 signoff: $(FINAL_GDS) $(VIEWS_DONE)
 	@rm -rf build/signoff-checks && mkdir -p build/signoff-checks
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=build/signoff-checks/%.done); \

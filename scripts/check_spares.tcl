@@ -1,0 +1,161 @@
+# Spare cells of the routed layout against the plan: count by region and
+# kind, place, tied inputs, open outputs, flop clocks and scan.
+foreach name {CHECK_LEFS CHECK_DEF CHECK_PLAN} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "FAIL $name is not set"
+        exit 1
+    }
+}
+foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_DEF) $::env(CHECK_PLAN)] {
+    if {![file readable $file] || [file size $file] == 0} {
+        puts "FAIL cannot read $file"
+        exit 1
+    }
+}
+source $::env(CHECK_PLAN)
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc check {condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "ok   $message"
+    } else {
+        puts "FAIL $message"
+        incr ::failures
+    }
+}
+
+# The clock port that a clock pin's net comes from, through tree buffers.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# REGION BOXES
+# Each region's box is the extent of its own registers in this layout.
+set boxes {}
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![regexp {^(FILLER|TAP|DECAP)} [$master getName]]} {
+        incr placed
+    }
+}
+foreach region $::spare_regions {
+    lassign $region name patterns clock groups
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL" || [string match spare_* [$inst getName]]} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [$inst getLocation] x y
+                lappend xs $x
+                lappend ys $y
+                break
+            }
+        }
+    }
+    if {[llength $xs] == 0} {
+        puts "FAIL region $name has no registers"
+        exit 1
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    dict set boxes $name [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+# SPARE CELLS
+set group_size 0
+foreach {cell count} $::spare_group {
+    incr group_size $count
+}
+set total 0
+foreach region $::spare_regions {
+    lassign $region name patterns clock groups
+    lassign [dict get $boxes $name] x0 y0 x1 y1
+    set kinds [dict create]
+    set inside 0
+    set found 0
+    set loose 0
+    set wrong_clock 0
+    set scan 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_${name}_* [$inst getName]]} continue
+        incr found
+        set master [[$inst getMaster] getName]
+        dict incr kinds $master
+        lassign [$inst getLocation] x y
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [$inst isPlaced]} {
+            incr inside
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            } else {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "CLK"} {
+                if {$net eq "NULL" || [clock_port $net] ne $clock} {
+                    incr wrong_clock
+                }
+            } elseif {[$iterm isInputSignal]} {
+                set driver ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set driver [[$other getInst] getMaster]
+                        }
+                    }
+                }
+                if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+                    incr loose
+                }
+            } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                incr loose
+            }
+        }
+        if {[string match SDF* $master] || [$inst findITerm SI] ne "NULL"} {
+            incr scan
+        }
+    }
+    set expected [expr {$groups * $group_size}]
+    check {$found == $expected} "$name: $found spare cells, plan $expected ($groups groups of $group_size)"
+    check {$inside == $expected} "$name: $inside spare cells placed among the region's registers"
+    foreach {cell count} $::spare_group {
+        set have [expr {[dict exists $kinds $cell] ? [dict get $kinds $cell] : 0}]
+        check {$have == $groups * $count} "$name: $have $cell, plan [expr {$groups * $count}]"
+    }
+    check {$loose == 0} "$name: inputs tied low and outputs open ($loose pins otherwise)"
+    check {$wrong_clock == 0} "$name: spare flops clocked from $clock ($wrong_clock otherwise)"
+    check {$scan == 0} "$name: no spare cell is a scan flop ($scan found)"
+    incr total $found
+}
+set share [expr {100.0 * $total / $placed}]
+check {$share >= 0.8 && $share <= 1.5} [format "%d spare cells, %.2f%% of %d placed cells (about 1%%)" $total $share $placed]
+
+if {$failures > 0} {
+    puts "RESULT FAIL $failures checks failed"
+    exit 1
+}
+puts "RESULT PASS"
