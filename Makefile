@@ -420,7 +420,7 @@ test-scan-flush: $(PLACE_NETLIST)
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
-	check-spares test-spares power test-power endpoints test-endpoints
+	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints
 signoff: $(FINAL_GDS) $(VIEWS_DONE)
 	@rm -rf build/signoff-checks && mkdir -p build/signoff-checks
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=build/signoff-checks/%.done); \

@@ -21,7 +21,7 @@ POWER_CHECK = python3 tests/power/power_ratios.py --window $(POWER_FROM_NS) $(PO
 	--idle-limit $(POWER_IDLE_LIMIT) --one-carrier-limit $(POWER_ONE_CARRIER_LIMIT) \
 	--min-annotated $(POWER_MIN_ANNOTATED)
 
-.PHONY: power test-power
+.PHONY: power test-power test-sram-clocks
 
 # The layout may be rewritten while the runs go on, so its hash is taken
 # again at the end.
@@ -53,13 +53,14 @@ $(POWER)/cells.v: $(POWER)/inputs.key tests/power/cell_models.py
 	mv $@.new $@
 
 # ACTIVITY
+# The SRAM clock counts of each run go to sram_clocks.txt beside its log.
 $(POWER_ACTIVITY): $(POWER)/%/activity.vcd: $(POWER)/cells.v $(BENCH_FILES) $(wildcard tb/*.svh) \
-		tests/power/power_dump.sv tests/power/power.mk
-	rm -f $@ $(@D)/dump.vcd
-	$(call simulate_activity,$(@D)/sim.log,mieres_pbd_tb power_dump,$(BENCH_INCLUDES),\
+		tests/power/power_dump.sv tests/power/sram_clocks.sv tests/power/power.mk
+	rm -f $@ $(@D)/dump.vcd $(@D)/sram_clocks.txt
+	$(call simulate_activity,$(@D)/sim.log,mieres_pbd_tb power_dump sram_clocks,$(BENCH_INCLUDES),\
 	  $(POWER)/cells.v $(CELL_MODELS) tb/models/fakeram_256x64.sv $(POWER_NETLIST) $(BENCH_FILES) \
-	  tests/power/power_dump.sv,+test=$* +power_vcd=$(@D)/dump.vcd \
-	  +power_from_ns=$(POWER_FROM_NS) +power_to_ns=$(POWER_TO_NS))
+	  tests/power/power_dump.sv tests/power/sram_clocks.sv,+test=$* +power_vcd=$(@D)/dump.vcd \
+	  +power_from_ns=$(POWER_FROM_NS) +power_to_ns=$(POWER_TO_NS) +sram_clocks=$(@D)/sram_clocks.txt)
 	@grep -q "^POWER WINDOW $(POWER_FROM_NS) ns to $(POWER_TO_NS) ns" $(@D)/sim.log \
 	  || { echo "FAIL $*: the run ended inside the power window"; exit 1; }
 	@grep -q '^\$$dumpoff' $(@D)/dump.vcd || { echo "FAIL $*: the dump was not closed"; exit 1; }
@@ -92,3 +93,19 @@ test-power:
 	  POWER_SCOPE=mieres_pbd_tb/dut POWER_OUT=$(POWER_CASES)/missing \
 	  openroad -exit -no_splash -no_init -threads 1 scripts/power_report.tcl > $(POWER_CASES)/missing.log 2>&1
 	grep "^FAIL cannot read $(POWER_CASES)/missing.vcd" $(POWER_CASES)/missing.log
+
+# SRAM CLOCKS
+# With one SRAM's gate held open, its edges outnumber its accesses and the
+# check must name that SRAM alone. Full load runs, since one_carrier leaves
+# banks 2 and 3 unused. The gate exists from release 1.1 on, and the netlist
+# of 1.0 does not elaborate with the force.
+SRAM_FORCED := $(POWER)/gate_forced
+test-sram-clocks: $(POWER)/cells.v
+	rm -f $(SRAM_FORCED)/sram_clocks.txt
+	$(call simulate_activity,$(SRAM_FORCED)/sim.log,mieres_pbd_tb sram_clocks sram_gate_force,$(BENCH_INCLUDES),\
+	  $(POWER)/cells.v $(CELL_MODELS) tb/models/fakeram_256x64.sv $(POWER_NETLIST) $(BENCH_FILES) \
+	  tests/power/sram_clocks.sv tests/power/sram_gate_force.sv,+test=workload \
+	  +sram_clocks=$(SRAM_FORCED)/sram_clocks.txt)
+	! python3 tests/power/sram_clocks.py --run workload $(SRAM_FORCED)/sram_clocks.txt > $(SRAM_FORCED)/check.log
+	grep -E '^FAIL workload: SRAM gen_bank\[1\]\.u_hi has [0-9]+ clock edges without an access' $(SRAM_FORCED)/check.log
+	[ $$(grep -c '^FAIL' $(SRAM_FORCED)/check.log) -eq 1 ] || { grep '^FAIL' $(SRAM_FORCED)/check.log; exit 1; }

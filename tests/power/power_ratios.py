@@ -4,6 +4,8 @@ import math
 import re
 import sys
 
+from sram_clocks import check_runs
+
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 COMPONENTS = ("internal", "switching", "leakage", "total")
 SRAMS = 8
@@ -164,16 +166,17 @@ def main():
     arguments = parser.parse_args()
     window = tuple(arguments.window)
 
+    runs = (("full load", arguments.full), ("one carrier", arguments.one_carrier), ("idle", arguments.idle))
+    clock_lines, clock_failures = check_runs([(name, f"{folder}/sram_clocks.txt") for name, folder in runs])
     workloads = []
     failures = []
-    for name, folder in (("full load", arguments.full), ("one carrier", arguments.one_carrier),
-                         ("idle", arguments.idle)):
+    for name, folder in runs:
         try:
             workloads.append(read_workload(name, folder, window))
         except CheckFailed as failure:
             failures.append(str(failure))
     if failures:
-        return finish([], failures, arguments.report)
+        return finish(clock_lines, failures + clock_failures, arguments.report)
 
     lines = [
         f"Power at the typical corner (TT, 0.7 V, 25 C) with routed parasitics and the activity "
@@ -206,7 +209,8 @@ def main():
         "cells: the standard cells, everything but the eight SRAMs, split into internal, switching and leakage",
         "clock: the clock network alone, part of cells",
         "",
-    ]
+    ] + clock_lines
+    failures += clock_failures
 
     for workload in workloads:
         share = workload["annotated"] / workload["pins"]
