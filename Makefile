@@ -102,7 +102,7 @@ $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.t
 $(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl,))
 $(eval $(call stage_key,final,$(RESULTS)/5_route.odb $(FLOW_COMMON) flow/export.tcl flow/report_clocks.tcl \
 	flow/final_pre.tcl,))
-$(eval $(call stage_key,views,$(B)/final/$(TOP).gds $(FLOW_COMMON) flow/views.tcl,))
+$(eval $(call stage_key,views,$(B)/final/$(TOP).gds $(FLOW_COMMON) flow/views.tcl scripts/floorplan_view.tcl,))
 $(eval $(call stage_key,endpoints,$(B)/views/$(TOP)_slow.spef $(B)/views/$(TOP)_fast.spef $(SDC) \
 	scripts/report_endpoints.tcl scripts/compare_model.tcl,))
 
@@ -233,6 +233,10 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs | xargs realpath)" \
 	    VIEWS_OUT=$(abspath $(VIEWS)) > $(VIEWS)/$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done
+	sed -i '/^# generated-by: /d' $(VIEWS)/$(TOP).lef
+	VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL_DEF) VIEW_OUT=$(VIEWS)/floorplan.txt \
+	  openroad -exit -no_splash -no_init scripts/floorplan_view.tcl > $(VIEWS)/floorplan.log 2>&1 \
+	  || { tail -5 $(VIEWS)/floorplan.log; exit 1; }
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS)/
 	cp $(REPORTS)/scan_order.txt $(VIEWS)/
 	tclsh scripts/scan_description.tcl $(FINAL_NETLIST) $(VIEWS)/scan_order.txt $(VIEWS)/scan_chains.txt

@@ -15,6 +15,7 @@ VIEWS = [
     ("mieres_pbd_fast.spef", "parasitics of the routed layout, fast corner"),
     ("mieres_pbd_func.sdc", "constraints of the functional mode as signed off"),
     ("mieres_pbd_shift.sdc", "constraints of the scan shift mode as signed off"),
+    ("floorplan.txt", "outline, core, SRAM places and pin shapes, as text"),
     ("scan_chains.txt", "scan chains: ports, clock, length, polarity, first and last flop"),
     ("scan_order.txt", "scan stitching order, one line per flop: chain and flop"),
     ("power.txt", "three-workload power report from routed parasitics"),

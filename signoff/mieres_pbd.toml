@@ -84,3 +84,15 @@ reason = "fabric reset into its retiming flop in the shift mode, whose output sc
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "htrans[1] alone tells a transfer from IDLE and BUSY, and no register has a field above bit 25"
+
+# FROZEN FLOOR PLAN
+# Release 1.1 keeps the outline, pins, supply pins and SRAM places of release
+# 1.0. Both files were made from the routed layout of release 1.0; the
+# abstract's generator line is dropped by the views step.
+[[rebuilt]]
+committed = "release/1.0/mieres_pbd.lef"
+built = "build/flow/views/mieres_pbd.lef"
+
+[[rebuilt]]
+committed = "release/1.0/floorplan.txt"
+built = "build/flow/views/floorplan.txt"
