@@ -187,6 +187,8 @@ foreach entry $::pbd_srams {
 # a few write data pins although the routed lead is larger. The nets from
 # each macro-side register to its SRAM pin are therefore left alone, and
 # their hold rests on the lead, which sign-off judges on the routed layout.
+# A net that also feeds the next flop's scan input stays free, so that the
+# shift path can still get its hold buffer.
 set held 0
 foreach entry $::pbd_srams {
     set sram [$block findInst [lindex $entry 0]]
@@ -194,6 +196,7 @@ foreach entry $::pbd_srams {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk"} continue
         set net [$iterm getNet]
         for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+            if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} break
             $net setDoNotTouch 1
             incr held
             set driver ""

@@ -83,7 +83,7 @@ foreach place $places {
     set tie 0
     for {set first 0} {$first < [llength $inputs]} {incr first $::spare_tie_fanout} {
         set inst [odb::dbInst_create $block $tie_master spare_tie_${region}_${group}_$tie]
-        set net [odb::dbNet_create $block spare_tie_${region}_${group}_$tie]
+        set net [odb::dbNet_create $block spare_low_${region}_${group}_$tie]
         [$inst findITerm L] connect $net
         foreach pin [lrange $inputs $first [expr {$first + $::spare_tie_fanout - 1}]] {
             $pin connect $net
