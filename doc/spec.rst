@@ -960,7 +960,9 @@ slices as it has groups, and a group goes to the median of its slice.
   unloaded buffers keep them.
 * The flops hang on their clock's port net before the tree is built, so that
   the tree reaches them balanced, and are left free of dont_touch, which the
-  tree builder refuses on a sink. Their data input is tied low.
+  tree builder refuses on a sink. Their data input is tied low. Repair after
+  the tree may change their threshold flavour (all 40 are RVT on the 1.1
+  layout), so the spare check counts kinds without it.
 * They come after stitching and are plain flops, so they are on no scan
   chain.
 

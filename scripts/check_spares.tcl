@@ -103,7 +103,8 @@ foreach region $::spare_regions {
         if {![string match spare_${name}_* [$inst getName]]} continue
         incr found
         set master [[$inst getMaster] getName]
-        dict incr kinds $master
+        regsub {_ASAP7_75t_[A-Z]+$} $master {} kind
+        dict incr kinds $kind
         lassign [$inst getLocation] x y
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [$inst isPlaced]} {
             incr inside
@@ -142,9 +143,12 @@ foreach region $::spare_regions {
     set expected [expr {$groups * $group_size}]
     check {$found == $expected} "$name: $found spare cells, plan $expected ($groups groups of $group_size)"
     check {$inside == $expected} "$name: $inside spare cells placed among the region's registers"
+    # The flops cannot be dont_touch, and repair may change their threshold
+    # flavour, so kinds are compared without it.
     foreach {cell count} $::spare_group {
-        set have [expr {[dict exists $kinds $cell] ? [dict get $kinds $cell] : 0}]
-        check {$have == $groups * $count} "$name: $have $cell, plan [expr {$groups * $count}]"
+        regsub {_ASAP7_75t_[A-Z]+$} $cell {} kind
+        set have [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
+        check {$have == $groups * $count} "$name: $have $kind, plan [expr {$groups * $count}]"
     }
     check {$loose == 0} "$name: inputs tied low and outputs open ($loose pins otherwise)"
     check {$wrong_clock == 0} "$name: spare flops clocked from $clock ($wrong_clock otherwise)"
