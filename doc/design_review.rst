@@ -232,7 +232,8 @@ run prints when the case holds. Flow checks are make targets.
        at the macro with ``ce_in`` at those edges also misses an access whose
        edge the gate swallowed.
      - medium
-     - Edges count from the third ``clk`` edge after the reset port rises.
+     - Edges count from the fourth ``clk`` edge after the reset port rises,
+       one edge after the gates close.
        For each macro the check compares its edges, the ``clk`` edges at
        which its ``ce_in`` is 1, and its edges at which ``ce_in`` is 1, and
        all three must be equal.

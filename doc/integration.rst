@@ -82,19 +82,27 @@ scan chain 7 against ``ahb_hclk``. In shift mode both clocks are driven at
 
 The parent balances its clocks at the neighbours' flops against the block's
 mean insertion delay, from the clock pin to the registers, given below from
-the sign-off run F7. The port registers lie within 21 ps of that
-mean (limit 44 ps, 5% of the period).
+the sign-off run F10 of release 1.1. The port registers lie within 12 ps of
+that mean (limit 44 ps, 5% of the period).
 
 ============ ========== ========== ==========
 Clock        SS, mean   TT, mean   FF, mean
 ============ ========== ========== ==========
-``clk``      287.6 ps   203.8 ps   157.2 ps
-``ahb_hclk`` 114.3 ps   79.6 ps    60.6 ps
+``clk``      309.4 ps   225.2 ps   177.5 ps
+``ahb_hclk`` 115.2 ps   81.4 ps    62.7 ps
 ============ ========== ========== ==========
 
-The SRAMs are clocked 30 to 60 ps ahead of the mean by their own buffers, so
-that their inputs meet hold without buffers. The timing models carry these
-delays in their arcs, and the parent must time them with propagated clocks.
+In release 1.0 the ``clk`` insertion was 287.6, 203.8 and 157.2 ps. It grew by
+about 20 ps in 1.1, where the spare flops and the SRAM clock gates hang on
+the tree, and the parent must balance against the new figures.
+
+Each SRAM is clocked through a clock gate of its own and a buffer below the
+macro, and takes a clock edge only in the cycles in which it is accessed
+(``ce_in`` high). The gate's clock input hangs high enough in the tree that the
+SRAM is clocked 40 to 85 ps ahead of its own registers at FF on the routed
+layout, so that its inputs meet hold without buffers. All of this lies inside
+the block. The timing models carry these delays in their arcs, and the parent
+must time them with propagated clocks.
 
 Resets
 ------
@@ -173,41 +181,41 @@ Percentages are of the period of the pin's clock. Inputs are driven by a BUFx4
 everywhere in shift).
 
 With these budgets the block's worst port slack, from ``make endpoints`` on
-the layout of run F7, is:
+the layout of run F10, is:
 
 ============ ========== ========== ========== ==========
 Ports        func setup func hold  shift      shift hold
              (SS)       (FF)       setup (SS) (FF)
 ============ ========== ========== ========== ==========
-``dmrs_`` in 70 ps      11 ps      5,581 ps   11 ps
-``llr_`` in  165 ps     12 ps      5,632 ps   12 ps
-``dec_`` in  55 ps      19 ps      5,692 ps   19 ps
-``dst_`` in  226 ps     7 ps       5,781 ps   7 ps
-``ahb_`` in  1,201 ps   9 ps       5,201 ps   9 ps
-``scan_`` in 178 ps     16 ps      5,733 ps   16 ps
-outputs      189 ps     59 ps      5,702 ps   59 ps
+``dmrs_`` in 57 ps      22 ps      5,568 ps   22 ps
+``llr_`` in  142 ps     12 ps      5,609 ps   12 ps
+``dec_`` in  62 ps      21 ps      5,672 ps   21 ps
+``dst_`` in  178 ps     16 ps      5,733 ps   16 ps
+``ahb_`` in  1,198 ps   10 ps      5,198 ps   10 ps
+``scan_`` in 154 ps     12 ps      5,710 ps   12 ps
+outputs      212 ps     56 ps      5,726 ps   61 ps
 ============ ========== ========== ========== ==========
 
 In shift mode ``scan_en`` is timed as an input with the same 40% budget on
-both clocks, to every scan flop and clock-gate test enable: 4.8 ns of setup
-slack at SS and 103 ps of hold at FF.
+both clocks, to every scan flop and clock-gate test enable: 4.9 ns of setup
+slack at SS and 105 ps of hold at FF.
 
 Each timing model was read back into the timer as one instance, with the
 block's arrival and required times as plain port delays, the same
-uncertainty, loads and 5% OCV on the model (``make endpoints``, run F7). At
-FF the hold slacks agree within 5 ps on the ``clk`` ports and 11 ps on the
-``ahb_hclk`` ports. At SS the ``clk`` ports agree within 13 ps except the
+uncertainty, loads and 5% OCV on the model (``make endpoints``, run F10). At
+FF the hold slacks agree within 6 ps on the ``clk`` ports and 12 ps on the
+``ahb_hclk`` ports. At SS the ``clk`` ports agree within 15 ps except the
 status inputs (``dst_slot``, ``dst_crc_pass``), where the model reads up to
-23 ps more slack. The ``ahb_hclk`` ports differ by up to 46 ps at SS, the
-model's inputs reading about 32 ps less setup slack and its outputs 36 ps
-more, against more than 1.2 ns of slack. The shift models give the same
+26 ps more slack. The ``ahb_hclk`` ports differ by up to 45 ps at SS, the
+model's inputs reading 22 to 45 ps less setup slack and its outputs about
+36 ps more, against more than 1.1 ns of slack. The shift models give the same
 differences. Lines from the report (func, setup, SS, in ps)::
 
     port               dir    clock        block     model    diff
-    dmrs_valid         input  clk           70.3      65.8    -4.5
-    dec_data[5]        output clk          276.4     289.0    12.6
-    dst_slot[0]        input  clk          226.4     249.7    23.3
-    ahb_hsel           input  ahb_hclk    1614.9    1582.6   -32.3
+    dmrs_valid         input  clk           60.7      56.9    -3.8
+    dec_data[5]        output clk          273.0     285.2    12.2
+    dst_slot[0]        input  clk          198.1     220.1    22.0
+    ahb_hsel           input  ahb_hclk    1574.9    1542.9   -31.9
     ahb_hsize[2]       input  ahb_hclk    1355.6    1309.5   -46.1
     largest difference -46.1 ps at ahb_hsize[2]
 
@@ -222,25 +230,27 @@ grid must land on. Below them the block has its own mesh on M8, M7 and M6,
 dense M5 straps over the SRAMs, and rails on M1 and M2.
 
 Power at the typical corner with routed parasitics, from the three workloads
-of run W5 (2 to 10 us of each simulation):
+of run W6 (2 to 10 us of each simulation), with release 1.0's (W5) beside it:
 
-============== ========== ========== ==========
-Workload       cells (mW) SRAMs (mW) total (mW)
-============== ========== ========== ==========
-full load      14.869     25.331     40.200
-one carrier    5.300      25.262     30.562
-idle           1.495      25.238     26.734
-============== ========== ========== ==========
+============== ========== ========== ========== ===========
+Workload       cells (mW) SRAMs (mW) total (mW) total, 1.0
+============== ========== ========== ========== ===========
+full load      14.923     16.663     31.586     40.200
+one carrier    5.244      4.950      10.195     30.562
+idle           1.378      1.031      2.410      26.734
+============== ========== ========== ========== ===========
 
-The SRAM figures are estimates from the SRAM's typical-only model, and the
-SRAM clocks are not gated, so the SRAMs draw about the same in every
-workload. For static drop each active SRAM counts 3 mW, as the limits set.
+The SRAM figures are estimates from the SRAM's typical-only model. Since 1.1
+each SRAM is clocked only when it is accessed, so its power follows its
+accesses, and at idle it is leakage alone. For static drop each active SRAM
+counts 3 mW, as the limits set. The sign-off command's power run, which adds
+those 3 mW, read 54.2 mW on the full-load workload (63.8 mW in 1.0).
 
 The block holds its static drop to 3% of the supply, measured from its M9
-pins at the typical corner, and run F7 read 2.1% (14.7 mV) at its worst point. In a
+pins at the typical corner, and run F10 read 1.7% (11.8 mV) at its worst point. In a
 hierarchy the drops of the levels add, so the parent's grid, from the chip's
 supply to these pins, may use the chip's budget less the block's own
-2.1% (14.7 mV). The block takes no more than 3% in any case.
+1.7% (11.8 mV). The block takes no more than 3% in any case.
 
 Routing over the block
 ----------------------
@@ -269,32 +279,59 @@ of all flops, and its change between shift and capture is timed in the shift
 mode. The reset synchronizers and the fabric retiming flop are not scan flops
 and stay out of the chains. The SRAMs are not tested through the chains.
 
-The chains of run F7, from the scan chain description of ``make views``:
+The chains of run F10, from the scan chain description of ``make views``:
 
 ===== ======== ====== ========= ==============================================
 Chain Clock    Flops  Polarity  First flop, last flop
 ===== ======== ====== ========= ==============================================
-0     clk      978    true      ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[35]$_DFFE_PP_``,
-                                ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[1]$_DFFE_PP_``
-1     clk      978    true      ``u_combiner.u_slot_mem.gen_bank[1].u_lo.wdata_q[16]$_DFFE_PP_``,
-                                ``u_hyp_mgr.count_open[30]$_SDFF_PP0_``
-2     clk      978    true      ``u_hyp_mgr.count_occ[31]$_SDFF_PP0_``,
-                                ``u_hyp_mgr.count_det[31]$_SDFF_PP0_``
-3     clk      977    inverting ``u_hyp_mgr.count_pass[28]$_SDFF_PP0_``,
-                                ``u_hyp_mgr.count_err[30]$_SDFF_PP0_``
-4     clk      978    true      ``u_hyp_mgr.count_pass[30]$_SDFF_PP0_``,
-                                ``u_hyp_mgr.shadow_thr[31]$_DFFE_PP_``
-5     clk      978    true      ``u_dmrs_det.x1_state[22]$_DFFE_PP_``,
+0     clk      978    true      ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[25]$_DFFE_PP_``,
+                                ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[40]$_DFFE_PP_``
+1     clk      978    true      ``u_hyp_mgr.count_pass[25]$_SDFF_PP0_``,
+                                ``u_hyp_mgr.count_open[26]$_SDFF_PP0_``
+2     clk      978    true      ``u_hyp_mgr.count_pass[27]$_SDFF_PP0_``,
+                                ``u_hyp_mgr.count_pass[28]$_SDFF_PP0_``
+3     clk      977    inverting ``u_hyp_mgr.count_det[31]$_SDFF_PP0_``,
+                                ``u_hyp_mgr.count_occ[31]$_SDFF_PP0_``
+4     clk      978    true      ``u_hyp_mgr.snap_hold[75]$_DFFE_PP_``,
+                                ``u_hyp_mgr.snap_hold[142]$_DFFE_PP_``
+5     clk      978    true      ``u_dmrs_det.x1_state[21]$_DFFE_PP_``,
                                 ``u_dmrs_det.x2_state[8]$_DFFE_PP_``
-6     clk      977    inverting ``u_dmrs_det.dmrs_ready$_SDFF_PP0_``,
-                                ``u_dmrs_det.gen_skid[0].data[7]$_DFFE_PP_``
-7     ahb_hclk 590    true      ``u_ahb_regs.write_pending$_SDFF_PP0_``,
-                                ``u_ahb_regs.ahb_hrdata[24]$_SDFF_PP0_``
+6     clk      977    inverting ``u_dmrs_det.gen_skid[0].data[9]$_DFFE_PP_``,
+                                ``u_dmrs_det.gen_skid[0].data[3]$_DFFE_PP_``
+7     ahb_hclk 590    true      ``u_ahb_regs.ahb_hrdata[23]$_SDFF_PP0_``,
+                                ``u_ahb_regs.ahb_hrdata[30]$_SDFF_PP0_``
 ===== ======== ====== ========= ==============================================
 
 Two chains invert between ``scan_in`` and ``scan_out``, as the scan flops have
 only an inverted output. The order file of the views gives every flop of each
-chain in shift order.
+chain in shift order. The chains are stitched before the spare cells are
+placed, so no spare flop is on a chain.
+
+Spare cells
+-----------
+
+Since release 1.1 the base layers hold 420 spare cells in 20 groups, about 1%
+of the cells, for fixes made in metal alone. Each group has three INVx2, two
+BUFx4, two each of NAND2x1, NOR2x1, AOI21x1, OAI21x1 and AO22x1 (the mux), one
+each of AOI22x1, OAI22x1, TIEHIx1 and TIELOx1, and two DFFHQNx1. The gates
+are LVT, and the flops RVT on the 1.1 layout.
+Inputs are tied low through tie cells of the group, outputs are open, and the
+flops are clocked and stay off the scan chains.
+
+================================ ====== =============== =============================
+Region                           Groups Flop clock      Cell names
+================================ ====== =============== =============================
+lane band                        8      ``clk``         ``spare_lanes_G_KIND_N``
+manager and address generator    4      ``clk``         ``spare_manager_G_KIND_N``
+read-out                         3      ``clk``         ``spare_readout_G_KIND_N``
+detector                         3      ``clk``         ``spare_detector_G_KIND_N``
+AHB registers                    2      ``ahb_hclk``    ``spare_registers_G_KIND_N``
+================================ ====== =============== =============================
+
+The tie cells are ``spare_tie_REGION_G_N`` on nets ``spare_low_REGION_G_N``.
+A fix connects a spare cell by cutting it from its tie net and wiring its
+pins on the metal layers. The abstract, the pins and the timing of the block
+are not affected by the spares until such a fix.
 
 Views
 -----
@@ -317,10 +354,17 @@ View                           Corner or mode                Use
 ``mieres_pbd_fast.spef``
 ``mieres_pbd_func.sdc``,       func, shift                   the block's constraints as signed
 ``mieres_pbd_shift.sdc``                                     off
+``floorplan.txt``              none                          outline, SRAM places and pin
+                                                             shapes, against release 1.0
 ``scan_chains.txt``,           none                          test pattern generation
 ``scan_order.txt``
 ``power.txt``                  TT, three workloads           the parent's power budget
 ============================== ============================= =================================
+
+Release 1.1 keeps the abstract of 1.0: its LEF and its floor plan view are
+equal to those of 1.0, which the sign-off command checks against copies kept
+in ``release/1.0``. The timing models, the SPEF, the netlist, the GDS and the
+power report changed, and the parent must take them again.
 
 Each timing model was written in a session of its own, so the fast model has
 the fast corner's clock to output. The LEF is a block of SIZE 179.465 BY
@@ -338,6 +382,7 @@ These figures rest on models rather than on the layout alone:
 
 * Every path to or from an SRAM, in the block's timing and in the models,
   uses the SRAM's typical-only view with 10% derates.
-* The SRAM power uses the same view and is the same in every workload.
+* The SRAM power uses the same view, charged on every SRAM clock edge. Since
+  1.1 an SRAM takes an edge only with an access.
 * The power figures come from one simulated window of each workload, at the
   typical corner, without glitches.
