@@ -1,4 +1,4 @@
-Three-workload power (W1 to W5)
+Three-workload power (W1 to W6)
 ===============================
 
 ``make power`` runs the testbench's three power workloads (``+test=workload``,
@@ -32,24 +32,42 @@ input stage and the beat buffers, W3 on commit f9b83a8, which adds the
 detector's gate change, and W4 on commit d2d076b, where each beat buffer entry
 became a register of its own (``runs/routed.rst``). W5 is the power report of
 the clean-checkout ``make signoff`` run F7 on commit 3d0d835, after the plan
-handover fix and the removal of unloaded buffers (``runs/closure.rst``). The
-full table is in ``build/power/report.txt`` and, as a view, in
-``build/flow/views/power.txt``.
+handover fix and the removal of unloaded buffers (``runs/closure.rst``). W6 is
+the power report of the release 1.1 layout, made by ``make views`` on commit
+1e93508, with the SRAM clock gates and the spare cells
+(``runs/release_1_1.rst``). The full table is in ``build/power/report.txt``
+and, as a view, in ``build/flow/views/power.txt``.
 
-============================ ======== ======== ======== ======== ======== =======
-Figure                       W1       W2       W3       W4       W5       Limit
-============================ ======== ======== ======== ======== ======== =======
-full load                    17.839   16.065   14.734   15.078   14.869
-one carrier                  8.539    6.564    5.293    5.399    5.300
-idle                         3.591    1.470    1.499    1.512    1.495
-clock network, full load     3.961    3.187    2.826    2.870    2.809
-idle / full load             20.1%    9.2%     10.2%    10.0%    10.1%    15%
-one carrier / full load      47.9%    40.9%    35.9%    35.8%    35.6%    40%
-============================ ======== ======== ======== ======== ======== =======
+============================ ======== ======== ======== ======== ======== ======== =======
+Figure                       W1       W2       W3       W4       W5       W6       Limit
+============================ ======== ======== ======== ======== ======== ======== =======
+full load                    17.839   16.065   14.734   15.078   14.869   14.923
+one carrier                  8.539    6.564    5.293    5.399    5.300    5.244
+idle                         3.591    1.470    1.499    1.512    1.495    1.378
+clock network, full load     3.961    3.187    2.826    2.870    2.809    2.803
+idle / full load             20.1%    9.2%     10.2%    10.0%    10.1%    9.2%     15%
+one carrier / full load      47.9%    40.9%    35.9%    35.8%    35.6%    35.1%    40%
+============================ ======== ======== ======== ======== ======== ======== =======
 
-The eight SRAMs draw about 25.3 mW in every workload, because the typical
-model charges 1.345 pJ on every clock edge and the SRAM clocks are not gated.
-They are outside the ratios, and the figure is an estimate from that model.
+Up to W5 the eight SRAMs drew about 25.3 mW in every workload, because the
+typical model charges 1.345 pJ on every clock edge and the SRAM clocks were
+not gated. In W6 each SRAM is clocked only when it takes an access. The SRAMs
+stay outside the ratios, and their figure is an estimate from that model.
+
+=============== ============ ============ ============ ============
+Workload        SRAMs, W5    SRAMs, W6    total, W5    total, W6
+=============== ============ ============ ============ ============
+full load       25.331       16.663       40.200       31.586
+one carrier     25.262       4.950        30.562       10.195
+idle            25.238       1.031        26.734       2.410
+=============== ============ ============ ============ ============
+
+All figures in mW, cells and SRAMs together in the totals. At idle no SRAM
+takes an edge, and the 1.031 mW left is their leakage (0.129 mW each, with
+no internal or switching power). The edge count of the same runs, which the
+report checks, gave each SRAM exactly as many edges as accesses: at full load
+7,982 to 8,364 a macro over the whole run, with one carrier 4,082 to 4,160 on
+banks 0 and 1 and none on banks 2 and 3, and at idle none.
 
 Cause and fix
 -------------
@@ -95,4 +113,7 @@ Not checked
 * Glitch power, which a simulation without delays does not show. It would
   add most to full load, so the ratios as measured err high.
 * Corners other than the typical one, other seeds and other windows.
-* The SRAM power, which rests on the abstract typical-only model.
+* The SRAM power, which rests on the abstract typical-only model. The
+  sign-off command's own power run adds 3 mW for each SRAM, as the limits
+  set, and read 54.2 mW for the workload run of W6's layout (63.8 mW for
+  release 1.0).

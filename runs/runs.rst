@@ -27,6 +27,11 @@ T2    1f69156 (w)   timing    n/a        +38.6    0        +8.5       n/a    n/a
 F6    41a69dc       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       ``closure.rst``
 F7    3d0d835       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       ``closure.rst``
 F8    677c0cc       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       README
+L1    d7628f7 (w)   routing   n/a        +30.7 f  0        n/a        n/a    n/a      n/a         ``release_1_1.rst``
+L3    85ee5fa (w)   routing   n/a        +12.6 f  0        n/a        n/a    n/a      n/a         ``release_1_1.rst``
+L4    85ee5fa (w)   sign-off  n/a        +61.7    0        -1.9       n/a    n/a      n/a         ``release_1_1.rst``
+L5    1e93508       sign-off  n/a        +59.2    0        +9.8       n/a    n/a      n/a         ``release_1_1.rst``
+F11   947657b       sign-off  41,323     +59.2    0        +9.8       0      0        6,074       README
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -57,10 +62,27 @@ W5    3d0d835       power ratios: 10.1%, 35.6%       ``power.rst``
 F8    677c0cc       make signoff, clean clone: PASS  README, "Release 1.0"
 F9    677c0cc       --release on the F8 build:       README, "Release 1.0"
                     SIGNOFF PASS
+L4    85ee5fa (w)   slack and power only: hold       ``release_1_1.rst``
+                    -1.9 ps on shift paths, netlist
+                    unreadable for power
+L5    1e93508       slack, electrical, clocks,       ``release_1_1.rst``
+                    power, IR, rebuilt: pass,
+                    power_mw 54.2
+W6    1e93508       power ratios: 9.2%, 35.1%;       ``power.rst``
+                    SRAM edges one per access
+F10   1e93508       make signoff --record, clean     ``release_1_1.rst``
+                    clone: spare check failed
+                    (threshold flavour), sign-off
+                    cut off by a machine stop
+F11   947657b       make signoff --record, clean     README, ``release_1_1.rst``
+                    clone: SIGNOFF PASS, 29 checks,
+                    power_mw 54.2, own checks pass
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
-commit named. S1 slacks are the synthesis estimate with wires by fan-out, before any
+commit named. "f" marks a slack from the flow's own final report rather than
+the sign-off command. L2, which moved every SRAM gate to the trunk, was
+routed but not taken to sign-off, and is described in the record. S1 slacks are the synthesis estimate with wires by fan-out, before any
 repair. From F1 on, slacks are the sign-off command's, with extracted
 parasitics, setup in ``func`` at SS and hold at FF, and the area is its cell
 area without fill and taps. "(s)" marks the synthesized area of that run, which is the figure the

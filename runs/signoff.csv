@@ -2,16 +2,16 @@ name,figure,value
 mieres_pbd,bench_llr_per_lane_cycle,0.9902
 mieres_pbd,bench_load_end_ns,12027
 mieres_pbd,bench_load_start_ns,240
-mieres_pbd,cell_area_um2,5971.06
+mieres_pbd,cell_area_um2,6074.35
 mieres_pbd,core_area_um2,12282
 mieres_pbd,die_area_um2,21472.8
 mieres_pbd,excepted_endpoints,1548
 mieres_pbd,exceptions,13
-mieres_pbd,hold_slack_ns,0.008501
+mieres_pbd,hold_slack_ns,0.009769
 mieres_pbd,max_delays_ns,0.889
 mieres_pbd,period_ns,0.889
-mieres_pbd,power_mw,63.7743
-mieres_pbd,setup_slack_ns,0.03861
-mieres_pbd,synth_cells,35423
-mieres_pbd,timed_endpoints,38800
-mieres_pbd,wire_length_um,227502
+mieres_pbd,power_mw,54.2109
+mieres_pbd,setup_slack_ns,0.059229
+mieres_pbd,synth_cells,35459
+mieres_pbd,timed_endpoints,38816
+mieres_pbd,wire_length_um,230794
