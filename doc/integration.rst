@@ -82,7 +82,7 @@ scan chain 7 against ``ahb_hclk``. In shift mode both clocks are driven at
 
 The parent balances its clocks at the neighbours' flops against the block's
 mean insertion delay, from the clock pin to the registers, given below from
-the sign-off run F10 of release 1.1. The port registers lie within 12 ps of
+the sign-off run F11 of release 1.1. The port registers lie within 12 ps of
 that mean (limit 44 ps, 5% of the period).
 
 ============ ========== ========== ==========
@@ -181,7 +181,7 @@ Percentages are of the period of the pin's clock. Inputs are driven by a BUFx4
 everywhere in shift).
 
 With these budgets the block's worst port slack, from ``make endpoints`` on
-the layout of run F10, is:
+the layout of run F11, is:
 
 ============ ========== ========== ========== ==========
 Ports        func setup func hold  shift      shift hold
@@ -192,7 +192,7 @@ Ports        func setup func hold  shift      shift hold
 ``dec_`` in  62 ps      21 ps      5,672 ps   21 ps
 ``dst_`` in  178 ps     16 ps      5,733 ps   16 ps
 ``ahb_`` in  1,198 ps   10 ps      5,198 ps   10 ps
-``scan_`` in 154 ps     12 ps      5,710 ps   12 ps
+``scan_`` in 154 ps     12 ps      5,709 ps   12 ps
 outputs      212 ps     56 ps      5,726 ps   61 ps
 ============ ========== ========== ========== ==========
 
@@ -202,12 +202,12 @@ slack at SS and 105 ps of hold at FF.
 
 Each timing model was read back into the timer as one instance, with the
 block's arrival and required times as plain port delays, the same
-uncertainty, loads and 5% OCV on the model (``make endpoints``, run F10). At
+uncertainty, loads and 5% OCV on the model (``make endpoints``, run F11). At
 FF the hold slacks agree within 6 ps on the ``clk`` ports and 12 ps on the
 ``ahb_hclk`` ports. At SS the ``clk`` ports agree within 15 ps except the
 status inputs (``dst_slot``, ``dst_crc_pass``), where the model reads up to
 26 ps more slack. The ``ahb_hclk`` ports differ by up to 45 ps at SS, the
-model's inputs reading 22 to 45 ps less setup slack and its outputs about
+model's inputs reading 22 to 44 ps less setup slack and its outputs about
 36 ps more, against more than 1.1 ns of slack. The shift models give the same
 differences. Lines from the report (func, setup, SS, in ps)::
 
@@ -216,8 +216,8 @@ differences. Lines from the report (func, setup, SS, in ps)::
     dec_data[5]        output clk          273.0     285.2    12.2
     dst_slot[0]        input  clk          198.1     220.1    22.0
     ahb_hsel           input  ahb_hclk    1574.9    1542.9   -31.9
-    ahb_hsize[2]       input  ahb_hclk    1355.6    1309.5   -46.1
-    largest difference -46.1 ps at ahb_hsize[2]
+    ahb_hsize[0]       input  ahb_hclk    1350.5    1306.1   -44.3
+    largest difference -44.3 ps at ahb_hsize[0]
 
 The models come without the block's OCV derate, so the parent's own 5% on
 cell delays must also cover the block instance.
@@ -247,7 +247,7 @@ counts 3 mW, as the limits set. The sign-off command's power run, which adds
 those 3 mW, read 54.2 mW on the full-load workload (63.8 mW in 1.0).
 
 The block holds its static drop to 3% of the supply, measured from its M9
-pins at the typical corner, and run F10 read 1.7% (11.8 mV) at its worst point. In a
+pins at the typical corner, and run F11 read 1.7% (11.8 mV) at its worst point. In a
 hierarchy the drops of the levels add, so the parent's grid, from the chip's
 supply to these pins, may use the chip's budget less the block's own
 1.7% (11.8 mV). The block takes no more than 3% in any case.
@@ -279,7 +279,7 @@ of all flops, and its change between shift and capture is timed in the shift
 mode. The reset synchronizers and the fabric retiming flop are not scan flops
 and stay out of the chains. The SRAMs are not tested through the chains.
 
-The chains of run F10, from the scan chain description of ``make views``:
+The chains of run F11, from the scan chain description of ``make views``:
 
 ===== ======== ====== ========= ==============================================
 Chain Clock    Flops  Polarity  First flop, last flop
