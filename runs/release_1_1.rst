@@ -183,8 +183,12 @@ sign-off command, which gave no verdict. F11 was ``make signoff SIGNOFF_ARGS=--r
 sign-off command ended in SIGNOFF PASS with 29 checks (frozen, antenna,
 levels, faults and record not applicable), ``power_mw`` 54.211, setup
 +59.2 ps at SS, hold +9.8 ps at FF, 41,323 placed cells. Its figures are in
-``runs/signoff.csv``. The release runs on the release commit are recorded in
-the README, "Release 1.1".
+``runs/signoff.csv``. The release commit is 2d0adf8, which adds only records and
+notes to 947657b. From a clean clone of it, F12 (``make signoff
+SIGNOFF_ARGS=--record``, 08:33 to 09:10 UTC) rebuilt the same routed layout
+(identical DEF) and ended in SIGNOFF PASS with 29 checks and the same figures,
+and F13 (``signoff run signoff/mieres_pbd.toml --release`` on that build,
+09:10 to 09:28 UTC) ended in SIGNOFF PASS with 30 checks and nothing open.
 
 Not checked, and open
 ---------------------

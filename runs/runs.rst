@@ -32,6 +32,7 @@ L3    85ee5fa (w)   routing   n/a        +12.6 f  0        n/a        n/a    n/a
 L4    85ee5fa (w)   sign-off  n/a        +61.7    0        -1.9       n/a    n/a      n/a         ``release_1_1.rst``
 L5    1e93508       sign-off  n/a        +59.2    0        +9.8       n/a    n/a      n/a         ``release_1_1.rst``
 F11   947657b       sign-off  41,323     +59.2    0        +9.8       0      0        6,074       README
+F12   2d0adf8       sign-off  41,323     +59.2    0        +9.8       0      0        6,074       README
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -77,6 +78,11 @@ F10   1e93508       make signoff --record, clean     ``release_1_1.rst``
 F11   947657b       make signoff --record, clean     README, ``release_1_1.rst``
                     clone: SIGNOFF PASS, 29 checks,
                     power_mw 54.2, own checks pass
+F12   2d0adf8       make signoff --record, clean     README, "Release 1.1"
+                    clone of the release commit:
+                    SIGNOFF PASS, 29 checks
+F13   2d0adf8       --release on the F12 build:      README, "Release 1.1"
+                    SIGNOFF PASS, 30 checks
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
