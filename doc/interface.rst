@@ -237,8 +237,8 @@ Status
 Each read-out expects exactly one status for its slot. A status is outstanding
 from the cycle after the handshake of the read-out's ``dec_eop`` word until a
 status for that slot is accepted. A status accepted earlier, in the same cycle
-as that handshake included, finds none outstanding and is counted as stray, so
-a decoder must answer after the last word has moved. ``dst_ready`` is high outside reset.
+as that handshake included, finds none outstanding and is dropped without a
+count, so a decoder must answer after the last word has moved. ``dst_ready`` is high outside reset.
 
 Detection
 ---------
@@ -427,13 +427,15 @@ Registers
 
 The AHB-Lite slave has no wait states. Only word transfers (``ahb_hsize`` =
 010) to word-aligned, mapped addresses are accepted. Any other transfer gets
-the two-cycle ERROR response and has no effect. Writes to read-only registers
-are ignored with OKAY. Reserved bits read as zero.
+the two-cycle ERROR response and has no effect. A write to a read-only
+register (ID, CFGST, OCC to ERR) is such a transfer too, and so is seen on the
+bus. A transfer that breaks more than one of these rules gets one ERROR
+response. Reserved bits read as zero.
 
 =============== ===== ======= =================================================
 Address         Name  Access  Fields
 =============== ===== ======= =================================================
-0x000           ID    RO      [31:16] 0x5042, [15:8] LANES, [7:0] 0x01
+0x000           ID    RO      [31:16] 0x5042, [15:8] LANES, [7:0] revision 0x02
 0x008           SNAP  RW      [0] write 1: take a counter snapshot; read:
                               [0] busy, [1] done
 0x00C           CFGST RO      [3:0] carrier change not yet copied to the
@@ -444,8 +446,7 @@ Address         Name  Access  Fields
 0x01C           DROP  RO      chains dropped by contradiction or reload
 0x020           REFU  RO      chains refused
 0x024           PASS  RO      CRC passes accepted for an outstanding status
-0x028           ERR   RO      invalid descriptors, LLR length errors, stray
-                              statuses
+0x028           ERR   RO      invalid descriptors and LLR length errors
 0x100 + 16c     CFG   RW      carrier c: [0] enable, [2:1] RV sequence
                               (0 {0,2,3,1}, 1 {0,3,0,3}, 2 {0,0,0,0}),
                               [5:4] K (0: 1, 1: 2, 2: 4, 3: 8)
@@ -463,6 +464,27 @@ A write to CFG, LIFT or THR of carrier c, and a fabric reset, mark carrier c
 changed. A changed carrier's configuration is copied to the compute side within
 a few fabric cycles, and its chains are dropped at the next evaluation. An
 occasion in progress keeps the parameters its plan started with.
+
+Revisions
+~~~~~~~~~
+
+ID[7:0] gives the revision. Revision 0x02 is a metal-only change of revision
+0x01, with the same pins, latencies and throughput. Software can tell the two
+apart by ID alone, and only the rows below differ.
+
+=================================== ===================== =====================
+Behaviour                           Revision 0x01         Revision 0x02
+=================================== ===================== =====================
+ID[7:0]                             0x01                  0x02
+write to ID, CFGST or OCC to ERR    OKAY, ignored         two-cycle ERROR,
+(word size, aligned)                                      ignored
+ERR counts a status for a slot      yes                   no (it is still
+with none outstanding                                     dropped)
+=================================== ===================== =====================
+
+Several error events in one cycle add up in ERR: an invalid descriptor and an
+LLR length error in the same ``clk`` cycle count two. A status with no slot
+outstanding leaves every counter unchanged in revision 0x02.
 
 Resets
 ------

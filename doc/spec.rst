@@ -1028,3 +1028,67 @@ port cycle each time. Release 1.1 adds a clock gate in front of each SRAM, for
 the power goal of 58 mW (see the clock gates). Neither changes what the ports
 or registers show, and the outline, pins and SRAM places of release 1.0 did
 not move.
+
+Revision 0x02
+-------------
+
+Release 1.2 is revision 0x02 of the registers, made as a metal-only change
+of release 1.1. Its behaviour at the ports is in the interface ("Revisions").
+The RTL carries the change as three small edits.
+
+* ``pbd_ahb_regs``: the ID field [7:0] is 0x02, and the error response is
+  taken for ``address_phase & (~legal | (ahb_hwrite & read_only))``, where
+  ``read_only`` decodes ID, CFGST and OCC to ERR. A write to a read-only
+  register already has no effect, because no register decodes it, so the
+  write path is unchanged.
+* ``pbd_hyp_mgr``: ``increment_err`` adds the invalid-descriptor term and
+  ``len_error`` only, and the stray-status term is gone. A status that finds
+  no slot outstanding is still accepted and dropped.
+
+The base layers of release 1.1 stay as they are, so the change is made on
+its routed layout with spare cells. The RTL is resynthesized too, and the
+full flow from it is kept working for a later base-layer respin, but that
+layout is not released.
+
+ECO plan
+~~~~~~~~
+
+The start is the routed layout of release 1.1 (commit 2d0adf8), rebuilt by
+``make eco`` from that commit and held to the digest of its routed DEF. The
+patch ``eco/rev02.tcl`` finds the cones by their registers and nets, and
+each new gate is the free spare of its kind nearest to the pins that it
+joins, in the region where its logic lives.
+
+================ ======================================= =====================
+Item             Netlist change                          Spares (region)
+================ ======================================= =====================
+ERROR on a       ``R = NAND2(NOR2(ID, CFGST), not        NOR2, NAND2, AO22,
+read-only write  counters)``, ``E' = AO22(W, R, E, 1)``  TIEHI (AHB registers)
+                 where E is the error term that feeds
+                 ``ahb_hreadyout`` and ``ahb_hresp``
+                 and W the data input of
+                 ``write_pending``. Both loads of E
+                 move to E'.
+ID[7:0] = 0x02   ``D0' = AO22(D0, not ID, 0, 0)``,       AO22, AO22, TIEHI
+                 ``D1' = AO22(D0, ID, D1, 1)``, where    (AHB registers)
+                 Dn is the data input of
+                 ``ahb_hrdata[n]``, which already holds
+                 the read qualifier and the reset
+ERR without      the full adder that sums the three      TIEHI (manager and
+stray statuses   error terms gets its stray input (the   address generator)
+                 inverted stray term) tied high, so the
+                 term reads as zero
+================ ======================================= =====================
+
+ID, CFGST and "not counters" are the decodes of ``ahb_haddr[11:2]`` that the
+read multiplexer and the address check already use. The cells that computed
+the stray term then drive nothing: they stay in place with their inputs tied
+low and their outputs open, since a metal change removes no cell.
+
+Only the nets whose pins change are rerouted, by incremental global and
+detailed routing, and no cell is added, moved, resized or removed, fill
+included. The final stage (extraction, GDS and views) is the full flow's.
+The sign-off configuration keeps ports, base layers, clock tree, pins, pin
+order and outline of the 1.1 layout under ``[frozen]``, compares the
+netlist with the resynthesized RTL and with the RTL, and runs the bench on
+the patched netlist.
