@@ -56,6 +56,7 @@ module pbd_ahb_regs #(
   logic       offset_ok;
   logic       mapped;
   logic       legal;
+  logic       read_only;
   logic [9:0] address_index;
 
   assign address_index = ahb_haddr[11:2];
@@ -76,6 +77,8 @@ module pbd_ahb_regs #(
   end
 
   assign legal = size_ok & offset_ok & mapped;
+  assign read_only = address_index == INDEX_ID || address_index == INDEX_CFGST
+                     || (address_index >= INDEX_OCC && address_index <= INDEX_ERR);
 
   // DATA PHASE
   // The phase flops carry no reset, so that a transfer sampled at the edge where
@@ -253,7 +256,7 @@ module pbd_ahb_regs #(
     if (address_index == INDEX_ID) begin
       read_value[31:16] = 16'h5042;
       read_value[15:8] = 8'(LANES);
-      read_value[7:0] = 8'h01;
+      read_value[7:0] = 8'h02;
     end
     if (address_index == INDEX_SNAP) begin
       read_value[0] = snap_pending_next | snap_req_next;
@@ -290,9 +293,11 @@ module pbd_ahb_regs #(
     ahb_hrdata <= (address_phase & legal & ~ahb_hwrite) ? read_value : '0;
 
   // RESPONSE
+  // A write to a read-only register is refused on the bus. It would have no
+  // effect anyway, since no register decodes it.
   logic error_phase;
 
-  assign error_phase = address_phase & ~legal;
+  assign error_phase = address_phase & (~legal | (ahb_hwrite & read_only));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

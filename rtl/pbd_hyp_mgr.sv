@@ -328,16 +328,12 @@ module pbd_hyp_mgr (
 
   // STATUS HANDLING
   logic status_accepted;
-  logic status_known;
   logic [3:0] status_onehot;
   logic [3:0] fail_close;
-  logic status_stray;
 
   assign status_accepted = status_valid & status_ready;
   assign status_onehot = 4'b0001 << status_slot;
-  assign status_known = |(outstanding & status_onehot);
   assign status_hit = status_accepted ? (outstanding & status_onehot) : 4'b0000;
-  assign status_stray = status_accepted & ~status_known;
   assign pass_drop = status_pass ? status_hit : 4'b0000;
   assign fail_close = status_pass ? 4'b0000 : (status_hit & outstanding_final);
 
@@ -734,7 +730,7 @@ module pbd_hyp_mgr (
       increment_drop <= drop_count;
       increment_refuse <= refuse;
       increment_pass <= |pass_drop;
-      increment_err <= 2'((eval_state == EVAL_RELOAD) & eval_error) + 2'(len_error) + 2'(status_stray);
+      increment_err <= 2'((eval_state == EVAL_RELOAD) & eval_error) + 2'(len_error);
     end
   end
 
