@@ -246,7 +246,7 @@ and ``snap_req`` into the compute domain. The two holding registers
 (``cfg_hold``, ``snap_hold``) cross as qualified data, as the unit interfaces
 describe.
 
-We bound the synchronizer inputs and the holding-register paths with
+The synchronizer inputs and the holding-register paths are bounded with
 ``set_max_delay -ignore_clock_latency`` of one compute period (0.889 ns) and
 ``set_false_path -hold``. The bound is shorter than the two receiving-clock
 cycles that an acknowledge takes to pass its synchronizer, so the data has
@@ -479,7 +479,7 @@ start, or five cycles after another stall, the bank rule alone decides until
 the pair's reads pause. With short buffers, where wraps come every few beats,
 that can cost far more than two cycles a wrap: a 90-LLR buffer combined back
 to back ran at two reads in three cycles. The sustained workload, with Lcb of
-1,600 or more, is never affected. We have not changed the bank rule for short
+1,600 or more, is never affected. The bank rule was not changed for short
 buffers, and the cost there is an open item.
 
 A wrap therefore costs at most two cycles, and the start of an occasion at most
@@ -522,7 +522,7 @@ Outline
 The core is a 3:2 rectangle, long side south, at a starting utilization of 53%,
 counted as (synthesized cell area + macro area) / core area. The die adds a
 2 um margin on each side, which keeps it within about 1% of 3:2. Until the
-trial synthesis gives its figure we take 4,500 um2 of cells.
+trial synthesis gives its figure, the plan takes 4,500 um2 of cells.
 
 * Macros: 8 x 16.72 x 42 um = 5,619 um2.
 * Core area: (4,500 + 5,619) / 0.53 = 19,092 um2.
@@ -550,7 +550,7 @@ that pins, SRAM row and die stay put through later netlists and tool versions.
 The flow takes these two boxes as they stand. The floorplan check computes
 the starting utilization of the current netlist in the frozen core and fails
 outside 51% to 55%. Below that band the block wastes area, and above it the
-placed utilization would pass about 62%, beyond what we have routed (58.6%
+placed utilization would pass about 62%, beyond what has been routed (58.6%
 routed from 53%). A netlist outside the band means the outline must be planned
 again with the chip.
 
@@ -631,8 +631,8 @@ SRAM paths
 ~~~~~~~~~~
 
 These figures are estimates, because the SRAM has a typical view only. Its read
-data arrives 218 ps after the clock, 240 ps with the 10% derate, and we allow
-55 ps for its 50 ps setup. Its 50 ps hold is met by clocking the macros one
+data arrives 218 ps after the clock, 240 ps with the 10% derate, and 55 ps is
+allowed for its 50 ps setup. Its 50 ps hold is met by clocking the macros one
 buffer level ahead of their neighbours (about 70 ps at SS and 36 ps at FF, for
 one BUFx4 driving 15 fF).
 
@@ -696,14 +696,14 @@ mesh on M8 and M9. The block's supply pins are the M9 stripes. M5 straps cross
 the macros and connect to their M4 supply pins.
 
 Static drop is judged at the typical corner (0.7 V), where 3% is 21 mV on each
-rail. Each active SRAM is counted at 3 mW, and we count all eight.
+rail. Each active SRAM is counted at 3 mW, and all eight are counted.
 
 * SRAMs: 8 x 3 mW = 24 mW, or 4.3 mA per macro at 0.7 V.
-* Standard cells: we estimate 25 mW at full load (about 0.5 uW per cell at
+* Standard cells: an estimated 25 mW at full load (about 0.5 uW per cell at
   1.125 GHz) until the power report gives the real figure.
 * Current per rail (VDD and VSS alike): (24 + 25) mW / 0.7 V = 70 mA.
 
-We give a third of the 21 mV (7 mV) to the M1 rails, a third to the M5 and M6
+A third of the 21 mV (7 mV) goes to the M1 rails, a third to the M5 and M6
 straps, and a third to the mesh and the via stacks.
 
 * Cell current density: 25 mW / 0.7 V / 11,641 um2 = 3.1 uA/um2. Each rail
@@ -712,9 +712,9 @@ straps, and a third to the mesh and the via stacks.
 * An M1 rail is 18 nm wide, r = 70 ohm/um. Fed from straps at pitch p, its
   worst drop is j r p^2 / 8, so p <= sqrt(8 x 7 mV / (1.7 uA/um x 70 ohm/um))
   = 22 um at average density, and 15 um where the lane band is twice as dense.
-* We start with M5 and M6 straps at 10.8 um. The rail drop is then
+* The plan starts with M5 and M6 straps at 10.8 um. The rail drop is then
   1.7 uA/um x 70 ohm/um x 10.8^2 / 8 = 1.7 mV, or 3.5 mV in the lane band.
-  The M2 copy lowers the rail resistance to about 28 ohm/um, which we keep as
+  The M2 copy lowers the rail resistance to about 28 ohm/um, which is kept as
   margin.
 * An M5 strap (0.12 um, 3.9 ohm/um) between two M6 straps carries the current
   of 10.8 x 10.8 um, 0.36 mA, with a worst drop of 0.36 mA x 42 ohm / 8 =
@@ -830,7 +830,7 @@ combine read, a combine write or a read-out read. Its enable is the
 macro-side ``ce_q``, which is registered one cycle before the macro samples
 its pins, so the gate's latch sees it for the whole low phase.
 
-* We gate each macro, not each bank. At LANES = 16 the lo and hi macros of a
+* Each macro is gated, not each bank. At LANES = 16 the lo and hi macros of a
   bank are always accessed together, so both give the same edges, but a gate
   per macro sits beside its own macro and clock buffer, and at LANES = 8 the
   halves are accessed apart.

@@ -8,9 +8,9 @@ before drawing a mutant, because two bench runs failed with no mutant on::
     not pass on the RTL as Yosys reads it: BENCH FAIL model: slot 0 occasion
     20 word 0: got d97f81cd... expected 2c458126...
 
-Runs ``errors`` and ``rv_sequences`` failed, the other ten passed. We rebuilt
-the bench with one unit at a time replaced by that front end's reading and
-found the difference in the manager. Its plan outputs were compared cycle by
+Runs ``errors`` and ``rv_sequences`` failed, the other ten passed. Rebuilding
+the bench with one unit at a time replaced by that front end's reading located
+the difference in the manager. Its plan outputs were compared cycle by
 cycle against the RTL, and the first difference was ``plan_slots`` for a
 two-slot plan: the RTL gave slots 0 and 2, the other reading slots 0 and 0.
 
@@ -54,9 +54,9 @@ late, so that slot's read-out starts a cycle later and the slot is released a
 cycle later. Every word still matched the model, and the interface gave no
 latency that a check could hold the block to.
 
-We measured both latencies in the bench, traced them through the manager,
-address generator, combiner and read-out, and wrote them into the interface
-note with the conditions under which they are fixed:
+Both latencies were measured in the bench, traced through the manager,
+address generator, combiner and read-out, and written into the interface note
+with the conditions under which they are fixed:
 
 * 16 cycles from an occasion's last LLR beat to the first cycle in which word
   0 of its read-out is offered,

@@ -72,7 +72,7 @@ banks 0 and 1 and none on banks 2 and 3, and at idle none.
 Cause and fix
 -------------
 
-W1 missed both limits. We split its power by instance name (a one-off
+W1 missed both limits. Its power was split by instance name (a one-off
 ``report_power -instances`` on the same files, not part of ``make power``):
 
 ==================================== ========= =========== =====

@@ -1,7 +1,7 @@
 Trial synthesis at 8 and 16 lanes (S1)
 ======================================
 
-We synthesized the whole design at SS with LVT, RVT and SLVT cells, every
+The whole design was synthesized at SS with LVT, RVT and SLVT cells, every
 register kept under its name, once with ``LANES`` = 8 and once with 16
 (``make cells``). The RTL was the working copy just before the datapath was
 first committed.
@@ -22,7 +22,7 @@ the nearer, and ``LANES`` stays at 16.
 The design is about 12,000 cells short of the 50,000 estimate. The plan's
 8,000 cells for the clock tree, hold and repair are not in these counts yet,
 and the clock-tree run showed about 3,000 hold buffers on the SRAM inputs, so
-we expect about 42,000 to 45,000 cells after routing. That is the corrected
+about 42,000 to 45,000 cells are expected after routing. That is the corrected
 planned size. No function was cut or added to move it.
 
 The estimated slacks come before any repair and with wires by fan-out. They
