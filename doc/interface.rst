@@ -345,8 +345,8 @@ A status with ``dst_crc_pass`` high for a slot with a status outstanding:
 
 The slot is then free once the drain ends. A failing status ends the read-out's
 wait. A chain whose last occasion (i = K - 1) has been read out and has had a
-failing status is closed. A status for a slot with none outstanding is dropped
-and counted as an error.
+failing status is closed. A status for a slot with none outstanding is dropped,
+and no counter changes.
 
 Latencies
 ---------
@@ -480,6 +480,9 @@ write to ID, CFGST or OCC to ERR    OKAY, ignored         two-cycle ERROR,
 (word size, aligned)                                      ignored
 ERR counts a status for a slot      yes                   no (it is still
 with none outstanding                                     dropped)
+transfer refused at the first       OKAY (a fault of      two-cycle ERROR
+``ahb_hclk`` edge after             0x01), ignored
+``ahb_hresetn`` is released
 =================================== ===================== =====================
 
 Several error events in one cycle add up in ERR: an invalid descriptor and an
@@ -500,10 +503,11 @@ Reset             Effect
                   carriers' configuration. Beats are then discarded until the
                   next ``sop``. The fabric registers keep their values.
 ``ahb_hresetn``   returns the registers to zero, which disables every carrier,
-                  and marks every carrier changed. ``ahb_hreadyout`` stays high
-                  with no transfer accepted. The first transfer whose address
-                  phase is sampled at the first ``ahb_hclk`` edge after release
-                  is accepted. The compute side sees a configuration change of
+                  and marks every carrier changed. The bus must be idle in
+                  reset, and ``ahb_hreadyout`` is then high. The first transfer
+                  whose address phase is sampled at the first ``ahb_hclk`` edge
+                  after release is performed, or refused with ERROR as at any
+                  other edge. The compute side sees a configuration change of
                   every carrier.
 ================= ==============================================================
 

@@ -1034,13 +1034,18 @@ Revision 0x02
 
 Release 1.2 is revision 0x02 of the registers, made as a metal-only change
 of release 1.1. Its behaviour at the ports is in the interface ("Revisions").
-The RTL carries the change as three small edits.
+The RTL carries the change as small edits.
 
 * ``pbd_ahb_regs``: the ID field [7:0] is 0x02, and the error response is
   taken for ``address_phase & (~legal | (ahb_hwrite & read_only))``, where
   ``read_only`` decodes ID, CFGST and OCC to ERR. A write to a read-only
   register already has no effect, because no register decodes it, so the
   write path is unchanged.
+* ``pbd_ahb_regs``: the response flops lose their reset (``ahb_hresp``
+  keeps it on its hold term only). With the one-flop retimed fabric reset,
+  a transfer sampled at the first edge after release was performed but its
+  ERROR was lost (DR-28). The bus is idle in reset, so ``ahb_hreadyout``
+  is high there.
 * ``pbd_hyp_mgr``: ``increment_err`` adds the invalid-descriptor term and
   ``len_error`` only, and the stray-status term is gone. A status that finds
   no slot outstanding is still accepted and dropped.
@@ -1062,28 +1067,38 @@ joins, in the region where its logic lives.
 ================ ======================================= =====================
 Item             Netlist change                          Spares (region)
 ================ ======================================= =====================
-ERROR on a       ``R = NAND2(NOR2(ID, CFGST), not        NOR2, NAND2, AO22,
-read-only write  counters)``, ``E' = AO22(W, R, E, 1)``  TIEHI (AHB registers)
+ERROR on a       ``R = NAND2(NOR2(ID, CFGST), not        NOR2, NAND2, AO22
+read-only write  counters)``, ``E' = AO22(W, R, E, E)``  (AHB registers)
                  where E is the error term that feeds
                  ``ahb_hreadyout`` and ``ahb_hresp``
                  and W the data input of
                  ``write_pending``. Both loads of E
                  move to E'.
-ID[7:0] = 0x02   ``D0' = AO22(D0, not ID, 0, 0)``,       AO22, AO22, TIEHI
-                 ``D1' = AO22(D0, ID, D1, 1)``, where    (AHB registers)
+ERROR at the     the reset input of the NAND2 in front   none
+first edge       of ``ahb_hreadyout`` and of the
+after release    error term of ``ahb_hresp``'s AO32
+                 move to E'
+ID[7:0] = 0x02   ``D0' = AO22(D0, not ID, 0, 0)``,       AO22, AO22 (AHB
+                 ``D1' = AO22(D0, ID, D1, D1)``, where   registers)
                  Dn is the data input of
                  ``ahb_hrdata[n]``, which already holds
-                 the read qualifier and the reset
-ERR without      the full adder that sums the three      TIEHI (manager and
-stray statuses   error terms gets its stray input (the   address generator)
-                 inverted stray term) tied high, so the
-                 term reads as zero
+                 the read qualifier
+ERR without      the full adder that sums the three      tie-low net of a
+stray statuses   error terms (in true polarity) gets     spare group (manager
+                 its stray input tied low                and address
+                                                         generator)
 ================ ======================================= =====================
 
 ID, CFGST and "not counters" are the decodes of ``ahb_haddr[11:2]`` that the
-read multiplexer and the address check already use. The cells that computed
-the stray term then drive nothing: they stay in place with their inputs tied
-low and their outputs open, since a metal change removes no cell.
+read multiplexer and the address check already use. An AO22 with both B
+inputs on one net is an AO21, so no tie-high cell is needed. A constant low
+comes from the tie-low nets that hold the spare groups' inputs, which have
+room as soon as a spare leaves them.
+
+The stray term's own fan-out-free cone (an AND3, an inverter and an OA331)
+then drives nothing. Those cells stay in place with their inputs tied low and
+their outputs open, since a metal change removes no cell. Gates of the cone
+that also feed the status handling keep their connections.
 
 Only the nets whose pins change are rerouted, by incremental global and
 detailed routing, and no cell is added, moved, resized or removed, fill

@@ -295,18 +295,16 @@ module pbd_ahb_regs #(
   // RESPONSE
   // A write to a read-only register is refused on the bus. It would have no
   // effect anyway, since no register decodes it.
+  // The first response carries no reset, like the phase flops, so that a
+  // transfer sampled at the edge where the retimed reset releases is refused
+  // too. The bus is idle in reset, which keeps hreadyout high there.
   logic error_phase;
 
   assign error_phase = address_phase & (~legal | (ahb_hwrite & read_only));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
-    end else begin
-      ahb_hreadyout <= ~error_phase;
-      ahb_hresp <= error_phase | (ahb_hresp & ~ahb_hreadyout);
-    end
+    ahb_hreadyout <= ~error_phase;
+    ahb_hresp <= error_phase | (rst_n & ahb_hresp & ~ahb_hreadyout);
   end
 
 endmodule
