@@ -22,9 +22,11 @@ endef
 # needs: every tree net keeps the clock's polarity, so that an SRAM can hang
 # anywhere on it, and the 40 ps bound keeps port registers near the mean.
 PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40
-PNR_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_WORK)) \
+# $(1) the flow's work folder
+PNR_FLOW_AT = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
+PNR_FLOW = $(call PNR_FLOW_AT,$(ORFS_WORK))
 
 # $(1) database, $(2) DEF, $(3) netlist
 define export_layout
