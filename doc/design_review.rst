@@ -23,6 +23,22 @@ by side, 2,000 cycles of random traffic with ten resets at random phases,
 gave the same read data and memory contents. The review's scratch files are
 not part of the project.
 
+Rows DR-27 to DR-30 came from a review of register revision 0x02 and its ECO
+plan, before the patch, with only the requirements, the specification and
+the proposed change in hand. The review read the routed netlist of release
+1.1 and evaluated its cones with the cells' functions. These cases were
+worked through and hold: back-to-back writes to read-only registers and a
+legal transfer right behind one, through both ERROR cycles; a write of the
+wrong size or alignment to a read-only register, which gets one ERROR; a
+write with ``ahb_hsel`` low, IDLE or BUSY, or ``ahb_hready`` low, which is
+not sampled; reads of ID, CFGST and the counters; a compute reset alone
+during an ERROR, since the AHB cones use fabric nets only; scan, where the
+new gates sit only in the data inputs of scan flops; the hold at FF of the
+touched AHB endpoints, which grows by 9 to 26 ps on estimated wires; and the
+setup at SS of the AHB decode, which keeps more than 1 ns. The equations of
+the plan equal the RTL of revision 0x02 over every value of
+``ahb_haddr``.
+
 Bench runs are named by their plusarg, and ``CHECK ...`` is the line that the
 run prints when the case holds. Flow checks are make targets.
 
@@ -269,3 +285,45 @@ run prints when the case holds. Flow checks are make targets.
        layout. The clock report fails on a hold buffer there.
      - sign-off hold at FF, ``make endpoints`` (SRAM classes), ``make
        check-clocks``
+   * - DR-27
+     - The plan tied the adder's stray input high as an inverted term. The
+       adder's outputs are inverted and the NOR2 with the reset inverts them
+       back, so its inputs are in true polarity: tied high, ERR counts in
+       every ``clk`` cycle, even idle, and the counter gate never closes.
+     - high
+     - The stray input is tied low. The patch checks that the input comes
+       from the stray term's AND3, and the equivalence of the patched netlist
+       with the RTL covers the polarity.
+     - sign-off ``equiv`` and ``rtl``; bench ``errors`` (CHECK revision
+       0x02: stray statuses leave ERR unchanged) on the patched netlist
+   * - DR-28
+     - ``ahb_hreadyout`` and ``ahb_hresp`` take the one-flop retimed fabric
+       reset, which is still active at the first ``ahb_hclk`` edge after
+       release. A write to ID sampled there got OKAY, and so did an
+       unmapped write in release 1.1, although the phase flops perform a
+       legal transfer sampled at that edge (DR-9).
+     - medium
+     - The response flops carry no reset, and ``ahb_hresp`` keeps the reset
+       on its hold term. The bus is idle in reset, so ``ahb_hreadyout`` is
+       high there. In metal the reset inputs of the two response gates move
+       to the new error term.
+     - bench ``fabric_reset`` (CHECK revision 0x02: write to ID in the
+       first cycle after ahb_hresetn refused with ERROR); ``make
+       four-state``
+   * - DR-29
+     - The interface's section on chains still said that a status with none
+       outstanding is counted as an error, against its status section and
+       the ERR row.
+     - low
+     - The sentence says that no counter changes.
+     - bench ``crc_pass`` (CHECK status with none outstanding dropped and
+       not counted)
+   * - DR-30
+     - The plan said that every cell that computed the stray term is tied
+       off. Three gates of that cone (two OR3 and the accepted-status OR2)
+       also feed the status handling, and tying them would break the CRC
+       pass of slot 0.
+     - low
+     - Only the fan-out-free cone (AND3, inverter, OA331) is retired. The
+       patch retires a cell only once its output has no load left.
+     - sign-off ``equiv``; bench ``crc_pass`` on the patched netlist

@@ -333,6 +333,50 @@ A fix connects a spare cell by cutting it from its tie net and wiring its
 pins on the metal layers. The abstract, the pins and the timing of the block
 are not affected by the spares until such a fix.
 
+ECO flow
+--------
+
+Release 1.2 is the first metal-only change, and its stage is meant to be
+reused. A fix starts from the routed layout of the release it changes, which
+``make eco`` rebuilds from that release's commit by the commit's own flow and
+holds to the digest in ``eco/base.sha256``. A rebuilt layout with another
+digest stops the build (``make test-eco-base`` shows it on a copy with one
+cell moved).
+
+The next metal fix needs these steps:
+
+* Change the RTL and the bench, and resynthesize (``make synth``), so that
+  sign-off can compare the patched netlist with both.
+* Write a patch file like ``eco/rev02.tcl``. It names the registers and
+  nets of the cones, as the base layout names them, with the kind of cell
+  that drives each net, and builds the new logic with the procedures of
+  ``eco/eco_procs.tcl``: ``eco::gate`` takes the free spare of a kind
+  nearest to the pins that it joins, in a region of the spare plan,
+  ``eco::connect`` and ``eco::move_loads`` rewire pins, ``eco::tie_low``
+  ties an input to the nearest spare tie-low net with room, and
+  ``eco::retire`` leaves a cell that no longer drives anything in place with
+  its inputs tied low and its output open.
+* Point ``ECO_PATCH`` in the Makefile at it, and set ``BASE_COMMIT`` and
+  ``eco/base.sha256`` to the release it changes.
+* ``make eco`` applies the patch in a session of the router with
+  incremental global routing, removes the wires of every net whose pins
+  changed, and routes those nets alone. It fails if the cell count changes,
+  a net stays open, or an antenna or wiring fault is left. The full flow's
+  last stage (extraction, GDS, clock report) follows. The patch record
+  (``build/eco/route/patch.txt``) lists every pin cut and connected, every
+  spare used with its place and region, and every net rerouted.
+* ``make masks`` compares the new GDS with the base's layer by layer and
+  lists the masks that differ, which must all be metal or via layers up to
+  M7.
+* ``make signoff`` then runs every check on the patched layout. The
+  sign-off configuration holds the base's ports, base layers, clock tree,
+  pins, pin order and outline, and the M8 and M9 supply layers with their
+  vias, under ``[frozen]``. The spare check counts the used spares against
+  the patch record.
+
+``LAYOUT=respin`` gives every layout target the full flow from the current
+RTL instead, as a base-layer respin would.
+
 Views
 -----
 

@@ -504,7 +504,9 @@ Reset             Effect
                   next ``sop``. The fabric registers keep their values.
 ``ahb_hresetn``   returns the registers to zero, which disables every carrier,
                   and marks every carrier changed. The bus must be idle in
-                  reset, and ``ahb_hreadyout`` is then high. The first transfer
+                  reset. From the first ``ahb_hclk`` edge in reset
+                  ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY, so a reset
+                  ends an ERROR response. The first transfer
                   whose address phase is sampled at the first ``ahb_hclk`` edge
                   after release is performed, or refused with ERROR as at any
                   other edge. The compute side sees a configuration change of
