@@ -34,6 +34,23 @@ LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 # The platform's list, and DFFHQx4, which has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
+# RELEASE LAYOUT
+# Release 1.2 is a metal-only change of release 1.1's routed layout (the ECO
+# stage below). LAYOUT=respin takes the full flow from this RTL instead, as a
+# base-layer respin would.
+LAYOUT ?= eco
+ifeq ($(LAYOUT),eco)
+LAYOUT_WORK := build/eco/orfs
+FINAL := build/eco/final
+else ifeq ($(LAYOUT),respin)
+LAYOUT_WORK := $(ORFS_WORK)
+FINAL := $(B)/final
+else
+$(error LAYOUT is eco or respin, not $(LAYOUT))
+endif
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/base
+LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
+
 include tools/tools.mk
 -include tests/power/power.mk
 
@@ -44,7 +61,8 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts route final check-layout check-clocks test-clocks signoff scan-flush-final
+PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts route final check-layout check-clocks test-clocks signoff scan-flush-final \
+	eco test-eco-base masks test-masks
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
@@ -100,9 +118,7 @@ $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/sca
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl \
 	flow/export.tcl flow/report_clocks.tcl,))
 $(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl,))
-$(eval $(call stage_key,final,$(RESULTS)/5_route.odb $(FLOW_COMMON) flow/export.tcl flow/report_clocks.tcl \
-	flow/final_pre.tcl,))
-$(eval $(call stage_key,views,$(B)/final/$(TOP).gds $(FLOW_COMMON) flow/views.tcl scripts/floorplan_view.tcl,))
+$(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl scripts/floorplan_view.tcl,))
 $(eval $(call stage_key,endpoints,$(B)/views/$(TOP)_slow.spef $(B)/views/$(TOP)_fast.spef $(SDC) \
 	scripts/report_endpoints.tcl scripts/compare_model.tcl,))
 
@@ -148,13 +164,13 @@ $(RESULTS)/3_place.odb: $(PLACE_DEF)
 # going on a FAIL, and check-clocks fails on it.
 define run_clocks
 	rm -f $(2)/clocks.txt
-	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/report_clocks.tcl) CLOCKS_STAGE=$(1) CLOCKS_OUT=$(abspath $(2)) \
+	$(call PNR_FLOW_AT,$(4)) run RUN_SCRIPT=$(abspath flow/report_clocks.tcl) CLOCKS_STAGE=$(1) CLOCKS_OUT=$(abspath $(2)) \
 	  CLOCKS_LIMIT=$(3) > $(2)/clocks.log 2>&1 || { tail -20 $(2)/clocks.log; exit 1; }
 	grep -q "^RESULT \(PASS\|FAIL\)" $(2)/clocks.txt || { echo "FAIL the clock report did not finish"; exit 1; }
 	cat $(2)/clocks.txt
 endef
 define report_clocks
-	$(call run_clocks,$(1),$(2),$(CLOCKS_LIMIT))
+	$(call run_clocks,$(1),$(2),$(CLOCKS_LIMIT),$(3))
 endef
 CLOCKS_LIMIT ?= 30
 CTS_DEF := $(B)/cts/$(TOP).def
@@ -164,7 +180,7 @@ $(CTS_DEF): $(KEYS)/cts.key
 	$(PNR_FLOW) do-cts > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
 	@grep "^SRAM" $(@D)/flow.log
 	$(call export_layout,$(RESULTS)/4_cts.odb,$@,$(@D)/$(TOP).v)
-	$(call report_clocks,4_cts,$(@D))
+	$(call report_clocks,4_cts,$(@D),$(ORFS_WORK))
 
 $(RESULTS)/4_cts.odb: $(CTS_DEF)
 
@@ -179,25 +195,120 @@ $(ROUTE_DEF): $(KEYS)/route.key
 
 $(RESULTS)/5_route.odb: $(ROUTE_DEF)
 
+# RELEASE 1.1 BASE
+# The ECO starts from release 1.1's routed layout, rebuilt from its commit by
+# that commit's own flow and held to the digest of its routed DEF.
+BASE_COMMIT := 2d0adf88afbded53e349f9e4c9ae0b12ae82d668
+BASE := build/base
+BASE_DEF := $(BASE)/$(TOP).def
+BASE_SOURCE := $(BASE)/source
+BASE_RESULTS := $(BASE_SOURCE)/$(RESULTS)
+BASE_REPORTS := $(BASE_SOURCE)/$(REPORTS)
+define check_base
+	@echo "$$(cat eco/base.sha256)  $(1)" | sha256sum --check --quiet > /dev/null 2>&1 \
+	  || { echo "FAIL $(1) is not the routed layout of release 1.1 (digest $$(sha256sum < $(1) | cut -c1-16))"; exit 1; }
+endef
+$(eval $(call stage_key,base,eco/base.sha256,$(BASE_COMMIT) final))
+$(BASE_DEF): $(KEYS)/base.key
+	rm -rf $(BASE) && mkdir -p $(BASE_SOURCE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE_SOURCE) --no-print-directory final \
+	  > $(BASE)/build.log 2>&1 || { tail -20 $(BASE)/build.log; exit 1; }
+	$(call check_base,$(BASE_SOURCE)/$(B)/route/$(TOP).def)
+	cp $(BASE_SOURCE)/$(B)/route/$(TOP).def $@
+
+# A copy with one coordinate changed must be refused.
+test-eco-base: $(BASE_DEF)
+	awk '!done && /^ *- .* PLACED \( [0-9]+ / { sub(/PLACED \( [0-9]+/, "PLACED ( 8"); done = 1 } { print }' \
+	  $(BASE_DEF) > $(BASE)/moved.def
+	! $(MAKE) --no-print-directory check-base BASE_CHECKED=$(BASE)/moved.def > $(BASE)/test.log 2>&1
+	grep "^FAIL $(BASE)/moved.def is not the routed layout of release 1.1" $(BASE)/test.log
+
+BASE_CHECKED ?= $(BASE_DEF)
+check-base:
+	$(call check_base,$(BASE_CHECKED))
+	@echo "$(BASE_CHECKED) is the routed layout of release 1.1"
+
+# ECO STAGE
+# The patch is applied to the base's routed database, and the touched nets
+# alone are routed again. The patch's record lists every pin cut or tied,
+# every spare used and every net rerouted.
+ECO := build/eco
+ECO_WORK := $(ECO)/orfs
+ECO_RESULTS := $(ECO_WORK)/results/asap7/$(TOP)/base
+ECO_REPORTS := $(ECO_WORK)/reports/asap7/$(TOP)/base
+ECO_PATCH := eco/rev02.tcl
+ECO_DEF := $(ECO)/route/$(TOP).def
+ECO_RECORD := $(ECO)/route/patch.txt
+$(eval $(call stage_key,eco,$(BASE_DEF) $(FLOW_COMMON) eco/eco.tcl eco/eco_procs.tcl $(ECO_PATCH) flow/export.tcl,))
+$(ECO_DEF): $(KEYS)/eco.key
+	rm -rf $(ECO) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO)/route
+	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
+	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_base.sdc
+	cp $(BASE_REPORTS)/scan_order.txt $(ECO_REPORTS)/
+	$(call PNR_FLOW_AT,$(ECO_WORK)) run RUN_SCRIPT=$(abspath eco/eco.tcl) ECO_PATCH=$(abspath $(ECO_PATCH)) \
+	  ECO_REPORT=$(abspath $(ECO_RECORD)) > $(ECO)/route/eco.log 2>&1 || { tail -30 $(ECO)/route/eco.log; exit 1; }
+	$(call export_layout,$(ECO_RESULTS)/5_route.odb,$@,$(@D)/$(TOP).v)
+	@grep -c "^USED" $(ECO_RECORD) | xargs echo "spare cells used:"
+	@grep -c "^REROUTED" $(ECO_RECORD) | xargs echo "nets rerouted:"
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_DEF)
+
 # FINAL LAYOUT AND GDS
-# The SRAMs have no layout of their own, so the GDS holds them as empty cells
-# under their names.
-FINAL := $(B)/final
+# The full flow's last stage on the release layout. The SRAMs have no layout
+# of their own, so the GDS holds them as empty cells under their names.
 FINAL_DEF := $(FINAL)/$(TOP).def
 FINAL_GDS := $(FINAL)/$(TOP).gds
 FINAL_NETLIST := $(FINAL)/$(TOP).v
+ifeq ($(LAYOUT),eco)
+LAYOUT_ORIGIN = patched by make eco ($(ECO_PATCH)) on the layout of release 1.1 ($(BASE_COMMIT))
+eco: $(FINAL_GDS)
+else
+LAYOUT_ORIGIN = routed by make final
+endif
 final: $(FINAL_GDS)
-$(FINAL_GDS): $(KEYS)/final.key
+$(eval $(call stage_key,final_$(LAYOUT),$(LAYOUT_RESULTS)/5_route.odb $(FLOW_COMMON) flow/export.tcl \
+	flow/report_clocks.tcl flow/final_pre.tcl,))
+$(FINAL_GDS): $(KEYS)/final_$(LAYOUT).key
 	mkdir -p $(FINAL)
-	$(PNR_FLOW) do-finish > $(FINAL)/flow.log 2>&1 || { tail -30 $(FINAL)/flow.log; exit 1; }
-	$(call export_layout,$(RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_NETLIST))
-	$(PNR_FLOW) do-gds > $(FINAL)/gds.log 2>&1 || { tail -30 $(FINAL)/gds.log; exit 1; }
-	cp $(RESULTS)/6_final.gds $@
-	echo "routed by make final on commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no \
+	$(call PNR_FLOW_AT,$(LAYOUT_WORK)) do-finish > $(FINAL)/flow.log 2>&1 || { tail -30 $(FINAL)/flow.log; exit 1; }
+	$(call export_layout,$(LAYOUT_RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_NETLIST))
+	$(call PNR_FLOW_AT,$(LAYOUT_WORK)) do-gds > $(FINAL)/gds.log 2>&1 || { tail -30 $(FINAL)/gds.log; exit 1; }
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+	echo "$(LAYOUT_ORIGIN) on commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no \
 	  | grep -q . && echo ' with uncommitted changes') at $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(FINAL)/layout.txt
-	$(call report_clocks,6_final,$(FINAL))
+	$(call report_clocks,6_final,$(FINAL),$(LAYOUT_WORK))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
+
+# MASKS
+# The layers of the release GDS that differ from release 1.1's are the masks
+# that the change needs, and they must all be metal or via layers that the
+# router draws on. The same comparison that allows M8 alone must fail.
+BASE_GDS := $(BASE_SOURCE)/$(B)/final/$(TOP).gds
+ROUTER_LAYERS := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+COMPARE_GDS = $(PYTHON_EXE) scripts/compare_gds_layers.py $(BASE_GDS) $(FINAL_GDS) --top $(TOP) --threads 4
+$(BASE_GDS): $(BASE_DEF)
+masks: $(FINAL_GDS) $(BASE_GDS)
+	@[ -n "$(PYTHON_EXE)" ] || { echo "FAIL PYTHON_EXE names no Python with KLayout's module"; exit 1; }
+	$(COMPARE_GDS) --out $(FINAL)/masks.txt --expect-only $(ROUTER_LAYERS) --expect-change > $(FINAL)/masks.log 2>&1; \
+	  status=$$?; grep -v "identical" $(FINAL)/masks.txt; exit $$status
+
+test-masks: $(FINAL_GDS) $(BASE_GDS)
+	! $(COMPARE_GDS) --out $(FINAL)/masks_m8.txt --expect-only M8 --expect-change > $(FINAL)/masks_m8.log 2>&1
+	grep "^RESULT FAIL" $(FINAL)/masks_m8.txt
+
+# The routed clock trees against the port limit, and the same report with a
+# limit of 1 ps, which it must refuse.
+check-clocks: $(FINAL_GDS)
+	$(call run_clocks,6_final,$(FINAL),$(CLOCKS_LIMIT),$(LAYOUT_WORK))
+	grep -q "^RESULT PASS" $(FINAL)/clocks.txt
+
+test-clocks: $(FINAL_GDS)
+	mkdir -p $(FINAL)/tight
+	$(call run_clocks,6_final,$(FINAL)/tight,1,$(LAYOUT_WORK))
+	grep -q "^RESULT FAIL" $(FINAL)/tight/clocks.txt
+	grep "^FAIL clk: .* port register arrivals lie over 1 ps" $(FINAL)/tight/clocks.txt
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF, a timing model and SPEF for each corner, and the
@@ -230,7 +341,7 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	for view in func:slow func:fast shift:slow shift:fast; do \
 	  mode=$${view%:*}; corner=$${view#*:}; \
 	  libs="$(TIMING_SLOW_LIBS)"; [ $$corner = slow ] || libs="$(TIMING_FAST_LIBS)"; \
-	  $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs | xargs realpath)" \
+	  $(call PNR_FLOW_AT,$(LAYOUT_WORK)) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs | xargs realpath)" \
 	    VIEWS_OUT=$(abspath $(VIEWS)) > $(VIEWS)/$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done
 	sed -i '/^# generated-by: /d' $(VIEWS)/$(TOP).lef
@@ -238,7 +349,7 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	  openroad -exit -no_splash -no_init scripts/floorplan_view.tcl > $(VIEWS)/floorplan.log 2>&1 \
 	  || { tail -5 $(VIEWS)/floorplan.log; exit 1; }
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS)/
-	cp $(REPORTS)/scan_order.txt $(VIEWS)/
+	cp $(LAYOUT_REPORTS)/scan_order.txt $(VIEWS)/
 	tclsh scripts/scan_description.tcl $(FINAL_NETLIST) $(VIEWS)/scan_order.txt $(VIEWS)/scan_chains.txt
 	$(MAKE) --no-print-directory power
 	cp $(POWER)/report.txt $(VIEWS)/power.txt
@@ -373,17 +484,28 @@ check-layout: $(FINAL_DEF)
 	  status=$$?; grep -v "^ok" $(FINAL)/check_layout.log | tail -20; exit $$status
 
 # SPARE CELLS
-# The copy moves the first group of the lane band to the registers' corner,
-# and the check must find that region short.
-SPARES_CHECK = CHECK_LEFS="$(LEFS)" openroad -exit -no_splash -no_init scripts/check_spares.tcl
+# The spares that the ECO used must be those of its record. The first copy
+# moves the first group of the lane band to the registers' corner, and the
+# check must find that region short. The second leaves the record's first
+# spare off the list, and the check must find it used but not listed.
+ifeq ($(LAYOUT),eco)
+SPARES_USED := $(ECO_RECORD)
+endif
+SPARES_CHECK = CHECK_LEFS="$(LEFS)" CHECK_PLAN=flow/spare_plan.tcl openroad -exit -no_splash -no_init scripts/check_spares.tcl
 check-spares: $(FINAL_DEF)
-	CHECK_DEF=$(FINAL_DEF) CHECK_PLAN=flow/spare_plan.tcl $(SPARES_CHECK) > $(FINAL)/check_spares.log 2>&1; \
-	  status=$$?; grep "^FAIL\|^RESULT" $(FINAL)/check_spares.log; exit $$status
+	CHECK_DEF=$(FINAL_DEF) CHECK_USED=$(SPARES_USED) $(SPARES_CHECK) > $(FINAL)/check_spares.log 2>&1; \
+	  status=$$?; grep "^FAIL\|^RESULT\|used" $(FINAL)/check_spares.log; exit $$status
 
 test-spares: $(FINAL_DEF)
 	awk '/^ *- spare_lanes_0_/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 4000 4000 )") } { print }' $(FINAL_DEF) > $(FINAL)/spares_moved.def
-	! CHECK_DEF=$(FINAL)/spares_moved.def CHECK_PLAN=flow/spare_plan.tcl $(SPARES_CHECK) > $(FINAL)/test_spares.log 2>&1
+	! CHECK_DEF=$(FINAL)/spares_moved.def CHECK_USED=$(SPARES_USED) $(SPARES_CHECK) > $(FINAL)/test_spares.log 2>&1
 	grep "^FAIL lanes: [0-9]* spare cells placed among the region's registers" $(FINAL)/test_spares.log
+ifeq ($(LAYOUT),eco)
+	awk '/^USED/ && !done { done = 1; next } { print }' $(ECO_RECORD) > $(FINAL)/spares_unlisted.txt
+	! CHECK_DEF=$(FINAL_DEF) CHECK_USED=$(FINAL)/spares_unlisted.txt $(SPARES_CHECK) > $(FINAL)/test_spares_list.log 2>&1
+	grep "^FAIL [a-z]*: $$(grep -m1 '^USED' $(ECO_RECORD) | cut -d' ' -f2) is used but not on the ECO's list" \
+	  $(FINAL)/test_spares_list.log
+endif
 
 # SCAN FLUSH
 # The chain lengths and polarities come from the netlist under test, and the
@@ -425,6 +547,9 @@ test-scan-flush: $(PLACE_NETLIST)
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
 	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints
+ifeq ($(LAYOUT),eco)
+SIGNOFF_CHECKS += test-eco-base masks test-masks
+endif
 signoff: $(FINAL_GDS) $(VIEWS_DONE)
 	@rm -rf build/signoff-checks && mkdir -p build/signoff-checks
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=build/signoff-checks/%.done); \
@@ -433,7 +558,9 @@ signoff: $(FINAL_GDS) $(VIEWS_DONE)
 	  missing=$$(for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo $$step; done); \
 	  [ -z "$$missing" ] || { echo "own checks failed: $$missing"; exit 1; }; exit $$status
 
+# A check without a rule of its own would pass as a phony target.
 build/signoff-checks/%.done:
+	@grep -q "^$*:" Makefile tests/power/power.mk || { echo "FAIL no rule for the check $*"; exit 1; }
 	$(MAKE) --no-print-directory $*
 	@touch $@
 
@@ -448,4 +575,4 @@ $(B)/pictures/$(TOP).png: $(FINAL_DEF) flow/picture.tcl
 	  openroad -exit -no_splash -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
 
 clean:
-	rm -rf $(B) build/signoff/early build/signoff/bench
+	rm -rf $(B) $(BASE) $(ECO) build/signoff/early build/signoff/bench

@@ -1,5 +1,7 @@
 # Spare cells of the routed layout against the plan: count by region and
-# kind, place, tied inputs, open outputs, flop clocks and scan.
+# kind, place, tied inputs, open outputs, flop clocks and scan. A spare that
+# drives a load or takes a signal is used, and must be on the ECO's list
+# (CHECK_USED, the patch record's USED lines) with its region and kind.
 foreach name {CHECK_LEFS CHECK_DEF CHECK_PLAN} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"
@@ -13,6 +15,29 @@ foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_DEF) $::env(CHECK_PLAN)] {
     }
 }
 source $::env(CHECK_PLAN)
+
+# ECO LIST
+set listed [dict create]
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    if {![file readable $::env(CHECK_USED)]} {
+        puts "FAIL cannot read $::env(CHECK_USED)"
+        exit 1
+    }
+    set record [open $::env(CHECK_USED)]
+    while {[gets $record line] >= 0} {
+        if {[lindex $line 0] ne "USED"} continue
+        if {[llength $line] != 6} {
+            puts "FAIL cannot read the line '$line' of $::env(CHECK_USED)"
+            exit 1
+        }
+        dict set listed [lindex $line 1] [lrange $line 2 3]
+    }
+    close $record
+    if {[dict size $listed] == 0} {
+        puts "FAIL $::env(CHECK_USED) lists no spare cell"
+        exit 1
+    }
+}
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
 }
@@ -48,6 +73,27 @@ proc clock_port {net} {
         set net [[$driver findITerm A] getNet]
     }
     return ""
+}
+
+# A spare is used once its output has a load or an input leaves the tie-low
+# cells.
+proc spare_used {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                return 1
+            }
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+            if {$net eq "NULL"} continue
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal] && ![string match spare_tie_* [[$other getInst] getName]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # REGION BOXES
@@ -99,6 +145,8 @@ foreach region $::spare_regions {
     set loose 0
     set wrong_clock 0
     set scan 0
+    set used 0
+    set unlisted 0
     foreach inst [$block getInsts] {
         if {![string match spare_${name}_* [$inst getName]]} continue
         incr found
@@ -108,6 +156,16 @@ foreach region $::spare_regions {
         lassign [$inst getLocation] x y
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [$inst isPlaced]} {
             incr inside
+        }
+        if {[spare_used $inst]} {
+            incr used
+            set entry [expr {[dict exists $listed [$inst getName]] ? [dict get $listed [$inst getName]] : ""}]
+            if {$entry ne [list $name [string tolower $kind]]} {
+                puts "FAIL $name: [$inst getName] is used but not on the ECO's list as $name [string tolower $kind]"
+                incr unlisted
+            }
+            dict unset listed [$inst getName]
+            continue
         }
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
@@ -150,11 +208,14 @@ foreach region $::spare_regions {
         set have [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]
         check {$have == $groups * $count} "$name: $have $kind, plan [expr {$groups * $count}]"
     }
-    check {$loose == 0} "$name: inputs tied low and outputs open ($loose pins otherwise)"
+    check {$unlisted == 0} "$name: $used spare cells used, each on the ECO's list ($unlisted not)"
+    check {$loose == 0} "$name: [expr {$found - $used}] free spare cells, inputs tied low and outputs open ($loose pins otherwise)"
     check {$wrong_clock == 0} "$name: spare flops clocked from $clock ($wrong_clock otherwise)"
     check {$scan == 0} "$name: no spare cell is a scan flop ($scan found)"
     incr total $found
 }
+set unused [expr {[dict size $listed] ? " ([join [dict keys $listed]] not)" : ""}]
+check {[dict size $listed] == 0} "every spare cell on the ECO's list is used$unused"
 set share [expr {100.0 * $total / $placed}]
 check {$share >= 0.8 && $share <= 1.5} [format "%d spare cells, %.2f%% of %d placed cells (about 1%%)" $total $share $placed]
 

@@ -1,10 +1,12 @@
 include = "signoff/mieres_pbd.limits.toml"
 design = "design.json"
 
+# The release layout is the metal-only change of release 1.1's layout, and
+# the netlist that it is compared with is this RTL's synthesis.
 [files]
 synth = "build/flow/synth/mieres_pbd.v"
-def = "build/flow/final/mieres_pbd.def"
-gds = "build/flow/final/mieres_pbd.gds"
+def = "build/eco/final/mieres_pbd.def"
+gds = "build/eco/final/mieres_pbd.gds"
 
 [[mode]]
 name = "func"
@@ -96,3 +98,12 @@ built = "build/flow/views/mieres_pbd.lef"
 [[rebuilt]]
 committed = "release/1.0/floorplan.txt"
 built = "build/flow/views/floorplan.txt"
+
+# METAL-ONLY CHANGE
+# Release 1.2 keeps every cell of release 1.1 in its place, fill included,
+# and changes only the layers that the router draws on.
+[frozen]
+start = "build/base/mieres_pbd.def"
+keep = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "revision 0x02 is made with spare cells and rerouted nets on the routed layout of release 1.1, whose base layers stay as they are"

@@ -1,7 +1,7 @@
 # POWER
 POWER := build/power
-POWER_NETLIST := $(B)/final/$(TOP).v
-POWER_DEF := $(B)/final/$(TOP).def
+POWER_NETLIST := $(FINAL)/$(TOP).v
+POWER_DEF := $(FINAL)/$(TOP).def
 POWER_WORKLOADS := workload one_carrier idle
 POWER_JOBS := 3
 # Full load streams at a steady rate from about 1 us to 11 us, so the window

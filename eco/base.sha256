@@ -1,0 +1,1 @@
+3a7ef306a0f150773dbc115b578072c6c090c59b53388c5d905f43aed214b8a6
