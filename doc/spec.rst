@@ -1027,7 +1027,9 @@ run showed it idle for a cycle between back-to-back occasions, which cost a
 port cycle each time. Release 1.1 adds a clock gate in front of each SRAM, for
 the power goal of 58 mW (see the clock gates). Neither changes what the ports
 or registers show, and the outline, pins and SRAM places of release 1.0 did
-not move.
+not move. Release 1.2 changes the AHB registers and the ERR count for
+register revision 0x02 (below), and is made in metal on release 1.1's
+layout.
 
 Revision 0x02
 -------------
