@@ -167,10 +167,24 @@ module pbd_ahb_regs_tb;
     data = done[0].rdata;
   endtask
 
+  function automatic bit two_cycle_error(input transfer_t t);
+    return t.resp == 1'b1 && t.waits == 1 && t.wait_resp == 1'b1;
+  endfunction
+
   task automatic expect_read(input int addr, input bit [31:0] value);
     bit [31:0] data;
     read32(addr, data);
     check(data == value, $sformatf("read %03h gave %08h, expected %08h", addr, data, value));
+  endtask
+
+  int mapped_addr[] = '{12'h000, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h020, 12'h024, 12'h028,
+                        12'h100, 12'h104, 12'h108, 12'h110, 12'h114, 12'h118,
+                        12'h120, 12'h124, 12'h128, 12'h130, 12'h134, 12'h138};
+
+  task automatic read_all(output bit [31:0] values[]);
+    values = new[mapped_addr.size()];
+    foreach (mapped_addr[i])
+      read32(mapped_addr[i], values[i]);
   endtask
 
   // COMPUTE SIDE MODEL
@@ -238,7 +252,7 @@ module pbd_ahb_regs_tb;
     $display("test: reset values and identification");
     fabric_reset();
     repeat (2) @(posedge hclk);
-    expect_read(12'h000, 32'h5042_1001);
+    expect_read(12'h000, 32'h5042_1002);
     expect_read(12'h008, 32'h0000_0000);
     expect_read(12'h00C, 32'h0000_000F);
     for (int a = 12'h010; a <= 12'h028; a += 4)
@@ -256,6 +270,8 @@ module pbd_ahb_regs_tb;
   endtask
 
   task automatic test_register_map();
+    bit [31:0] previous[];
+    bit [31:0] current[];
     $display("test: register map");
     copy_enable = 1'b0;
     repeat (20) @(posedge hclk);
@@ -279,13 +295,20 @@ module pbd_ahb_regs_tb;
     // changed, threshold, F, Zc, K, RV, enable
     check(carrier_field(last_copy, 0) == {1'b0, 16'h0180, 10'd20, 7'd80, 2'd2, 2'd2, 1'b1}, "carrier 0 copy wrong");
     check(carrier_field(last_copy, 3) == {1'b0, 16'hFFFF, 10'h3FF, 7'h7F, 2'd0, 2'd0, 1'b0}, "carrier 3 copy wrong");
-    // Read-only registers ignore writes.
-    write32(12'h000, 32'h1234_5678);
-    write32(12'h00C, 32'hFFFF_FFFF);
-    write32(12'h010, 32'hFFFF_FFFF);
-    expect_read(12'h000, 32'h5042_1001);
-    expect_read(12'h00C, 32'h0000_0000);
-    expect_read(12'h010, 32'h0000_0000);
+    // Writes to read-only registers are refused
+    read_all(previous);
+    queue_transfer(1'b1, 12'h000, 32'h1234_5678);
+    for (int a = 12'h00C; a <= 12'h028; a += 4)
+      queue_transfer(1'b1, a, 32'hFFFF_FFFF);
+    run();
+    check(done.size() == 9, "not every read-only write completed");
+    foreach (done[i])
+      check(two_cycle_error(done[i]), $sformatf("write to read-only %03h did not get the two-cycle ERROR", done[i].addr));
+    read_all(current);
+    foreach (mapped_addr[i])
+      check(current[i] == previous[i], $sformatf("read-only writes changed %03h from %08h to %08h", mapped_addr[i], previous[i], current[i]));
+    check(snapshots == 0, "read-only write requested a snapshot");
+    expect_read(12'h000, 32'h5042_1002);
     // Every write marks its carrier changed, even with the same value.
     write32(12'h118, 32'h0000_FFFF);
     expect_read(12'h00C, 32'h0000_0002);
@@ -310,7 +333,7 @@ module pbd_ahb_regs_tb;
     check(done[6].rdata == 32'h0, "read data not zero outside a read");
     check(done[1].rdata == 32'h0000_1234, "read right after a write missed the write");
     check(done[4].rdata == 32'h0066_0044, "later write did not win");
-    check(done[5].rdata == 32'h5042_1001, "identification read in a burst wrong");
+    check(done[5].rdata == 32'h5042_1002, "identification read in a burst wrong");
     for (int i = 0; i < 8; i++)
       check(done[i].resp == 1'b0 && done[i].waits == 0, "back-to-back transfer not zero-wait OKAY");
   endtask
@@ -341,6 +364,15 @@ module pbd_ahb_regs_tb;
     queue_transfer(1'b0, 12'h108);
     run();
     check(done[0].resp == 1'b1 && done[1].resp == 1'b0 && done[1].rdata == 32'h0000_00AA, "transfer after an ERROR not served");
+    // Illegal writes to read-only registers get one ERROR each.
+    queue_transfer(1'b1, 12'h010, 32'hFFFF_FFFF, 1);
+    queue_transfer(1'b0, 12'h000);
+    queue_transfer(1'b1, 12'h000, 32'hFFFF_FFFF, 0);
+    queue_transfer(1'b0, 12'h108);
+    run();
+    check(two_cycle_error(done[0]) && two_cycle_error(done[2]), "wrong-size write to a read-only register did not get one two-cycle ERROR");
+    check(done[1].resp == 1'b0 && done[1].waits == 0 && done[1].rdata == 32'h5042_1002, "read behind a wrong-size read-only write not served");
+    check(done[3].resp == 1'b0 && done[3].waits == 0 && done[3].rdata == 32'h0000_00AA, "read behind a wrong-size ID write not served");
   endtask
 
   task automatic test_idle_busy();
@@ -400,6 +432,21 @@ module pbd_ahb_regs_tb;
     hsize = 3'b010;
   endtask
 
+  // Samples the response just after the edge that took the address phase and
+  // after the next two edges.
+  task automatic expect_error(input string what);
+    bit [1:0] response[3];
+    for (int i = 0; i < 3; i++) begin
+      response[i] = {hreadyout, hresp};
+      if (i < 2) begin
+        @(posedge hclk);
+        #0.5;
+      end
+    end
+    check(response[0] == 2'b01 && response[1] == 2'b11 && response[2] == 2'b10,
+          $sformatf("%s: hreadyout/hresp %b %b %b, expected 01 11 10", what, response[0], response[1], response[2]));
+  endtask
+
   task automatic test_first_transfer_after_reset();
     $display("test: access in the first cycle after the fabric reset");
     @(posedge hclk);
@@ -447,9 +494,30 @@ module pbd_ahb_regs_tb;
     #0.5;
     hsel = 1'b0;
     htrans = 2'b00;
-    check(hrdata == 32'h5042_1001 && hreadyout && !hresp, "first read after reset wrong");
+    check(hrdata == 32'h5042_1002 && hreadyout && !hresp, "first read after reset wrong");
     @(posedge hclk);
     #0.5;
+    // A write to a read-only register is refused there too.
+    fabric_reset();
+    present(1'b1, 12'h00C);
+    @(posedge hclk);
+    #0.5;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h0000_0000;
+    expect_error("write to 00c at the first edge after reset");
+    expect_read(12'h00C, 32'h0000_000F);
+    expect_read(12'h000, 32'h5042_1002);
+    expect_read(12'h010, 32'h0000_0000);
+    // So is an unmapped read.
+    fabric_reset();
+    present(1'b0, 12'h004);
+    @(posedge hclk);
+    #0.5;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    expect_error("read of 004 at the first edge after reset");
+    expect_read(12'h108, 32'h0000_0000);
   endtask
 
   task automatic test_reset_during_snapshot();

@@ -412,6 +412,17 @@ module pbd_hyp_mgr_tb;
     end
   end
 
+  // STATUS MONITOR
+  int statuses_accepted = 0;
+  int statuses_matched = 0;
+
+  always @(negedge clk) begin
+    if (dut.status_accepted)
+      statuses_accepted++;
+    if (dut.status_hit != 4'b0000)
+      statuses_matched++;
+  end
+
   // MAP CLEAR MONITOR
   int map_clears[$];
 
@@ -670,13 +681,20 @@ module pbd_hyp_mgr_tb;
   endtask
 
   task automatic test_stray_status();
+    int accepted;
+    int matched;
     $display("test: stray status");
     compute_reset();
+    accepted = statuses_accepted;
+    matched = statuses_matched;
     send_status(2, 1'b1);
     send_status(3, 1'b0);
     send_status(3, 1'b0);
     repeat (10) @(negedge clk);
-    expect_counters(0, 0, 0, 0, 0, 0, 3);
+    check(statuses_accepted - accepted == 3, "stray status not accepted");
+    check(statuses_matched == matched && dut.outstanding == 4'b0000, "stray status matched a slot");
+    check(readouts.size() == 0 && map_clears.size() == 0 && dut.chain_open == 4'b0000, "stray status changed the slots");
+    expect_counters(0, 0, 0, 0, 0, 0, 0);
   endtask
 
   task automatic test_reload();
