@@ -479,7 +479,7 @@ test-check: $(PLACE_DEF)
 	grep -q "^FAIL starting utilization .*53% +/- 2" $(B)/test_grown.log
 
 # The same checks on the routed layout.
-check-layout: $(FINAL_DEF)
+check-layout: $(FINAL_DEF) $(SYNTH_NETLIST)
 	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
 	  status=$$?; grep -v "^ok" $(FINAL)/check_layout.log | tail -20; exit $$status
 
@@ -550,7 +550,7 @@ SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-
 ifeq ($(LAYOUT),eco)
 SIGNOFF_CHECKS += test-eco-base masks test-masks
 endif
-signoff: $(FINAL_GDS) $(VIEWS_DONE)
+signoff: $(FINAL_GDS) $(VIEWS_DONE) $(SYNTH_NETLIST)
 	@rm -rf build/signoff-checks && mkdir -p build/signoff-checks
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=build/signoff-checks/%.done); \
 	  for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo "failed: $$step"; done
