@@ -62,7 +62,7 @@ PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
 PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts route final check-layout check-clocks test-clocks signoff scan-flush-final \
-	eco test-eco-base masks test-masks
+	eco test-eco-base masks test-masks picture-eco
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
@@ -573,6 +573,14 @@ $(B)/pictures/$(TOP).png: $(FINAL_DEF) flow/picture.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(FINAL_DEF)) LEFS="$(LEFS)" PICTURE=$(abspath $@) \
 	  openroad -exit -no_splash -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# The nets that the ECO rerouted, over the AHB registers and the manager.
+picture-eco: $(B)/pictures/eco.png
+$(B)/pictures/eco.png: $(FINAL_DEF) flow/picture_eco.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(FINAL_DEF)) LEFS="$(LEFS)" PICTURE=$(abspath $@) \
+	  ECO_RECORD=$(abspath $(ECO_RECORD)) PICTURE_AREA="0 30 75 62" \
+	  openroad -exit -no_splash -no_init flow/picture_eco.tcl > $(@D)/picture_eco.log 2>&1
 
 clean:
 	rm -rf $(B) $(BASE) $(ECO) build/signoff/early build/signoff/bench

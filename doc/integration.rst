@@ -94,7 +94,9 @@ Clock        SS, mean   TT, mean   FF, mean
 
 In release 1.0 the ``clk`` insertion was 287.6, 203.8 and 157.2 ps. It grew by
 about 20 ps in 1.1, where the spare flops and the SRAM clock gates hang on
-the tree, and the parent must balance against the new figures.
+the tree, and the parent must balance against the new figures. Release 1.2
+keeps 1.1's clock trees, which sign-off holds under ``[frozen]``, so these
+figures stand.
 
 Each SRAM is clocked through a clock gate of its own and a buffer below the
 macro, and takes a clock edge only in the cycles in which it is accessed
@@ -181,20 +183,23 @@ Percentages are of the period of the pin's clock. Inputs are driven by a BUFx4
 everywhere in shift).
 
 With these budgets the block's worst port slack, from ``make endpoints`` on
-the layout of run F11, is:
+the layout of release 1.2 (run F14), is:
 
 ============ ========== ========== ========== ==========
 Ports        func setup func hold  shift      shift hold
              (SS)       (FF)       setup (SS) (FF)
 ============ ========== ========== ========== ==========
-``dmrs_`` in 57 ps      22 ps      5,568 ps   22 ps
-``llr_`` in  142 ps     12 ps      5,609 ps   12 ps
-``dec_`` in  62 ps      21 ps      5,672 ps   21 ps
-``dst_`` in  178 ps     16 ps      5,733 ps   16 ps
-``ahb_`` in  1,198 ps   10 ps      5,198 ps   10 ps
-``scan_`` in 154 ps     12 ps      5,709 ps   12 ps
-outputs      212 ps     56 ps      5,726 ps   61 ps
+``dmrs_`` in 56 ps      22 ps      5,567 ps   22 ps
+``llr_`` in  140 ps     11 ps      5,607 ps   11 ps
+``dec_`` in  61 ps      21 ps      5,671 ps   21 ps
+``dst_`` in  176 ps     15 ps      5,731 ps   15 ps
+``ahb_`` in  1,114 ps   10 ps      5,114 ps   10 ps
+``scan_`` in 152 ps     12 ps      5,708 ps   12 ps
+outputs      214 ps     57 ps      5,728 ps   61 ps
 ============ ========== ========== ========== ==========
+
+Against release 1.1 the ``ahb_`` inputs lost up to 84 ps of setup through the
+decode of revision 0x02, and every other figure moved by 2 ps or less.
 
 In shift mode ``scan_en`` is timed as an input with the same 40% budget on
 both clocks, to every scan flop and clock-gate test enable: 4.9 ns of setup
@@ -202,13 +207,15 @@ slack at SS and 105 ps of hold at FF.
 
 Each timing model was read back into the timer as one instance, with the
 block's arrival and required times as plain port delays, the same
-uncertainty, loads and 5% OCV on the model (``make endpoints``, run F11). At
+uncertainty, loads and 5% OCV on the model (``make endpoints``, run F11 of
+release 1.1; run F14 of 1.2 gave the same except where noted). At
 FF the hold slacks agree within 6 ps on the ``clk`` ports and 12 ps on the
 ``ahb_hclk`` ports. At SS the ``clk`` ports agree within 15 ps except the
 status inputs (``dst_slot``, ``dst_crc_pass``), where the model reads up to
 26 ps more slack. The ``ahb_hclk`` ports differ by up to 45 ps at SS, the
 model's inputs reading 22 to 44 ps less setup slack and its outputs about
-36 ps more, against more than 1.1 ns of slack. The shift models give the same
+36 ps more, against more than 1.1 ns of slack. In 1.2 the largest difference
+is 51.0 ps at ``ahb_hsize[0]``. The shift models give the same
 differences. Lines from the report (func, setup, SS, in ps)::
 
     port               dir    clock        block     model    diff
@@ -230,7 +237,8 @@ grid must land on. Below them the block has its own mesh on M8, M7 and M6,
 dense M5 straps over the SRAMs, and rails on M1 and M2.
 
 Power at the typical corner with routed parasitics, from the three workloads
-of run W6 (2 to 10 us of each simulation), with release 1.0's (W5) beside it:
+of run W6 (2 to 10 us of each simulation), with release 1.0's (W5) beside it.
+Release 1.2 (run F14) gave the same figures to the third decimal:
 
 ============== ========== ========== ========== ===========
 Workload       cells (mW) SRAMs (mW) total (mW) total, 1.0
@@ -330,8 +338,11 @@ AHB registers                    2      ``ahb_hclk``    ``spare_registers_G_KIND
 
 The tie cells are ``spare_tie_REGION_G_N`` on nets ``spare_low_REGION_G_N``.
 A fix connects a spare cell by cutting it from its tie net and wiring its
-pins on the metal layers. The abstract, the pins and the timing of the block
-are not affected by the spares until such a fix.
+pins on the metal layers. Release 1.2 uses five of them, all in the AHB
+registers region (a NOR2, a NAND2 and three AO22), and takes its constants
+from the tie-low nets, so 415 are free: 168 in the lane band, 84 in the
+manager region, 63 each in the read-out and the detector, and 37 in the AHB
+registers.
 
 ECO flow
 --------
@@ -408,7 +419,9 @@ View                           Corner or mode                Use
 Release 1.1 keeps the abstract of 1.0: its LEF and its floor plan view are
 equal to those of 1.0, which the sign-off command checks against copies kept
 in ``release/1.0``. The timing models, the SPEF, the netlist, the GDS and the
-power report changed, and the parent must take them again.
+power report changed, and the parent must take them again. Release 1.2 keeps
+the same abstract and floor plan view, and changes the timing models, SPEF,
+netlist and GDS again, the GDS on M2 to M7 and V1 to V6 alone.
 
 Each timing model was written in a session of its own, so the fast model has
 the fast corner's clock to output. The LEF is a block of SIZE 179.465 BY

@@ -117,3 +117,8 @@ Not checked
   sign-off command's own power run adds 3 mW for each SRAM, as the limits
   set, and read 54.2 mW for the workload run of W6's layout (63.8 mW for
   release 1.0).
+
+Release 1.2 changes only a few AHB and manager cones in metal. The power
+report of its run F14 (commit 3bbc123) equals W6 to the third decimal in every
+workload (full load 31.58574 against 31.58569 mW), because the patched logic
+barely toggles in the window.

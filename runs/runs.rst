@@ -83,6 +83,23 @@ F12   2d0adf8       make signoff --record, clean     README, "Release 1.1"
                     SIGNOFF PASS, 29 checks
 F13   2d0adf8       --release on the F12 build:      README, "Release 1.1"
                     SIGNOFF PASS, 30 checks
+E1    7737770 (w)   make eco, first patch; sign-off  ``release_1_2.rst``
+                    --only frozen: layer items and
+                    cells_added 4 (configuration)
+E2    034d182 (w)   make eco, reviewed patch:        ``release_1_2.rst``
+                    equiv, rtl, gatesim, frozen,
+                    slack pass; setup +58.5, hold
+                    +9.8
+M1    034d182 (w)   make masks: M2 to M7, V1 to V6   ``release_1_2.rst``
+R2    3bbc123       make final LAYOUT=respin, clean  ``release_1_2.rst``
+                    clone: GDS; clock report FAIL,
+                    six SRAM inputs through hold
+                    buffers
+F14   3bbc123       make signoff --record, clean     README, ``release_1_2.rst``
+                    clone: SIGNOFF PASS, 30 checks,
+                    power_mw 54.2, frozen 0 cells
+                    changed; own check-layout
+                    failed (no netlist yet)
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the

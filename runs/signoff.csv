@@ -10,8 +10,8 @@ mieres_pbd,exceptions,13
 mieres_pbd,hold_slack_ns,0.009769
 mieres_pbd,max_delays_ns,0.889
 mieres_pbd,period_ns,0.889
-mieres_pbd,power_mw,54.2109
-mieres_pbd,setup_slack_ns,0.059229
-mieres_pbd,synth_cells,35459
+mieres_pbd,power_mw,54.211
+mieres_pbd,setup_slack_ns,0.058504
+mieres_pbd,synth_cells,35358
 mieres_pbd,timed_endpoints,38816
-mieres_pbd,wire_length_um,230794
+mieres_pbd,wire_length_um,230982
