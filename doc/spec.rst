@@ -1069,8 +1069,8 @@ joins, in the region where its logic lives.
 ================ ======================================= =====================
 Item             Netlist change                          Spares (region)
 ================ ======================================= =====================
-ERROR on a       ``R = NAND2(NOR2(ID, CFGST), not        NOR2, NAND2, AO22
-read-only write  counters)``, ``E' = AO22(W, R, E, E)``  (AHB registers)
+ERROR on a       R = NAND2(NOR2(ID, CFGST), not          NOR2, NAND2, AO22
+read-only write  counters), E' = AO22(W, R, E, E)        (AHB registers)
                  where E is the error term that feeds
                  ``ahb_hreadyout`` and ``ahb_hresp``
                  and W the data input of

@@ -51,28 +51,27 @@ failed on 1.1's RTL (commit 2d0adf8) and passes on 1.2's.
 ================================================== ==== ===================================
 Check (report line, shortened)                     Item Failure on 1.1's RTL
 ================================================== ==== ===================================
-start-up ID check, every test (changed)            a    ``ID reads 50421001``
-revision 0x02: ID reads 50421002 (added)           a    ``reads 50421001, expected
-                                                        50421002``
-writes to read-only registers refused with ERROR   b    nine ``expected a two-cycle ERROR,
-(was ignored with OKAY)                                 got resp 0``
-revision 0x02: writes to ID, CFGST and OCC to ERR  b    23 of the same, ``ID after refused
-refused, back to back, between legal transfers,         writes reads 50421001``
+start-up ID check, every test (changed)            a    ID reads 50421001
+revision 0x02: ID reads 50421002 (added)           a    reads 50421001, expected 50421002
+writes to read-only registers refused with ERROR   b    nine times: expected a two-cycle
+(was ignored with OKAY)                                 ERROR, got resp 0
+revision 0x02: writes to ID, CFGST and OCC to ERR  b    23 of the same, and ID after
+refused, back to back, between legal transfers,         refused writes reads 50421001
 wrong sizes (added)
-revision 0x02: write to ID in the first cycle      b    ``expected a two-cycle ERROR, got
-after ahb_hresetn refused (added)                       resp 0``
+revision 0x02: write to ID in the first cycle      b    expected a two-cycle ERROR, got
+after ahb_hresetn refused (added)                       resp 0
 fabric reset during an ERROR response ends it      b    passes on 1.1; added for the
 (added)                                                 surviving mutant 7 of 1.2's draw
-status with none outstanding dropped and not       c    ``counter ERR is 2, expected 0``
+status with none outstanding dropped and not       c    counter ERR is 2, expected 0
 counted (was dropped and counted)
-DR-13 back-to-back error events (was nine stray    c    ``counter ERR is 9, expected 0``,
-statuses count nine)                                    ``... 53, expected 40``
-revision 0x02: stray statuses leave ERR unchanged, c    ``ERR rose by 49, expected 1``
+DR-13 back-to-back error events (was nine stray    c    counter ERR is 9, expected 0, and
+statuses count nine)                                    53, expected 40
+revision 0x02: stray statuses leave ERR unchanged, c    ERR rose by 49, expected 1
 an LLR length error among them counts one (added)
-unit, registers: ID, refused writes, wrong size,   a, b ``write to read-only 000 did not
-first edge after reset                                  get the two-cycle ERROR``, ``first
-                                                        read after reset wrong``
-unit, manager: stray status leaves every counter   c    ``err 3, expected ... 0``
+unit, registers: ID, refused writes, wrong size,   a, b write to read-only 000 did not get
+first edge after reset                                  the two-cycle ERROR; first read
+                                                        after reset wrong
+unit, manager: stray status leaves every counter   c    err 3, expected 0
 unchanged
 ================================================== ==== ===================================
 
@@ -90,20 +89,16 @@ Patch as applied
 flow; its routed DEF had the committed digest (3a7ef306...14b8a6). The patch
 ``eco/rev02.tcl`` then made these changes, from the patch record of run F14:
 
-===================== ========================================= ===========================
-Spare (region)        Function                                  Place (um), from its pins
-===================== ========================================= ===========================
-``spare_registers_0_  NOR2(ID, CFGST)                           (15.930, 47.250), 10.4 um
-nor2x1_1``
-``spare_registers_0_  read-only decode: NAND2(that, not           (15.282, 46.440), 4.6 um
-nand2x1_1``           counters)
-``spare_registers_0_  new error term: AO22(W, read-only, E, E)  (16.956, 46.440), 15.3 um
-ao22x1_0``
-``spare_registers_0_  ``hrdata[0]``: AO22(D0, not ID, 0, 0)     (16.740, 46.980), 10.3 um
-ao22x1_1``
-``spare_registers_1_  ``hrdata[1]``: AO22(D0, ID, D1, D1)       (35.640, 51.300), 13.4 um
-ao22x1_0``
-===================== ========================================= ===========================
+=============================== ========================================= =======================
+Spare (region AHB registers)    Function                                  Place (um), from pins
+=============================== ========================================= =======================
+``spare_registers_0_nor2x1_1``  NOR2(ID, CFGST)                           (15.930, 47.250), 10.4
+``spare_registers_0_nand2x1_1`` read-only decode: NAND2(that, not         (15.282, 46.440), 4.6
+                                counters)
+``spare_registers_0_ao22x1_0``  new error term: AO22(W, read-only, E, E)  (16.956, 46.440), 15.3
+``spare_registers_0_ao22x1_1``  hrdata[0]: AO22(D0, not ID, 0, 0)         (16.740, 46.980), 10.3
+``spare_registers_1_ao22x1_0``  hrdata[1]: AO22(D0, ID, D1, D1)           (35.640, 51.300), 13.4
+=============================== ========================================= =======================
 
 All five are in the AHB registers region, the first four in its group 0. The
 two AO22 of group 0 were taken first, so ``hrdata[1]``'s gate came from group
@@ -236,6 +231,26 @@ the block now differ by up to 51.0 ps at ``ahb_hsize[0]`` at SS (44.3 ps in
 digit (31.58574 against 31.58569 mW at full load), because the patched
 logic barely toggles in the power window.
 
+Release runs
+------------
+
+The release commit is 82b7f71. From a clean clone of it, F15 (``make signoff
+SIGNOFF_ARGS=--record``, 11:58 to 12:30 UTC on 2026-12-21) rebuilt the base,
+the ECO and the views, passed all 17 of the project's own checks and ended in
+SIGNOFF PASS with 30 checks, the same routed DEF and figures as F14. Its
+sign-off lines for the ECO::
+
+    PASS  frozen       10 of 10 items passed, 212 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  rtl          7 of 7 items passed, 602 s
+    PASS  gatesim      24 of 24 items passed, 563 s
+    PASS  rebuilt      2 of 2 items passed, 0 s
+    figures: ... power_mw=54.211 period_ns=0.889 setup_slack_ns=0.058504 hold_slack_ns=0.009769
+
+F16 (``signoff run signoff/mieres_pbd.toml --release`` on that build, 12:31
+to 12:49 UTC) ended in SIGNOFF PASS with 31 checks, the record compared, and
+nothing open.
+
 Not checked, and open
 ---------------------
 
@@ -250,5 +265,10 @@ Not checked, and open
   each of those runs and read RESULT PASS, but the refusal at a 1 ps limit
   was not run. The rules are back, and a sign-off check without a rule now
   fails.
+* The ``[frozen]`` table's ``layers`` names M8, M9, V7 and V8, the layers
+  that the ECO must leave alone, and not the router's layers: the sign-off
+  command holds the layers that it names unchanged, so naming M1 to M7 and V1
+  to V6 fails on every rerouted net (run E1). The cells and fill are held by
+  ``base_layers``, and ``make masks`` lists the layers that changed.
 * The power figures come from one window, TT and no glitches, as before.
 * The SRAM figures rest on the kit's typical-only model.

@@ -100,6 +100,13 @@ F14   3bbc123       make signoff --record, clean     README, ``release_1_2.rst``
                     power_mw 54.2, frozen 0 cells
                     changed; own check-layout
                     failed (no netlist yet)
+F15   82b7f71       make signoff --record, clean     README, "Release 1.2"
+                    clone of the release commit:
+                    SIGNOFF PASS, 30 checks, 17 own
+                    checks pass
+F16   82b7f71       --release on the F15 build:      README, "Release 1.2"
+                    SIGNOFF PASS, 31 checks,
+                    nothing open
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
