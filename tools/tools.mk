@@ -28,6 +28,12 @@ PNR_FLOW_AT = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
 PNR_FLOW = $(call PNR_FLOW_AT,$(ORFS_WORK))
 
+# ECO ROUTING
+# laypnr's detailed route cures antenna faults with metal bridges alone under
+# -bridge_antennas, so that a metal-only change adds no cell, and its
+# check_wiring counts opens, dead ends and rings by metal alone.
+PNR_ECO_SETTINGS := ECO_ROUTE_ARGS="-bridge_antennas" ECO_WIRING_CHECK=check_wiring
+
 # $(1) database, $(2) DEF, $(3) netlist
 define export_layout
 	ODB_IN=$(abspath $(1)) DEF_OUT=$(abspath $(2)) NETLIST_OUT=$(abspath $(3)) \
