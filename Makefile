@@ -247,7 +247,8 @@ $(ECO_DEF): $(KEYS)/eco.key
 	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_base.sdc
 	cp $(BASE_REPORTS)/scan_order.txt $(ECO_REPORTS)/
 	$(call PNR_FLOW_AT,$(ECO_WORK)) run RUN_SCRIPT=$(abspath eco/eco.tcl) ECO_PATCH=$(abspath $(ECO_PATCH)) \
-	  ECO_REPORT=$(abspath $(ECO_RECORD)) > $(ECO)/route/eco.log 2>&1 || { tail -30 $(ECO)/route/eco.log; exit 1; }
+	  ECO_REPORT=$(abspath $(ECO_RECORD)) $(PNR_ECO_SETTINGS) > $(ECO)/route/eco.log 2>&1 \
+	  || { tail -30 $(ECO)/route/eco.log; exit 1; }
 	$(call export_layout,$(ECO_RESULTS)/5_route.odb,$@,$(@D)/$(TOP).v)
 	@grep -c "^USED" $(ECO_RECORD) | xargs echo "spare cells used:"
 	@grep -c "^REROUTED" $(ECO_RECORD) | xargs echo "nets rerouted:"

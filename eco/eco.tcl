@@ -20,15 +20,15 @@ if {$cells_after != $cells_before} {
 }
 
 # DETAILED ROUTE
-# Antenna faults are cured with metal bridges alone, so that no diode or
-# repeater is added.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -bridge_antennas -verbose 1
+# The router's own settings for a metal-only change (ECO_ROUTE_ARGS) keep
+# antenna repair from adding diodes or repeaters.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt {*}$::env(ECO_ROUTE_ARGS) -verbose 1
 set cells_routed [llength [$block getInsts]]
 if {$cells_routed != $cells_before} {
     utl::error ECO 31 "routing changed the cell count from $cells_before to $cells_routed"
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
-set faults [check_wiring]
+set faults [{*}$::env(ECO_WIRING_CHECK)]
 if {![design_is_routed] || $antennas > 0 || $faults > 0} {
     utl::error ECO 32 "after rerouting: routed [design_is_routed], $antennas antenna nets, $faults wiring faults"
 }
