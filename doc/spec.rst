@@ -649,7 +649,11 @@ carry the word across the distance between the lane band and the macro row.
 The clock lead is kept when the SRAM clocks are gated, because each gate is
 fed high enough in the tree (see the clock trees). No hold buffer may sit
 between a macro-side register and an SRAM pin, and the clock report fails on
-one. Repair may still buffer a long wire there for slew or setup.
+one. Repair may still buffer a long wire there for slew or setup. The flow's
+repair sees only estimated wires, so its constraints leave hold at the 592
+SRAM input pins out after the tree is built. Sign-off reads the project's
+constraints, which have no such exception, and judges that hold on the
+routed layout.
 
 Hold at FF needs the inputs to stay 50 + 8 = 58 ps after the macro's clock. The
 macro-side register gives about 42 ps of clock to output, 40 ps with the early

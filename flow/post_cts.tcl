@@ -212,6 +212,23 @@ foreach entry $::pbd_srams {
 }
 utl::info FLW 743 "$held nets between macro-side registers and SRAM pins left out of repair"
 
+# Nets that also feed other logic at the SRAM pin stay free, and hold repair
+# would still buffer the SRAM branch on estimated wires. So the flow's own
+# constraints leave hold at the SRAM inputs out of repair, for this stage and
+# the ones after it. Sign-off reads the project's SDC, which has no such
+# exception, and judges that hold on the routed layout.
+set sram_inputs {}
+foreach entry $::pbd_srams {
+    set sram [$block findInst [lindex $entry 0]]
+    foreach pin [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend sram_inputs $pin
+        }
+    }
+}
+set_false_path -hold -to $sram_inputs
+utl::info FLW 744 "hold at [llength $sram_inputs] SRAM input pins left to sign-off"
+
 # Repairs leave the gates, buffers and nets as they are.
 foreach entry $::pbd_srams {
     lassign $entry name gate_name
