@@ -182,9 +182,19 @@ hold +9.8 ps at FF. M1 was the first ``make masks``.
 
 R2 ran the full flow from the 1.2 RTL (``make final LAYOUT=respin`` in the
 clean clone of F14). It reached GDS, but its clock report failed the SRAM
-rule on six write data inputs of bank 2 hi, which hold repair had buffered;
-see "Not checked, and open". A working copy before the ECO stage was
-committed gave the same layout and report.
+rule on six write data inputs of bank 2 hi, which hold repair had buffered.
+A working copy before the ECO stage was committed gave the same layout and
+report. Each of those nets runs from a macro-side register's inverter to
+the SRAM pin and to a gate of the forwarding logic, so it has three pins and
+was not held from repair, which judged the SRAM pin's hold on estimated
+wires. Since commit 8c8fe4a the flow's own constraints leave hold at the 592
+SRAM input pins out of repair after the tree, and sign-off, which reads the
+project's SDC without that exception, judges it on the routed layout. R3
+(working copy of 8c8fe4a, ``LAYOUT=respin``) reached GDS with the clock
+report passing (no SRAM input behind a hold buffer), and sign-off ``--only
+slack,electrical,parasitics`` on it passed with setup +56.0 ps at SS and
+hold +8.2 ps at FF. The respin was not taken further: it is not the
+release.
 
 Before and after
 ----------------
@@ -254,11 +264,8 @@ nothing open.
 Not checked, and open
 ---------------------
 
-* The respin from the 1.2 RTL (``LAYOUT=respin``) reaches GDS, but its clock
-  report fails the SRAM rule: six write data inputs of bank 2 hi pass hold
-  buffers. Their nets also feed a scan input, so they are not held from
-  repair (DR-26, and run L4 of release 1.1). A base-layer respin must mend
-  that first. The respin was not signed off.
+* The respin from the 1.2 RTL (``LAYOUT=respin``) was taken to GDS, its
+  clock report and sign-off timing (R3), not to a whole sign-off run.
 * ``check-clocks`` and ``test-clocks`` had no rules from commit a426276
   (before release 1.0) until this release, so in runs F7 to F13 they passed
   as empty phony targets. The clock report itself ran in the final stage of

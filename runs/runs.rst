@@ -107,6 +107,9 @@ F15   82b7f71       make signoff --record, clean     README, "Release 1.2"
 F16   82b7f71       --release on the F15 build:      README, "Release 1.2"
                     SIGNOFF PASS, 31 checks,
                     nothing open
+R3    8c8fe4a (w)   make final LAYOUT=respin: clock  ``release_1_2.rst``
+                    report PASS; sign-off slack
+                    +56.0, hold +8.2
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
