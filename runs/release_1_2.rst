@@ -75,7 +75,7 @@ unit, manager: stray status leaves every counter   c    err 3, expected 0
 unchanged
 ================================================== ==== ===================================
 
-Three other checks (the CRC-pass run's slot reuse and DR-10's reset during a
+Four other checks (three of the CRC-pass run and DR-10's reset during a
 burst) fail on 1.1 only through ERR, because the model no longer counts the
 stray statuses that they send. The reference model counts stray statuses
 apart, so a check can still tell that a status was dropped. Mutants: 30 of
@@ -201,7 +201,8 @@ Before and after
 
 Release 1.1 from run F12, release 1.2 from run F14 (``make signoff
 SIGNOFF_ARGS=--record``, clean clone of commit 3bbc123), with their endpoint
-reports and power reports.
+reports and power reports. The release run F17 wrote the same sign-off
+figures and the same routed DEF.
 
 =================================== ================= =================
 Figure                              1.1 (F12)         1.2 (F14)
@@ -244,22 +245,27 @@ logic barely toggles in the power window.
 Release runs
 ------------
 
-The release commit is 82b7f71. From a clean clone of it, F15 (``make signoff
-SIGNOFF_ARGS=--record``, 11:58 to 12:30 UTC on 2026-12-21) rebuilt the base,
+The release commit is 8a10ffc. From a clean clone of it, F17 (``make signoff
+SIGNOFF_ARGS=--record``, 13:43 to 14:01 UTC on 2026-12-21) rebuilt the base,
 the ECO and the views, passed all 17 of the project's own checks and ended in
-SIGNOFF PASS with 30 checks, the same routed DEF and figures as F14. Its
-sign-off lines for the ECO::
+SIGNOFF PASS with 30 checks, the same routed DEF and figures as F14, and
+``runs/signoff.csv`` unchanged. Its sign-off lines for the ECO::
 
-    PASS  frozen       10 of 10 items passed, 212 s
-    PASS  equiv        6 of 6 items passed, 226 s
-    PASS  rtl          7 of 7 items passed, 602 s
-    PASS  gatesim      24 of 24 items passed, 563 s
+    PASS  frozen       10 of 10 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 104 s
+    PASS  rtl          7 of 7 items passed, 401 s
+    PASS  gatesim      24 of 24 items passed, 316 s
     PASS  rebuilt      2 of 2 items passed, 0 s
     figures: ... power_mw=54.211 period_ns=0.889 setup_slack_ns=0.058504 hold_slack_ns=0.009769
 
-F16 (``signoff run signoff/mieres_pbd.toml --release`` on that build, 12:31
-to 12:49 UTC) ended in SIGNOFF PASS with 31 checks, the record compared, and
-nothing open.
+F18 (``signoff run signoff/mieres_pbd.toml --release`` on that build, 14:01
+to 14:08 UTC) ended in SIGNOFF PASS with 31 checks, the record compared
+(``record 18 of 18 items passed``), and nothing open.
+
+F15 and F16 ran the same two steps on commit 82b7f71 (11:58 to 12:49 UTC),
+with the same routed DEF, figures and verdicts. They are superseded because
+the router's ECO settings then moved into the make include (with an
+identical DEF) and the respin flow's SRAM input fix was committed.
 
 Not checked, and open
 ---------------------
@@ -277,5 +283,8 @@ Not checked, and open
   command holds the layers that it names unchanged, so naming M1 to M7 and V1
   to V6 fails on every rerouted net (run E1). The cells and fill are held by
   ``base_layers``, and ``make masks`` lists the layers that changed.
+* ``equiv`` rests 54 of its 23,079 compare points (lane registers
+  ``floor_q``) on 20,000 random cycles rather than a proof, and compares with
+  ``scan_en`` and ``scan_mode`` at 0 only (run F17).
 * The power figures come from one window, TT and no glitches, as before.
 * The SRAM figures rest on the kit's typical-only model.

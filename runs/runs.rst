@@ -101,15 +101,21 @@ F14   3bbc123       make signoff --record, clean     README, ``release_1_2.rst``
                     changed; own check-layout
                     failed (no netlist yet)
 F15   82b7f71       make signoff --record, clean     README, "Release 1.2"
-                    clone of the release commit:
-                    SIGNOFF PASS, 30 checks, 17 own
-                    checks pass
+                    clone: SIGNOFF PASS, 30 checks,
+                    17 own checks pass
 F16   82b7f71       --release on the F15 build:      README, "Release 1.2"
                     SIGNOFF PASS, 31 checks,
                     nothing open
 R3    8c8fe4a (w)   make final LAYOUT=respin: clock  ``release_1_2.rst``
                     report PASS; sign-off slack
                     +56.0, hold +8.2
+F17   8a10ffc       make signoff --record, clean     README, "Release 1.2"
+                    clone of the release commit:
+                    SIGNOFF PASS, 30 checks, 17 own
+                    checks pass
+F18   8a10ffc       --release on the F17 build:      README, "Release 1.2"
+                    SIGNOFF PASS, 31 checks,
+                    nothing open
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
