@@ -1,13 +1,35 @@
 TOP := mieres_pbd
 THREADS := 8
 LANES ?=
+
+# SPEED GRADES
+# The 1.125 GHz grade is release 1.2's layout. The 1.25 GHz grade is a full
+# flow from this RTL with a build folder of its own. The constraints take
+# the period and port budgets from their table by grade.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
 B := build/flow
+GRADE_NAME := $(TOP)
+LAYOUT ?= eco
+else ifeq ($(GRADE),1250)
+B := build/flow_1250
+GRADE_NAME := $(TOP)_1250
+LAYOUT ?= respin
+else
+$(error GRADE is 1125 or 1250, not $(GRADE))
+endif
+export PBD_GRADE := $(GRADE)
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+DESIGN_FILE := $(if $(filter 1125,$(GRADE)),design.json,designs/$(GRADE_NAME).json)
+# The compute period, for the power runs and the timing models.
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
+PERIOD_PS := $(shell python3 -c 'print(round($(PERIOD_NS) * 1000))')
 ORFS_WORK := $(B)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 FLOW_HOME ?= /opt/orfs/flow
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 SDC := constraints/mieres_pbd.sdc
 CONFIG := flow/config.mk
 
@@ -37,8 +59,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 # RELEASE LAYOUT
 # Release 1.2 is a metal-only change of release 1.1's routed layout (the ECO
 # stage below). LAYOUT=respin takes the full flow from this RTL instead, as a
-# base-layer respin would.
-LAYOUT ?= eco
+# base-layer respin would, and the 1.25 GHz grade has only that.
+ifeq ($(GRADE)$(LAYOUT),1250eco)
+$(error the 1.25 GHz grade has no ECO layout)
+endif
 ifeq ($(LAYOUT),eco)
 LAYOUT_WORK := build/eco/orfs
 FINAL := build/eco/final
@@ -61,7 +85,7 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts route final check-layout check-clocks test-clocks signoff scan-flush-final \
+PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts route final check-layout check-clocks test-clocks signoff signoff-grade scan-flush-final \
 	eco test-eco-base masks test-masks picture-eco
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
@@ -69,7 +93,7 @@ all: place
 # The bench and the layout checks run side by side, two jobs at most. Each
 # step's outcome is counted, and any failure fails the whole.
 CI_STEPS := unit four-state test-four-state bench synth place equiv early check-floorplan test-check \
-	scan-flush test-scan-flush
+	scan-flush test-scan-flush bench@1250 synth@1250 place@1250 equiv@1250 early@1250 check-floorplan@1250
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@$(MAKE) --no-print-directory -k -j2 $(CI_STEPS:%=build/ci/%.done); \
@@ -83,6 +107,10 @@ build/ci/%.done:
 	$(MAKE) --no-print-directory $*
 	@touch $@
 
+build/ci/%@1250.done:
+	$(MAKE) --no-print-directory $* GRADE=1250
+	@touch $@
+
 # Layout steps follow one another, since each checks its stage keys.
 build/ci/four-state.done: build/ci/unit.done
 build/ci/test-four-state.done: build/ci/four-state.done
@@ -94,6 +122,12 @@ build/ci/check-floorplan.done: build/ci/early.done
 build/ci/test-check.done: build/ci/check-floorplan.done
 build/ci/scan-flush.done: build/ci/test-check.done
 build/ci/test-scan-flush.done: build/ci/scan-flush.done
+build/ci/bench@1250.done: build/ci/bench.done
+build/ci/synth@1250.done: build/ci/test-scan-flush.done
+build/ci/place@1250.done: build/ci/synth@1250.done
+build/ci/equiv@1250.done: build/ci/place@1250.done
+build/ci/early@1250.done: build/ci/equiv@1250.done
+build/ci/check-floorplan@1250.done: build/ci/early@1250.done
 
 layout-checks: equiv early check-floorplan test-check
 
@@ -109,7 +143,7 @@ $(KEYS)/$(1).key: FORCE $(2)
 endef
 
 FLOW_COMMON := $(CONFIG) $(SDC) tools/tools.mk
-$(eval $(call stage_key,synth,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(DONT_USE) $(SLOW_LIBS)))
+$(eval $(call stage_key,synth,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,$(GRADE) $(LANES) $(DONT_USE) $(SLOW_LIBS)))
 $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/export.tcl,))
 $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
@@ -374,7 +408,7 @@ endef
 # $(1) mode, $(2) setup or hold, $(3) corner, $(4) view corner
 define compare_model
 	@COMPARE_MODEL=$(VIEWS)/$(TOP)_$(1)_$(4).lib COMPARE_PORTS=$(ENDPOINTS)/$(1)_$(2)_$(3)_ports.tsv \
-	  COMPARE_MODE=$(1) COMPARE_CHECK=$(2) COMPARE_OUT=$(ENDPOINTS)/model_$(1)_$(2)_$(3).txt \
+	  COMPARE_PERIOD=$(PERIOD_PS) COMPARE_MODE=$(1) COMPARE_CHECK=$(2) COMPARE_OUT=$(ENDPOINTS)/model_$(1)_$(2)_$(3).txt \
 	  sta -no_splash -exit scripts/compare_model.tcl > $(ENDPOINTS)/model_$(1)_$(2)_$(3).log 2>&1; \
 	  grep "^RESULT" $(ENDPOINTS)/model_$(1)_$(2)_$(3).log || { grep "^FAIL\|^Error" $(ENDPOINTS)/model_$(1)_$(2)_$(3).log; exit 1; }
 endef
@@ -405,7 +439,7 @@ test-endpoints: $(ENDPOINTS_DONE)
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS_CUT)/setup.log 2>&1
 	grep "^FAIL the parasitics leave [1-9][0-9]* loaded drivers without annotation" $(ENDPOINTS_CUT)/setup.log
 	head -n 100 $(ENDPOINTS)/func_setup_SS_ports.tsv > $(ENDPOINTS_CUT)/ports.tsv
-	! COMPARE_MODEL=$(VIEWS)/$(TOP)_func_slow.lib COMPARE_PORTS=$(ENDPOINTS_CUT)/ports.tsv COMPARE_MODE=func \
+	! COMPARE_MODEL=$(VIEWS)/$(TOP)_func_slow.lib COMPARE_PORTS=$(ENDPOINTS_CUT)/ports.tsv COMPARE_PERIOD=$(PERIOD_PS) COMPARE_MODE=func \
 	  COMPARE_CHECK=setup COMPARE_OUT=$(ENDPOINTS_CUT)/model.txt sta -no_splash -exit scripts/compare_model.tcl \
 	  > $(ENDPOINTS_CUT)/model.log 2>&1
 	grep "^FAIL only 100 ports compared" $(ENDPOINTS_CUT)/model.log
@@ -442,10 +476,10 @@ test-four-state:
 # CHECKS
 # The bench passes, so its mutants and coverage run with it.
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(GRADE_NAME)_bench
 
 early: $(PLACE_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACE_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff/$(GRADE_NAME)_early
 
 equiv: $(PLACE_NETLIST)
 	$(call equivalence,$(PLACE_NETLIST),$(SYNTH)/stages,$(B)/equivalence)
@@ -511,7 +545,7 @@ endif
 # SCAN FLUSH
 # The chain lengths and polarities come from the netlist under test, and the
 # cell models from the Liberty files, which leave out the clock gate.
-SCAN_FLUSH := build/scanflush
+SCAN_FLUSH := $(B)/scanflush
 SCAN_NETLIST ?= $(PLACE_NETLIST)
 SCAN_RUN ?= $(SCAN_FLUSH)/placed
 SCAN_CELL_LIBS := $(filter-out %fakeram_256x64.lib,$(SLOW_LIBS))
@@ -551,16 +585,22 @@ SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-
 ifeq ($(LAYOUT),eco)
 SIGNOFF_CHECKS += test-eco-base masks test-masks
 endif
-signoff: $(FINAL_GDS) $(VIEWS_DONE) $(SYNTH_NETLIST)
-	@rm -rf build/signoff-checks && mkdir -p build/signoff-checks
-	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=build/signoff-checks/%.done); \
-	  for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo "failed: $$step"; done
-	signoff run signoff/$(TOP).toml $(SIGNOFF_ARGS) --out build/signoff/$(TOP); status=$$?; \
-	  missing=$$(for step in $(SIGNOFF_CHECKS); do [ -f build/signoff-checks/$$step.done ] || echo $$step; done); \
-	  [ -z "$$missing" ] || { echo "own checks failed: $$missing"; exit 1; }; exit $$status
+GRADES ?= 1125 1250
+signoff:
+	@status=0; for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; exit $$status
+
+CHECKS_DONE := build/signoff-checks/$(GRADE_NAME)
+signoff-grade: $(FINAL_GDS) $(VIEWS_DONE) $(SYNTH_NETLIST)
+	@rm -rf $(CHECKS_DONE) && mkdir -p $(CHECKS_DONE)
+	@$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS:%=$(CHECKS_DONE)/%.done); \
+	  for step in $(SIGNOFF_CHECKS); do [ -f $(CHECKS_DONE)/$$step.done ] || echo "failed: $$step"; done
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(GRADE_NAME); status=$$?; \
+	  missing=$$(for step in $(SIGNOFF_CHECKS); do [ -f $(CHECKS_DONE)/$$step.done ] || echo $$step; done); \
+	  [ -z "$$missing" ] || { echo "$(GRADE_NAME): own checks failed: $$missing"; exit 1; }; exit $$status
 
 # A check without a rule of its own would pass as a phony target.
-build/signoff-checks/%.done:
+$(CHECKS_DONE)/%.done:
 	@grep -q "^$*:" Makefile tests/power/power.mk || { echo "FAIL no rule for the check $*"; exit 1; }
 	$(MAKE) --no-print-directory $*
 	@touch $@
@@ -584,4 +624,4 @@ $(B)/pictures/eco.png: $(FINAL_DEF) flow/picture_eco.tcl
 	  openroad -exit -no_splash -no_init flow/picture_eco.tcl > $(@D)/picture_eco.log 2>&1
 
 clean:
-	rm -rf $(B) $(BASE) $(ECO) build/signoff/early build/signoff/bench
+	rm -rf $(B) $(BASE) $(ECO) build/signoff/$(GRADE_NAME)_early build/signoff/$(GRADE_NAME)_bench

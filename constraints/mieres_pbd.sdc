@@ -7,9 +7,22 @@ if {[info exists ::env(SDC_MODE)]} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# SPEED GRADES
+# Times in ps and loads in fF, as the kit's libraries count them. Each grade
+# gives the compute period and the south edge's functional budgets, which
+# keep their share of the period.
+set grades {
+    1125 {period 889 dmrs 400 llr 356 status 444 outputs 400}
+    1250 {period 800 dmrs 360 llr 320 status 400 outputs 360}
+}
+if {![info exists ::env(PBD_GRADE)] || ![dict exists $grades $::env(PBD_GRADE)]} {
+    error "PBD_GRADE must name a speed grade: [dict keys $grades]"
+}
+set grade [dict get $grades $::env(PBD_GRADE)]
+set grade_period [dict get $grade period]
+
 # CLOCKS
-# Times in ps and loads in fF, as the kit's libraries count them.
-set compute_period [expr {$shift ? 10000 : 889}]
+set compute_period [expr {$shift ? 10000 : $grade_period}]
 set fabric_period [expr {$shift ? 10000 : 4000}]
 create_clock -name clk -period $compute_period [get_ports clk]
 create_clock -name ahb_hclk -period $fabric_period [get_ports ahb_hclk]
@@ -64,10 +77,10 @@ if {$shift} {
     set_input_delay {*}$compute -max 4000 $south_inputs
     set_output_delay {*}$compute -max 4000 $south_outputs
 } else {
-    set_input_delay {*}$compute -max 400 $dmrs_inputs
-    set_input_delay {*}$compute -max 356 $llr_inputs
-    set_input_delay {*}$compute -max 444 $status_inputs
-    set_output_delay {*}$compute -max 400 $south_outputs
+    set_input_delay {*}$compute -max [dict get $grade dmrs] $dmrs_inputs
+    set_input_delay {*}$compute -max [dict get $grade llr] $llr_inputs
+    set_input_delay {*}$compute -max [dict get $grade status] $status_inputs
+    set_output_delay {*}$compute -max [dict get $grade outputs] $south_outputs
 }
 set_input_delay {*}$compute -min 0 $south_inputs
 set_output_delay {*}$compute -min 0 $south_outputs
@@ -104,15 +117,16 @@ set_input_delay {*}$fabric -max $fabric_scan -add_delay $test_controls
 set_input_delay {*}$fabric -min 0 -add_delay $test_controls
 if {$mode eq "flow"} {
     # Scan enable is timed across domains only in the shift mode, where both
-    # clocks have one period. Here the 889 and 4000 ps periods would pair
+    # clocks have one period. Here the compute and fabric periods would pair
     # unrelated edges.
     set_false_path -from [get_clocks ahb_hclk] -through [get_ports scan_en] -to [get_clocks clk]
     # As above, for the other clock.
     set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ahb_hclk]
     # Scan enable moves only at the shift rate, and the shift mode signs its
     # tree off with 6000 ps after the 4000 ps port budget. Seven compute
-    # periods less this mode's 444 ps budget give 5779 ps, a little tighter, so
-    # that repair builds the tree the shift mode checks.
+    # periods less the largest south budget give 5779 ps at 889 ps and 5200
+    # ps at 800 ps, both tighter, so that repair builds the tree the shift
+    # mode checks.
     set_multicycle_path 7 -setup -from [get_ports scan_en] -to [get_clocks clk]
     # Hold stays at the launch edge.
     set_multicycle_path 6 -hold -from [get_ports scan_en] -to [get_clocks clk]
@@ -126,7 +140,7 @@ if {$mode eq "flow"} {
 # RESETS
 # Both resets are asserted asynchronously and reach only their synchronizer,
 # so they get a one-period bound and no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n ahb_hresetn}]
+set_max_delay $grade_period -ignore_clock_latency -from [get_ports {rst_n ahb_hresetn}]
 # Asynchronous reset inputs have no hold requirement.
 set_false_path -hold -from [get_ports {rst_n ahb_hresetn}]
 
@@ -136,8 +150,8 @@ set_false_path -hold -from [get_ports {rst_n ahb_hresetn}]
 # time, and hold has no meaning between asynchronous clocks.
 set from_fabric [get_pins {u_hyp_mgr.u_sync_cfg_ack.meta*/D u_hyp_mgr.u_sync_snap_req.meta*/D}]
 set from_compute [get_pins {u_ahb_regs.u_sync_cfg_req.meta*/D u_ahb_regs.u_sync_snap_ack.meta*/D}]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ahb_hclk] -to $from_fabric
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to $from_compute
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks ahb_hclk] -to $from_fabric
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to $from_compute
 # Synchronizer input, no hold check between asynchronous clocks.
 set_false_path -hold -from [get_clocks ahb_hclk] -to $from_fabric
 # Synchronizer input, no hold check between asynchronous clocks.
@@ -148,8 +162,8 @@ set_false_path -hold -from [get_clocks clk] -to $from_compute
 # synchronizer shows the acknowledge. These paths get the same bound.
 set config_hold [get_cells u_ahb_regs.cfg_hold*]
 set snapshot_hold [get_cells u_hyp_mgr.snap_hold*]
-set_max_delay 889 -ignore_clock_latency -from $config_hold -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from $snapshot_hold -to [get_clocks ahb_hclk]
+set_max_delay $grade_period -ignore_clock_latency -from $config_hold -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from $snapshot_hold -to [get_clocks ahb_hclk]
 # Qualified crossing, no hold check between asynchronous clocks.
 set_false_path -hold -from $config_hold -to [get_clocks clk]
 # Qualified crossing, no hold check between asynchronous clocks.

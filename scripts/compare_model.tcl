@@ -1,5 +1,5 @@
 # INPUTS
-foreach name {COMPARE_MODEL COMPARE_PORTS COMPARE_MODE COMPARE_CHECK COMPARE_OUT} {
+foreach name {COMPARE_MODEL COMPARE_PORTS COMPARE_MODE COMPARE_CHECK COMPARE_OUT COMPARE_PERIOD} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"
         exit 1
@@ -19,7 +19,7 @@ if {$mode ni {func shift} || $check ni {setup hold}} {
 }
 set side [expr {$check eq "setup" ? "max" : "min"}]
 set uncertainty [expr {$check eq "setup" ? 27 : 8}]
-set periods [expr {$mode eq "func" ? {clk 889 ahb_hclk 4000} : {clk 10000 ahb_hclk 10000}}]
+set periods [expr {$mode eq "func" ? [list clk $::env(COMPARE_PERIOD) ahb_hclk 4000] : {clk 10000 ahb_hclk 10000}}]
 
 # BLOCK SLACKS
 set block {}

@@ -1,5 +1,5 @@
 # POWER
-POWER := build/power
+POWER := $(B)/power
 POWER_NETLIST := $(FINAL)/$(TOP).v
 POWER_DEF := $(FINAL)/$(TOP).def
 POWER_WORKLOADS := workload one_carrier idle
@@ -59,7 +59,7 @@ $(POWER_ACTIVITY): $(POWER)/%/activity.vcd: $(POWER)/cells.v $(BENCH_FILES) $(wi
 	rm -f $@ $(@D)/dump.vcd $(@D)/sram_clocks.txt
 	$(call simulate_activity,$(@D)/sim.log,mieres_pbd_tb power_dump sram_clocks,$(BENCH_INCLUDES),\
 	  $(POWER)/cells.v $(CELL_MODELS) tb/models/fakeram_256x64.sv $(POWER_NETLIST) $(BENCH_FILES) \
-	  tests/power/power_dump.sv tests/power/sram_clocks.sv,+test=$* +power_vcd=$(@D)/dump.vcd \
+	  tests/power/power_dump.sv tests/power/sram_clocks.sv,+test=$* +period_ns=$(PERIOD_NS) +power_vcd=$(@D)/dump.vcd \
 	  +power_from_ns=$(POWER_FROM_NS) +power_to_ns=$(POWER_TO_NS) +sram_clocks=$(@D)/sram_clocks.txt)
 	@grep -q "^POWER WINDOW $(POWER_FROM_NS) ns to $(POWER_TO_NS) ns" $(@D)/sim.log \
 	  || { echo "FAIL $*: the run ended inside the power window"; exit 1; }
@@ -104,7 +104,7 @@ test-sram-clocks: $(POWER)/cells.v
 	rm -f $(SRAM_FORCED)/sram_clocks.txt
 	$(call simulate_activity,$(SRAM_FORCED)/sim.log,mieres_pbd_tb sram_clocks sram_gate_force,$(BENCH_INCLUDES),\
 	  $(POWER)/cells.v $(CELL_MODELS) tb/models/fakeram_256x64.sv $(POWER_NETLIST) $(BENCH_FILES) \
-	  tests/power/sram_clocks.sv tests/power/sram_gate_force.sv,+test=workload \
+	  tests/power/sram_clocks.sv tests/power/sram_gate_force.sv,+test=workload +period_ns=$(PERIOD_NS) \
 	  +sram_clocks=$(SRAM_FORCED)/sram_clocks.txt)
 	! python3 tests/power/sram_clocks.py --run workload $(SRAM_FORCED)/sram_clocks.txt > $(SRAM_FORCED)/check.log
 	grep -E '^FAIL workload: SRAM gen_bank\[1\]\.u_hi has [0-9]+ clock edges without an access' $(SRAM_FORCED)/check.log

@@ -1,0 +1,32 @@
+include = ["signoff/mieres_pbd_1250.limits.toml", "signoff/mieres_pbd_checks.toml"]
+design = "designs/mieres_pbd_1250.json"
+
+# The 1.25 GHz grade is routed by the full flow from this RTL, and the netlist
+# that it is compared with is that flow's synthesis at 800 ps.
+[files]
+synth = "build/flow_1250/synth/mieres_pbd.v"
+def = "build/flow_1250/final/mieres_pbd.def"
+gds = "build/flow_1250/final/mieres_pbd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mieres_pbd.sdc"]
+vars = { SDC_MODE = "func", PBD_GRADE = "1250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mieres_pbd.sdc"]
+vars = { SDC_MODE = "shift", PBD_GRADE = "1250" }
+
+# FROZEN FLOOR PLAN
+# Both grades keep the outline, pins, supply pins and SRAM places of release
+# 1.0, so that the chip can take either. Both files were made from the routed
+# layout of release 1.0, and the views step drops the abstract's generator
+# line.
+[[rebuilt]]
+committed = "release/1.0/mieres_pbd.lef"
+built = "build/flow_1250/views/mieres_pbd.lef"
+
+[[rebuilt]]
+committed = "release/1.0/floorplan.txt"
+built = "build/flow_1250/views/floorplan.txt"
