@@ -85,7 +85,7 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts route final check-layout check-clocks test-clocks signoff signoff-grade scan-flush-final \
+PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts route final check-layout test-vt check-clocks test-clocks signoff signoff-grade scan-flush-final \
 	eco test-eco-base masks test-masks picture-eco
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
@@ -151,7 +151,7 @@ $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/sca
 	flow/report_place.tcl,))
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl \
 	flow/export.tcl flow/report_clocks.tcl,))
-$(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl,))
+$(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_post.tcl flow/vt_classes.tcl,))
 $(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl scripts/floorplan_view.tcl,))
 $(eval $(call stage_key,endpoints,$(B)/views/$(TOP)_slow.spef $(B)/views/$(TOP)_fast.spef $(SDC) \
 	scripts/report_endpoints.tcl scripts/compare_model.tcl,))
@@ -513,10 +513,22 @@ test-check: $(PLACE_DEF)
 	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(B)/grown.v $(CHECK) > $(B)/test_grown.log 2>&1
 	grep -q "^FAIL starting utilization .*53% +/- 2" $(B)/test_grown.log
 
-# The same checks on the routed layout.
+# The same checks on the routed layout, with the threshold-voltage rule on
+# a layout that this flow routed.
+VT_RULE := $(if $(filter respin,$(LAYOUT)),1,0)
 check-layout: $(FINAL_DEF) $(SYNTH_NETLIST)
-	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
-	  status=$$?; grep -v "^ok" $(FINAL)/check_layout.log | tail -20; exit $$status
+	CHECK_VT_RULE=$(VT_RULE) CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
+	  status=$$?; grep -v "^ok\|^\[" $(FINAL)/check_layout.log | tail -30; exit $$status
+
+# A macro-side register in LVT and an AHB register in SLVT must both be
+# refused.
+test-vt: $(FINAL_DEF) $(SYNTH_NETLIST)
+	awk '/^ *- u_combiner.u_slot_mem.* SDFHx[0-9]_ASAP7_75t_R / && !sram { sub(/_ASAP7_75t_R /, "_ASAP7_75t_L "); sram = 1 } \
+	  /^ *- u_ahb_regs.* SDFHx[0-9]_ASAP7_75t_R / && !ahb { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL "); ahb = 1 } { print }' \
+	  $(FINAL_DEF) > $(FINAL)/vt_broken.def
+	! CHECK_VT_RULE=1 CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL)/vt_broken.def $(CHECK) > $(FINAL)/test_vt.log 2>&1
+	grep "^FAIL 1 cells of SRAM interface are LVT, which the class may not take" $(FINAL)/test_vt.log
+	grep "^FAIL 1 cells of AHB registers are SLVT, which the class may not take" $(FINAL)/test_vt.log
 
 # SPARE CELLS
 # The spares that the ECO used must be those of its record. The first copy
@@ -581,7 +593,7 @@ test-scan-flush: $(PLACE_NETLIST)
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
-	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints
+	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints test-vt
 ifeq ($(LAYOUT),eco)
 SIGNOFF_CHECKS += test-eco-base masks test-masks
 endif

@@ -70,5 +70,9 @@ export HOLD_SLACK_MARGIN = 10
 # came out 20 ps below release 1.0 that way.
 export SETUP_SLACK_MARGIN = 40
 
+# GLOBAL ROUTE
+# The threshold-voltage rule by class is applied after the last repair.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_post.tcl
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl

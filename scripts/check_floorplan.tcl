@@ -265,6 +265,36 @@ foreach inst [$block getInsts] {
 }
 check {$cells > 0 && $slvt <= 0.28 * $cells} [format "SLVT %d of %d cells, %.1f%%, at most 28%%" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
 
+# Flavours by class. The rule binds a layout that the flow routed itself,
+# where it is applied after the last repair, and is only reported on others.
+source [file join [file dirname [info script]] .. flow vt_classes.tcl]
+set classes [pbd_vt_classes $block]
+set by_class [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $classes $name]} continue
+    dict incr by_class "[dict get $classes $name] [pbd_vt_of [[$inst getMaster] getName]]"
+}
+set rule [expr {[info exists ::env(CHECK_VT_RULE)] && $::env(CHECK_VT_RULE) eq "1"}]
+puts [format "     %-32s %7s %6s %6s %6s %7s" class cells RVT LVT SLVT "SLVT %"]
+dict for {class allowed} $::pbd_vt_allowed {
+    set counts {}
+    foreach flavour {R L SL} {
+        lappend counts [expr {[dict exists $by_class "$class $flavour"] ? [dict get $by_class "$class $flavour"] : 0}]
+    }
+    set total [tcl::mathop::+ {*}$counts]
+    puts [format "     %-32s %7d %6d %6d %6d %6.1f%%" $class $total {*}$counts [expr {$total ? 100.0 * [lindex $counts 2] / $total : 0}]]
+    if {!$rule} continue
+    foreach flavour {R L SL} count $counts {
+        if {$count > 0 && $flavour ni $allowed} {
+            fail "$count cells of $class are [dict get {R RVT L LVT SL SLVT} $flavour], which the class may not take"
+        }
+    }
+}
+if {$rule} {
+    pass "every class within its flavours"
+}
+
 # PINS
 # Pin order as the neighbours give it: the south edge west to east, the west
 # edge north to south.
