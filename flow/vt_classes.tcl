@@ -1,9 +1,11 @@
 # THRESHOLD-VOLTAGE RULE
 # Flavours each class may take (specification, "Threshold-voltage plan").
 # SLVT is kept to the three register classes whose worst stage at 800 ps lay
-# within about 60 ps of the period. The SRAM interface stays RVT, so that the
+# within about 60 ps of the period, and to the logic behind the south inputs,
+# whose budgets leave the least. The SRAM interface stays RVT, so that the
 # macro inputs keep their hold margin without hold buffers.
 set ::pbd_vt_allowed {
+    "south inputs"                   {R L SL}
     "lanes and combiner"             {R L SL}
     "manager and address arithmetic" {R L SL}
     "detector"                       {R L SL}
@@ -48,7 +50,7 @@ proc pbd_unit_class {name} {
 # Class precedence for logic that feeds several classes: the most
 # restrictive comes first, then the register classes by criticality.
 set ::pbd_class_order {
-    "SRAM interface" "lanes and combiner" "manager and address arithmetic" "detector"
+    "SRAM interface" "south inputs" "lanes and combiner" "manager and address arithmetic" "detector"
     "read-out" "AHB registers" "resets and synchronizers" "ports" "scan"
 }
 
@@ -111,6 +113,37 @@ proc pbd_vt_classes {block} {
             }
         }
     }
+    # Forwards from the south data inputs to their first registers
+    set queue {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        if {![regexp {^(dmrs_|llr_|dst_|dec_ready)} [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend queue [$iterm getInst]
+            }
+        }
+    }
+    while {[llength $queue] > 0} {
+        set next {}
+        foreach inst $queue {
+            set name [$inst getName]
+            if {[dict exists $reached $name "south inputs"]} continue
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [pbd_vt_of [$master getName]] eq ""} continue
+            dict set reached $name "south inputs" 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend next [$load getInst]
+                    }
+                }
+            }
+        }
+        set queue $next
+    }
+
     foreach bterm [$block getBTerms] {
         if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
         set net [$bterm getNet]
