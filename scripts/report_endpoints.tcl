@@ -142,7 +142,7 @@ foreach end $ends {
     set slack [expr {[$end slack] * 1e12}]
     set class [path_class $end]
     if {![dict exists $by_endpoint $class]} {
-        dict set by_endpoint $class $slack
+        dict set by_endpoint $class [list $slack [get_full_name [get_property $end endpoint]]]
     }
     incr rank
     if {$rank <= 10} {
@@ -195,7 +195,8 @@ foreach {class options} $searches {
 }
 foreach class {"scan chains" "manager and address arithmetic" "lanes and combiner" "detector" "read-out" "AHB registers" "other"} {
     if {[dict exists $by_endpoint $class]} {
-        puts $report [format "%-32s %8.1f  (by endpoint)" $class [dict get $by_endpoint $class]]
+        lassign [dict get $by_endpoint $class] slack endpoint
+        puts $report [format "%-32s %8.1f  %s (by endpoint)" $class $slack $endpoint]
     } else {
         puts $report [format "%-32s %8s  (by endpoint)" $class "none"]
     }
