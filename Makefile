@@ -593,9 +593,11 @@ test-scan-flush: $(PLACE_NETLIST)
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
-	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints test-vt
+	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints
 ifeq ($(LAYOUT),eco)
 SIGNOFF_CHECKS += test-eco-base masks test-masks
+else
+SIGNOFF_CHECKS += test-vt
 endif
 GRADES ?= 1125 1250
 signoff:
