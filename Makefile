@@ -599,10 +599,16 @@ SIGNOFF_CHECKS += test-eco-base masks test-masks
 else
 SIGNOFF_CHECKS += test-vt
 endif
+# The grades' layouts and views build side by side. Their checks and
+# sign-off runs then follow one another, one sign-off at a time.
 GRADES ?= 1125 1250
 signoff:
+	@$(MAKE) --no-print-directory -k -j2 $(GRADES:%=build/views-%.done)
 	@status=0; for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; exit $$status
+
+build/views-%.done: FORCE
+	$(MAKE) --no-print-directory views GRADE=$* > build/views-$*.log 2>&1 || { tail -20 build/views-$*.log; exit 1; }
 
 CHECKS_DONE := build/signoff-checks/$(GRADE_NAME)
 signoff-grade: $(FINAL_GDS) $(VIEWS_DONE) $(SYNTH_NETLIST)
