@@ -11,10 +11,12 @@ ifeq ($(GRADE),1125)
 B := build/flow
 GRADE_NAME := $(TOP)
 LAYOUT ?= eco
+SRAM_MARGIN_PS := 300
 else ifeq ($(GRADE),1250)
 B := build/flow_1250
 GRADE_NAME := $(TOP)_1250
 LAYOUT ?= respin
+SRAM_MARGIN_PS := 150
 else
 $(error GRADE is 1125 or 1250, not $(GRADE))
 endif
@@ -149,12 +151,12 @@ $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/pins.tcl 
 $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
 	flow/scan_enable.tcl flow/global_place_post.tcl flow/spares.tcl flow/spare_plan.tcl flow/export.tcl \
 	flow/report_place.tcl,))
-$(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl \
+$(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl flow/vt_classes.tcl \
 	flow/export.tcl flow/report_clocks.tcl,))
 $(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_post.tcl flow/vt_classes.tcl,))
 $(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl scripts/floorplan_view.tcl,))
 $(eval $(call stage_key,endpoints,$(B)/views/$(TOP)_slow.spef $(B)/views/$(TOP)_fast.spef $(SDC) \
-	scripts/report_endpoints.tcl scripts/compare_model.tcl,))
+	scripts/report_endpoints.tcl scripts/compare_model.tcl,$(SRAM_MARGIN_PS)))
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -398,7 +400,7 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 ENDPOINTS := $(B)/endpoints
 # $(1) mode, $(2) setup or hold, $(3) corner, $(4) libraries, $(5) SPEF
 define report_endpoints
-	@REPORT_LEFS="$(LEFS)" REPORT_DEF=$(FINAL_DEF) REPORT_LIBS="$(4)" REPORT_SPEF=$(5) REPORT_SDC=$(SDC) \
+	@REPORT_LEFS="$(LEFS)" REPORT_DEF=$(FINAL_DEF) REPORT_LIBS="$(4)" REPORT_SPEF=$(5) REPORT_SDC=$(SDC) REPORT_SRAM_MARGIN=$(SRAM_MARGIN_PS) \
 	  REPORT_MODE=$(1) REPORT_CHECK=$(2) REPORT_OUT=$(ENDPOINTS)/$(1)_$(2)_$(3).txt \
 	  REPORT_PORTS=$(ENDPOINTS)/$(1)_$(2)_$(3)_ports.tsv \
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS)/$(1)_$(2)_$(3).log 2>&1; \
@@ -438,6 +440,10 @@ test-endpoints: $(ENDPOINTS_DONE)
 	  REPORT_SDC=$(SDC) REPORT_MODE=func REPORT_CHECK=setup REPORT_OUT=$(ENDPOINTS_CUT)/setup.txt \
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS_CUT)/setup.log 2>&1
 	grep "^FAIL the parasitics leave [1-9][0-9]* loaded drivers without annotation" $(ENDPOINTS_CUT)/setup.log
+	! REPORT_LEFS="$(LEFS)" REPORT_DEF=$(FINAL_DEF) REPORT_LIBS="$(TIMING_SLOW_LIBS)" REPORT_SPEF=$(VIEWS)/$(TOP)_slow.spef \
+	  REPORT_SDC=$(SDC) REPORT_SRAM_MARGIN=1000 REPORT_MODE=func REPORT_CHECK=setup REPORT_OUT=$(ENDPOINTS_CUT)/margin.txt \
+	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS_CUT)/margin.log 2>&1
+	grep "^FAIL SRAM read keeps [0-9.]* ps, below the margin of 1000 ps" $(ENDPOINTS_CUT)/margin.log
 	head -n 100 $(ENDPOINTS)/func_setup_SS_ports.tsv > $(ENDPOINTS_CUT)/ports.tsv
 	! COMPARE_MODEL=$(VIEWS)/$(TOP)_func_slow.lib COMPARE_PORTS=$(ENDPOINTS_CUT)/ports.tsv COMPARE_PERIOD=$(PERIOD_PS) COMPARE_MODE=func \
 	  COMPARE_CHECK=setup COMPARE_OUT=$(ENDPOINTS_CUT)/model.txt sta -no_splash -exit scripts/compare_model.tcl \
@@ -520,14 +526,15 @@ check-layout: $(FINAL_DEF) $(SYNTH_NETLIST)
 	CHECK_VT_RULE=$(VT_RULE) CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
 	  status=$$?; grep -v "^ok\|^\[" $(FINAL)/check_layout.log | tail -30; exit $$status
 
-# A macro-side register in LVT and an AHB register in SLVT must both be
-# refused.
+# A macro-side register and its SRAM's clock gate in LVT and an AHB register
+# in SLVT must all be refused.
 test-vt: $(FINAL_DEF) $(SYNTH_NETLIST)
 	awk '/^ *- u_combiner.u_slot_mem.* SDFHx[0-9]_ASAP7_75t_R / && !sram { sub(/_ASAP7_75t_R /, "_ASAP7_75t_L "); sram = 1 } \
+	  /^ *- u_combiner.u_slot_mem.* ICGx[0-9]_ASAP7_75t_R / && !gate { sub(/_ASAP7_75t_R /, "_ASAP7_75t_L "); gate = 1 } \
 	  /^ *- u_ahb_regs.* SDFHx[0-9]_ASAP7_75t_R / && !ahb { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL "); ahb = 1 } { print }' \
 	  $(FINAL_DEF) > $(FINAL)/vt_broken.def
 	! CHECK_VT_RULE=1 CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL)/vt_broken.def $(CHECK) > $(FINAL)/test_vt.log 2>&1
-	grep "^FAIL 1 cells of SRAM interface are LVT, which the class may not take" $(FINAL)/test_vt.log
+	grep "^FAIL 2 cells of SRAM interface are LVT, which the class may not take" $(FINAL)/test_vt.log
 	grep "^FAIL 1 cells of AHB registers are SLVT, which the class may not take" $(FINAL)/test_vt.log
 
 # SPARE CELLS

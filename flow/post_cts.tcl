@@ -240,6 +240,11 @@ foreach entry $::pbd_srams {
     set_dont_touch [get_nets "clknet_sram${tag}"]
 }
 
+# The threshold-voltage rule is applied ahead of this repair, so that it
+# works on the flavours that the layout will keep.
+source $::env(FLOW_SCRIPTS)/vt_classes.tcl
+pbd_apply_vt_rule $block
+
 estimate_parasitics -placement
 repair_timing_helper
 

@@ -86,7 +86,11 @@ proc pbd_vt_classes {block} {
                 set clock_output 1
             }
         }
-        if {$clock_output || [string match ICG* $master_name]} {
+        # The SRAM interface's own gates stay with it, and every other gate
+        # and clock buffer is the clock tree.
+        if {[string match ICG* $master_name] && [pbd_unit_class $name] eq "SRAM interface"} {
+            dict set classes $name "SRAM interface"
+        } elseif {$clock_output || [string match ICG* $master_name]} {
             dict set classes $name "clock tree"
         }
         if {[$inst findITerm CLK] eq "NULL"} continue
@@ -203,4 +207,41 @@ proc pbd_vt_classes {block} {
         dict set classes $name $class
     }
     return $classes
+}
+
+# SWAP
+# A cell whose class may not take its flavour goes to the fastest one that
+# the class allows, on the same footprint. Returns the count by class and
+# change.
+proc pbd_apply_vt_rule {block} {
+    set classes [pbd_vt_classes $block]
+    set swapped [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $classes $name]} continue
+        set class [dict get $classes $name]
+        set allowed [dict get $::pbd_vt_allowed $class]
+        set master [[$inst getMaster] getName]
+        set flavour [pbd_vt_of $master]
+        if {$flavour in $allowed} continue
+        set target ""
+        foreach candidate [lrange $::pbd_vt_order [expr {[lsearch $::pbd_vt_order $flavour] + 1}] end] {
+            if {$candidate in $allowed} {
+                set target $candidate
+                break
+            }
+        }
+        regsub {_ASAP7_75t_(SL|L|R)$} $master "_ASAP7_75t_$target" replacement
+        set new_master [[ord::get_db] findMaster $replacement]
+        if {$target eq "" || $new_master eq "NULL"} {
+            utl::error FLW 751 "$name ($class) has no $allowed flavour of $master"
+        }
+        $inst swapMaster $new_master
+        dict incr swapped "$class, $flavour to $target"
+    }
+    dict for {change count} $swapped {
+        utl::info FLW 752 "threshold-voltage rule: $count cells of $change"
+    }
+    utl::info FLW 753 "threshold-voltage rule: [tcl::mathop::+ 0 {*}[dict values $swapped]] cells swapped"
+    return $swapped
 }
