@@ -182,6 +182,7 @@ set searches [list \
 puts $report ""
 puts $report "Worst slack of each class, in ps"
 puts $report ""
+set class_slack [dict create]
 foreach {class options} $searches {
     set found [find_timing_paths -path_delay $side {*}$options -group_path_count 1 -sort_by_slack]
     if {[llength $found] == 0} {
@@ -191,6 +192,7 @@ foreach {class options} $searches {
     set end [lindex $found 0]
     # Path ends do not outlive the next search, so keep the pins.
     dict set worst_path $class [list [get_property $end startpoint] [get_property $end endpoint]]
+    dict set class_slack $class [expr {[$end slack] * 1e12}]
     puts $report [format "%-32s %8.1f  %s" $class [expr {[$end slack] * 1e12}] [get_full_name [get_property $end endpoint]]]
 }
 foreach class {"scan chains" "manager and address arithmetic" "lanes and combiner" "detector" "read-out" "AHB registers" "other"} {
@@ -227,6 +229,29 @@ if {[info exists ::env(REPORT_PORTS)] && $::env(REPORT_PORTS) ne ""} {
         puts $table [join [list $name $direction $slack $start_arrival $required [get_name $clock]] \t]
     }
     close $table
+}
+
+# SRAM MARGIN
+# The SRAM model is typical only, so each SRAM class keeps the grade's setup
+# margin at the slow corner (specification, "SRAM class margin").
+if {$mode eq "func" && $check eq "setup"} {
+    if {![info exists ::env(REPORT_SRAM_MARGIN)] || ![string is double -strict $::env(REPORT_SRAM_MARGIN)]} {
+        puts "FAIL REPORT_SRAM_MARGIN is not set"
+        exit 1
+    }
+    set margin $::env(REPORT_SRAM_MARGIN)
+    foreach class {"SRAM read" "lane to SRAM write" "SRAM address and control"} {
+        if {![dict exists $class_slack $class]} {
+            puts "FAIL no path in the class $class"
+            exit 1
+        }
+        set slack [dict get $class_slack $class]
+        if {$slack < $margin} {
+            puts [format "FAIL %s keeps %.1f ps, below the margin of %.0f ps" $class $slack $margin]
+            exit 1
+        }
+        puts [format "SRAM MARGIN %s %.1f ps, at least %.0f ps" $class $slack $margin]
+    }
 }
 
 # PATHS
