@@ -184,15 +184,24 @@ foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
             incr buffered
         }
     }
+    # The early lead covers the SRAM's input hold. The late lead, at the
+    # slowest scene, is what its input setup pays.
     set sum 0.0
+    set sum_late 0.0
     set registers [lsort -unique $registers]
     foreach register $registers {
-        set sum [expr {$sum + [get_property [get_pins -of_objects [get_cells $register] -filter "name == CLK"] arrival_min_rise]}]
+        set clock_pin [get_pins -of_objects [get_cells $register] -filter "name == CLK"]
+        set sum [expr {$sum + [get_property $clock_pin arrival_min_rise]}]
+        set sum_late [expr {$sum_late + [get_property $clock_pin arrival_max_rise]}]
     }
-    set own [get_property [get_pins -of_objects $sram -filter "name == clk"] arrival_min_rise]
-    set lead [expr {[llength $registers] > 0 ? $sum / [llength $registers] - $own : 0.0}]
-    say [format "SRAM %s: %d registers, clocked %.1f ps ahead of them (early); inputs direct %d, through repair buffers %d, through hold buffers %d" \
-        [get_full_name $sram] [llength $registers] $lead $direct $buffered [llength $held]]
+    set own_pin [get_pins -of_objects $sram -filter "name == clk"]
+    set own [get_property $own_pin arrival_min_rise]
+    set own_late [get_property $own_pin arrival_max_rise]
+    set count [llength $registers]
+    set lead [expr {$count > 0 ? $sum / $count - $own : 0.0}]
+    set lead_late [expr {$count > 0 ? $sum_late / $count - $own_late : 0.0}]
+    say [format "SRAM %s: %d registers, clocked %.1f ps ahead of them (early), %.1f ps (late); inputs direct %d, through repair buffers %d, through hold buffers %d" \
+        [get_full_name $sram] $count $lead $lead_late $direct $buffered [llength $held]]
     if {[llength $held] > 0} {
         say [format "FAIL SRAM %s: %d inputs pass a hold buffer: %s" [get_full_name $sram] [llength $held] [lrange $held 0 7]]
         incr failures
