@@ -39,6 +39,21 @@ setup at SS of the AHB decode, which keeps more than 1 ns. The equations of
 the plan equal the RTL of revision 0x02 over every value of
 ``ahb_haddr``.
 
+Rows DR-31 to DR-36 came from a review of the 1.25 GHz grade's plan, with
+only the requirements, the specification and the plan in hand, and the
+endpoint reports of the release 1.2 layout and of the first layouts at
+800 ps to work from. These cases were worked through and hold: the register
+stages at 800 ps (603, 636 and 657 ps for RVT, LVT and SLVT flops); the
+release 1.2 layout timed at 800 ps, where the lanes (-37.8 ps), the detector
+(-34.7 ps) and the manager (-30.6 ps) are the classes to close and the SRAM
+classes keep 361.6, 300.1 and 230.0 ps; SRAM input hold at FF with RVT in
+front of the macros (30.4 ps for write data, 39.7 ps for address); the
+scan enable, which the flow's own mode holds to 5,200 ps against the shift
+mode's 6,000 ps; the crossings, which keep 520 ps or more against the 800 ps
+bound; the SLVT share (6.5%) against 28%; power (60.8 mW against 64) with the
+power window inside the full-load run; and the static drop (1.89%). The
+review's scratch files are not part of the project.
+
 Bench runs are named by their plusarg, and ``CHECK ...`` is the line that the
 run prints when the case holds. Flow checks are make targets.
 
@@ -327,3 +342,66 @@ run prints when the case holds. Flow checks are make targets.
      - Only the fan-out-free cone (AND3, inverter, OA331) is retired. The
        patch retires a cell only once its output has no load left.
      - sign-off ``equiv``; bench ``crc_pass`` on the patched netlist
+   * - DR-31
+     - The threshold-voltage rule gave the read-out RVT and LVT only, but the
+       logic behind ``dec_ready`` feeds read-out registers and the read-out's
+       skid clock gate. In run G2 the rule moved those cells from SLVT to
+       LVT, and the path to ``u_readout.u_icg_skid.u_cell/ENA`` fell from
+       +56.9 to +37.2 ps, the block's worst endpoint. The plan also offered
+       SLVT port flops, which its own rule forbids.
+     - medium
+     - The logic from the south inputs to their first registers is a class
+       of its own that may take SLVT. Port registers keep the flavours of
+       their unit, and the plan no longer offers SLVT port flops.
+     - run G3 (``make endpoints``: ports, inputs +55.3 ps; read-out
+       +134.1 ps); ``make check-layout`` class table
+   * - DR-32
+     - The rule was applied after the last repair, and nothing timed the
+       design again before routing. In G2 the 73 swaps took the flow's own
+       worst slack from +49.1 to +29.8 ps, and the one SRAM interface cell
+       moved from LVT to RVT (``rebuffer737``, 110 ps against about 84 ps)
+       came with the address class falling from 237.8 to 217.8 ps. A swap
+       that left a path short would have reached sign-off unrepaired.
+     - medium
+     - The rule is applied ahead of the repair after the clock tree, so that
+       the repair after global routing works on the kept flavours, and again
+       after that repair. The stage stops when the setup slack is negative
+       after the second swap.
+     - run G5 (route log, ``FLW-0752`` to ``FLW-0754``); ``make endpoints``
+   * - DR-33
+     - The rule's classes put every clock gate in the clock tree, which may
+       take LVT, while the plan keeps the SRAM interface RVT. An LVT access
+       or write gate in ``u_combiner.u_slot_mem`` would take 13.0 ps instead
+       of 16.0 ps at FF and cut the SRAM lead, and the check would pass it.
+     - low
+     - The SRAM interface's own gates take its class, and every other gate
+       and clock buffer is the clock tree.
+     - ``make test-vt`` (an LVT gate and register of the SRAM interface and
+       an SLVT AHB register must fail)
+   * - DR-34
+     - No check held the SRAM class margins of either grade. The endpoint
+       report printed the classes and ended in RESULT whatever they were,
+       and in G2 one swap took 20 ps off the address class unnoticed.
+     - low
+     - The endpoint report fails when an SRAM class keeps less than the
+       grade's margin, 300 ps at 1.125 GHz and 150 ps at 1.25 GHz.
+     - ``make endpoints`` on both grades; ``make test-endpoints`` (a margin
+       of 1,000 ps must fail)
+   * - DR-35
+     - The plan took the SRAM lead at SS as about twice the lead at FF. In G2
+       bank 2 hi leads by 79.3 ps at FF and about 215 ps in its SS setup
+       path, 2.7 times, so the plan's headroom of 40 ps at FF was about
+       25 ps.
+     - low
+     - The clock report gives each SRAM's lead at the slowest scene beside
+       the early lead, and the specification states the headroom from it.
+     - clock report of run G5 (``make cts``, ``make final``)
+   * - DR-36
+     - The SRAM rows allow 55 ps for the 50 ps setup under the 10% derate,
+       but the derate does not apply to a timing check, so the setup is
+       timed at 50 ps. With the corner ratio and the derate, an input path
+       would need 35 ps of the margin, not 30 ps.
+     - low
+     - None for timing, since the 150 ps margin covers 35 ps. The
+       specification states it.
+     - none needed

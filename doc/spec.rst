@@ -632,7 +632,8 @@ SRAM paths
 
 These figures are estimates, because the SRAM has a typical view only. Its read
 data arrives 218 ps after the clock, 240 ps with the 10% derate, and 55 ps is
-allowed for its 50 ps setup. Its 50 ps hold is met by clocking the macros one
+allowed for its 50 ps setup. The derate does not apply to a timing check, so
+the timer holds the setup at 50 ps and the other 5 ps are margin. Its 50 ps hold is met by clocking the macros one
 buffer level ahead of their neighbours (about 70 ps at SS and 36 ps at FF, for
 one BUFx4 driving 15 fF).
 
@@ -1113,3 +1114,423 @@ The sign-off configuration keeps ports, base layers, clock tree, pins, pin
 order and outline of the 1.1 layout under ``[frozen]``, compares the
 netlist with the resynthesized RTL and with the RTL, and runs the bench on
 the patched netlist.
+
+1.25 GHz grade
+--------------
+
+The 1.25 GHz grade is a second hard macro of the same block, for a chip whose
+baseband runs at 1.25 GHz. It is built from the same RTL, so the function,
+every latency in cycles and the throughput per cycle are those of the
+1.125 GHz grade. The outline, pins, pin order, supply pins and SRAM places are
+those of release 1.0, and the abstract (LEF) is the same, so that the chip can
+take either macro. The spare-cell plan and the cell limits are also shared.
+The grade is closed by the threshold-voltage mix, sizing, placement and the
+clock tree, and not by changes to the RTL.
+
+Only the compute clock changes. ``clk`` has an 800 ps period at SS (0.63 V,
+100 C), with hold checked at FF, and keeps the 27 ps setup and 8 ps hold
+uncertainty and the 5% derate. ``ahb_hclk`` at 4.0 ns with its 2.0 ns
+AHB budgets and the 10 ns shift mode are unchanged. The south-edge budgets keep
+their share of the period (see the ports below), and the crossings and
+asynchronous inputs are bounded by one compute period.
+
+Both grades read one constraints file. A table in it gives the compute period
+and the four south-edge budgets of each grade, and the variable ``PBD_GRADE``
+(1125 or 1250) selects the row. The 1.25 GHz grade is a full flow from the RTL
+as it stands, with a build folder and sign-off limits of its own and no
+metal-only stage. The floorplan, pin, power grid, clock tree and spare-cell
+scripts are the same for both grades.
+
+Register stages at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arithmetic is that of "Register stages" with the 800 ps period. The SLVT
+row takes SDFHx1 from the SS Liberty at the same point as the other two rows.
+Its clock to QN is 62.7 ps rising and 60.4 ps falling at a 40 ps clock slew and
+3 fF (62 ps as the mean). Its setup for a rising D at a 30 ps data slew against
+the 40 ps clock slew is 18 ps, the larger of the two conditions with SE low.
+Read the same way, the RVT and LVT cells give the 105 and 30 ps and the 78 and
+23 ps of the 1.125 GHz table.
+
+========================= ============================================ ========
+Path                      Arithmetic                                   Left
+========================= ============================================ ========
+flop to flop, RVT         (800 - 27 - 30) / 1.05 - 105                 603 ps
+flop to flop, LVT         (800 - 27 - 23) / 1.05 - 78                  636 ps
+flop to flop, SLVT        (800 - 27 - 18) / 1.05 - 62                  657 ps
+========================= ============================================ ========
+
+A stage with RVT flops has about 600 ps of logic and wire, 85 ps less than at
+1.125 GHz.
+
+On an unchanged layout every setup slack of a register stage falls by exactly
+the 89 ps taken from the period. The endpoint record by class is that of run
+F7 on the release 1.0 layout (record "Closure after the hand-off review",
+section "Worst endpoints and the SRAM loop"):
+
+=============================== ============ ============
+Class                           setup, F7    at 800 ps
+=============================== ============ ============
+lanes and combiner              33.3 ps      -55.7 ps
+detector                        48.5 ps      -40.5 ps
+manager and address arithmetic  80.5 ps      -8.5 ps
+read-out                        176.7 ps     87.7 ps
+scan chains                     428.3 ps     339.3 ps
+=============================== ============ ============
+
+The worst path of F7 is the weighting of a lane, six full adders in series with
+the rounding after them. Its logic and wire take 686.9 ps with the derate
+(from 410.3 to 1097.2 ps in the report), or 654 ps without it, against the
+603 ps that is left at 800 ps. Release 1.1, whose repair keeps a 40 ps setup
+margin, came out at +59.2 ps (run F11), so on that layout no stage would miss
+by more than 30 ps. The lane stage, the detector's energy compare and the
+manager's arithmetic are the three classes to close.
+
+The flavours differ at SS as below, read from the SS Liberty at a 40 ps input
+slew and 5.76 fF, each delay the mean of rise and fall.
+
+=========== ========== ======== ======== ======== ======== =========
+Cell        Arc        RVT      LVT      SLVT     LVT /    SLVT /
+                                                  RVT      RVT
+=========== ========== ======== ======== ======== ======== =========
+INVx2       A to Y     33.8 ps  27.0 ps  22.1 ps  0.80     0.65
+NAND2x1     A to Y     51.5 ps  40.3 ps  33.1 ps  0.78     0.64
+FAx1        A to SN    166.5 ps 123.5 ps 98.7 ps  0.74     0.59
+MAJx2       A to Y     61.4 ps  47.4 ps  39.0 ps  0.77     0.64
+=========== ========== ======== ======== ======== ======== =========
+
+LVT takes a fifth to a quarter off the RVT delay, and SLVT about a fifth off
+the LVT delay. The lane stage must gain 56 ps, about 8% of its logic, which
+a lower flavour on part of its full adders can give. Balancing the gated
+clock branches of the lane band, which the closure record puts at about 20 ps,
+comes on top.
+
+SRAM paths at 800 ps
+~~~~~~~~~~~~~~~~~~~~
+
+The two rows of "SRAM paths" are recomputed at 800 ps with the same
+typical-only figures, the 10% derate and the one-buffer lead of 70 ps at SS,
+so they are estimates as well.
+
+============================== ============================================ ========
+Path                           Arithmetic                                   Left
+============================== ============================================ ========
+read data to lane band (T+1)   (800 + 70 - 27 - 30) / 1.05 - 240            534 ps
+macro-side register to macro   (800 - 70 - 27 - 55) / 1.05 - 105            512 ps
+============================== ============================================ ========
+
+SRAM class margin
+~~~~~~~~~~~~~~~~~
+
+The ``fakeram_256x64`` model has one corner (TT, 0.7 V, 25 C). Its access
+(``clk`` to ``rd_out``) is 218 ps and its setup (``addr_in``, ``ce_in``,
+``we_in`` and the write data) 50 ps, the same at every point of their tables.
+A macro at SS would be slower by about the ratio that the kit's standard
+cells show between SS and TT, and each SRAM class keeps that difference as
+setup margin at SS.
+
+The ratio is taken from four RVT cells, each driving 5.76 fF with an input
+slew equal to its own output slew at that corner, as in a chain of like cells.
+The flop is read at a 40 ps clock slew at both corners, because the clock tree
+holds its slew. Each delay is the mean of rise and fall, interpolated in the
+SS and TT Liberty files.
+
+=========== ========== ========= ========= ========= ========= =======
+Cell        Arc        SS input  SS delay  TT input  TT delay  SS / TT
+                       slew                slew
+=========== ========== ========= ========= ========= ========= =======
+INVx2       A to Y     42.5 ps   34.6 ps   27.3 ps   21.8 ps   1.58
+NAND2x1     A to Y     83.7 ps   65.1 ps   53.4 ps   40.9 ps   1.59
+BUFx4       A to Y     29.4 ps   51.2 ps   18.9 ps   33.6 ps   1.52
+DFFHQNx1    CLK to QN  40 ps     122.0 ps  40 ps     82.7 ps   1.48
+mean                                                           1.54
+=========== ========== ========= ========= ========= ========= =======
+
+At a fixed 40 ps input slew at both corners the same cells give 1.30 to 1.48
+(mean 1.38). That reading leaves out the larger slews at SS, so it is not
+used.
+
+The margin is (1.54 - 1) x (218 + 50) = 145 ps, which the grade takes as
+150 ps of setup at SS in every SRAM class. The 10% derate stays on the
+model's access as in "SRAM paths", and the margin covers the corner beyond
+it. If the difference were derated too, a read path, which holds the access
+only, would need 1.1 x 0.54 x 218 = 130 ps. An input path holds the setup
+only, which the timer checks at 50 ps without the derate, so it would need
+1.1 x 1.54 x 50 - 50 = 35 ps. Both lie within 150 ps. The endpoint report
+fails when an SRAM class keeps less than the grade's margin.
+
+The SRAM classes of release 1.1 (run F11, record "Release 1.1: SRAM clock
+gates and spare cells", section "Before and after") would keep these
+estimates at 800 ps:
+
+=============================== ============ ============
+Class                           setup, F11   at 800 ps
+=============================== ============ ============
+SRAM read                       450.6 ps     361.6 ps
+lane to SRAM write              389.1 ps     300.1 ps
+SRAM address and control        319.0 ps     230.0 ps
+=============================== ============ ============
+
+The 1.125 GHz grade keeps its 300 ps. That figure was set with release 1.1
+(same record, section "Layout runs"), before this derivation, and a target is
+not relaxed afterwards. Its layout keeps 319 ps or more in every class. At
+800 ps the address and control class would keep about 230 ps, so the faster
+grade needs the derived figure.
+
+Ports at 800 ps
+~~~~~~~~~~~~~~~
+
+The arithmetic of "Ports" is applied with the 800 ps period and the outside
+delays of this grade.
+
+============================================== ========== ============ ==========
+Ports                                          Clock      Outside      Left
+============================================== ========== ============ ==========
+``dmrs_`` inputs                               clk        360 ps       365 ps
+``llr_`` inputs                                clk        320 ps       403 ps
+``dec_ready``, ``dst_`` inputs                 clk        400 ps       327 ps
+``dec_`` outputs, ``ready`` outputs            clk        360 ps       288 ps
+``ahb_`` inputs                                ahb_hclk   2.0 ns       1,850 ps
+``ahb_`` outputs                               ahb_hclk   2.0 ns       1,774 ps
+``scan_in[6:0]``, func                         clk        400 ps       327 ps
+``scan_out[6:0]``, func                        clk        400 ps       250 ps
+``scan_in[7]``, ``scan_out[7]``, func          ahb_hclk   2.0 ns       1,850 ps,
+                                                                       1,774 ps
+scan inputs and outputs, shift (10 ns)         both       4.0 ns       5,660 ps,
+                                                                       5,584 ps
+``scan_en``, shift (10 ns)                     both       4.0 ns       5,660 ps
+============================================== ========== ============ ==========
+
+A port's setup slack changes by its budget cut less the 89 ps, if the layout
+stays as it is. Applied to the worst port slacks of run F14 (integration
+notes, "Port timing"), that gives the estimates below. F14 gives one figure
+for all outputs, and the south outputs' change is the larger.
+
+=============================== ========== ========== ==========
+Ports                           F14        change     at 800 ps
+=============================== ========== ========== ==========
+``dmrs_`` inputs                56 ps      -49 ps     7 ps
+``llr_`` inputs                 140 ps     -53 ps     87 ps
+``dec_ready``                   61 ps      -45 ps     16 ps
+``dst_`` inputs                 176 ps     -45 ps     131 ps
+``scan_`` inputs, func          152 ps     -44.5 ps   108 ps
+outputs                         214 ps     -49 ps     165 ps
+``ahb_`` inputs                 1,114 ps   0          1,114 ps
+=============================== ========== ========== ==========
+
+The ``dmrs_`` inputs and ``dec_ready`` are tight. The logic between the
+south inputs and their first registers may take SLVT (see the
+threshold-voltage plan), while the port registers keep the flavours of their
+unit, and the port registers may be placed closer to their pins. Port registers must stay
+within 30 ps of the mean clock arrival, as at 1.125 GHz, which is below 5% of
+the period (40 ps).
+
+In the flow's own mode, the multicycle of seven compute periods leaves
+``scan_en`` 5,600 - 400 = 5,200 ps after its budget. That is still no looser
+than the 6,000 ps that the shift mode allows.
+
+Crossings at 800 ps
+~~~~~~~~~~~~~~~~~~~
+
+The synchronizer inputs, the holding-register paths and the two reset ports
+are bounded at 800 ps. Counted like a register stage, with the setup
+uncertainty and an RVT flop, the bound leaves the same 603 ps as an RVT stage.
+In run F7 the worst crossings kept 652.9 ps (to ``clk``) and 681.0 ps (to
+``ahb_hclk``) against 889 ps, so they use less than 240 ps and would keep
+about 564 and 592 ps. The bound stays shorter than two receiving-clock cycles
+(1,600 ps for ``clk`` and 8,000 ps for ``ahb_hclk``), so the reasoning of
+"Crossings" holds as it stands.
+
+SRAM clock lead and input hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.125 GHz tree feeds the gate of each SRAM high enough that the SRAM leads its
+own registers by 25 ps or more at FF (see the clock trees). On the release 1.1
+layout the leads are 40 to 85 ps at FF (integration notes, "Clocks"), and
+about twice that at SS. The grade keeps the same rule.
+
+On the setup side the lead is taken from the register-to-SRAM paths at SS.
+The clock report gives each SRAM's lead at the slowest scene beside the
+early one. In run G5 the late lead is 2.3 to 2.6 times the early lead, from
+111.2 ps at 42.3 ps (bank 3 hi) to 186.1 ps at 79.8 ps (bank 2 hi), not twice
+it as first assumed (DR-35). With the largest late lead the second row of the
+SRAM table becomes (800 - 186 - 27 - 55) / 1.05 - 105 = 402 ps. The address
+and control class, whose worst pin is at bank 2 hi, keeps 239.0 ps against
+the 150 ps margin. The lead therefore fits the shorter period, and it may
+grow by about 89 ps at SS, or about 35 ps at FF, before that class reaches
+the margin.
+
+Hold at FF does not depend on the period, but it falls when faster cells sit
+in front of the macros. The inputs must stay 58 ps after the macro's clock
+(see "SRAM paths"). At the rule's least lead of 25 ps (24 ps with the early
+derate) and 5 ps of wire, the margin depends on the flavour of the macro-side
+register. Its clock to QN is read from SDFHx1 at FF, at a 20 ps clock slew and
+1.44 fF, the point where RVT gives the 42 ps used in "SRAM paths".
+
+============ ============ =========== =========================== =========
+Register     Clock to QN  With derate Arithmetic                  Margin
+============ ============ =========== =========================== =========
+RVT          41.7 ps      40 ps       24 + 40 + 5 - 58            11 ps
+LVT          33.5 ps      32 ps       24 + 32 + 5 - 58            3 ps
+SLVT         28.5 ps      27 ps       24 + 27 + 5 - 58            -2 ps
+============ ============ =========== =========================== =========
+
+On the release 1.1 layout, whose least lead is 40 ps, write hold is 28.9 ps
+(F11). LVT registers would leave about 21 ps there and SLVT about 16 ps. No
+hold buffer may sit on an SRAM input, so the grade keeps the macro-side
+registers, and the cells between them and the SRAM pins, at RVT. Their paths
+keep the setup margin shown above, so they gain nothing from a faster flavour.
+To keep the RVT margin, an LVT or SLVT register there would need a lead of
+about 34 or 39 ps at FF, which the SS side would pay about twice.
+
+Elsewhere, hold at FF is repaired with buffers as before. The tightest hold
+classes of F7 (ports 7.3 ps, scan chains 9.2 ps) will need more of them where
+a lower flavour shortens a path.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, by 889 / 800 = 1.111. The standard-cell
+leakage at TT is small enough to scale with it. At TT the cells read above leak
+8.5 nW (NAND2x1) to 26.4 nW (SDFHx1) as SLVT, and 0.85 to 2.6 nW as LVT. Taking
+the largest of these for every cell, the 1,488 SLVT cells of the 1.2 layout
+(3.6% of 41,323) and the rest leak about 1,488 x 26.4 nW + 39,835 x 2.6 nW =
+0.14 mW. The power of run W6 (record "Three-workload power", section "Results")
+then scales as below. The SRAM leakage of 1.031 mW does not scale. These are
+estimates.
+
+=============================== ============ ============ ==========
+Figure (TT, routed)             W6, 889 ps   800 ps       share
+=============================== ============ ============ ==========
+cells, full load                14.923 mW    16.583 mW
+cells, one carrier              5.244 mW     5.827 mW     35.1%
+cells, idle                     1.378 mW     1.531 mW     9.2%
+SRAMs, full load                16.663 mW    18.402 mW
+=============================== ============ ============ ==========
+
+The ratios do not move with the clock, and only added leakage moves them. At
+the SLVT limit, 11,570 of 41,323 cells, with all other cells LVT, the leakage
+would be about 11,570 x 26.4 nW + 29,753 x 2.6 nW = 0.38 mW. Idle would then
+be 11.3% of full load and one carrier 36.6%. Idle reaches 15% only with
+1.12 mW of added leakage, and one carrier 40% with 1.34 mW.
+
+The sign-off command read 54.211 mW on the workload run of release 1.1 (run
+F11). Of that, 24 mW are the 3 mW per SRAM that the limits add (same record,
+section "Not checked"). The other 30.211 mW, less the SRAMs' 1.031 mW of
+leakage, scale with the clock: 29.180 x 889 / 800 + 1.031 = 33.46 mW. With 8 x
+3.4 mW = 27.2 mW for the SRAMs the workload run comes to 60.7 mW, or 61.0 mW
+with the leakage estimate above, against 64 mW. The 3 mW left must also cover
+what upsizing adds, which is not estimated here.
+
+The power window stays at 2 to 10 us of each simulation, which is 10,000
+cycles at 800 ps. Full load streams steadily from about 1 to 11 us at 889 ps,
+so at 800 ps its steady part ends near 9.9 us, at the end of the window. The
+window must be checked to lie inside the steady part.
+
+The static drop is recomputed as in "Power grid", with the grid's own cell
+estimate of 25 mW scaled to 27.8 mW. The scaled W6 figure of 16.6 mW lies
+well below it.
+
+* SRAMs: 8 x 3.4 mW = 27.2 mW, or 4.9 mA per macro at 0.7 V.
+* Current per rail: (27.2 + 27.8) mW / 0.7 V = 79 mA, against 70 mA.
+* Cell current density: 27.8 mW / 0.7 V / 11,641 um2 = 3.4 uA/um2, so a
+  rail carries j = 1.84 uA per um.
+* M1 rails: p <= sqrt(8 x 7 mV / (1.84 uA/um x 70 ohm/um)) = 21 um at
+  average density and 15 um in the lane band. At the 10.8 um strap pitch the
+  rail drop is 1.84 uA/um x 70 ohm/um x 10.8^2 / 8 = 1.9 mV, or 3.8 mV in the
+  lane band.
+* M5 straps: 3.4 uA/um2 x 10.8 x 10.8 um = 0.40 mA, with a worst drop of
+  0.40 mA x 42 ohm / 8 = 2.1 mV, or 4.2 mV in the lane band.
+* Measured drop: the 11.8 mV (1.7%) of run F11, scaled by 3.4 / 3, the larger
+  of the two current ratios, gives about 13.4 mV (1.9%) against 21 mV.
+
+The existing pitches therefore hold, and M8 and M9 stay on the supply pins
+of release 1.0. The drop inside the block is estimated higher than at
+1.125 GHz, so the share left to the parent (integration notes, "Power") is
+smaller with this grade.
+
+Threshold-voltage plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first run at 800 ps (run G1) took the flow of the 1.125 GHz grade as it
+stood, with only the grade's row of the constraints table. Repair chose the
+flavours by slack alone. The sign-off command passed its setup at SS with
++56.9 ps and its hold at FF with +9.4 ps, and 6.7% of the cells were SLVT.
+Its endpoint report gives these worst setup slacks at SS:
+
+=============================== ============ ==========================================
+Class                           G1 setup     Worst endpoint
+=============================== ============ ==========================================
+lanes and combiner              50.9 ps      ``floor_q`` of a lane (weighting adders)
+ports, inputs                   55.6 ps      DMRS input skid of the detector
+``dec_ready`` to the read-out   56.9 ps      enable of the read-out's skid clock gate
+manager and address arithmetic  60.3 ps
+detector                        61.0 ps
+read-out                        165.5 ps
+ports, outputs                  167.8 ps     ``scan_out[4]``
+SRAM address and control        237.8 ps     (estimate)
+lane to SRAM write              310.2 ps     (estimate)
+SRAM read                       381.6 ps     (estimate)
+crossings                       520.9 ps     800 ps bound
+AHB registers                   3,238.6 ps   4 ns period
+=============================== ============ ==========================================
+
+The rule follows from that table. SLVT is kept to the three register classes
+within about 60 ps of the period and to the logic behind the south inputs,
+whose budgets leave the least. The SRAM interface stays RVT for the input
+hold shown above. Every other class kept more than 130 ps with RVT and LVT
+alone in the layouts that followed.
+
+=============================== ============= =========================================
+Class                           Flavours      Reason
+=============================== ============= =========================================
+south inputs                    RVT LVT SLVT  DMRS input and ``dec_ready``, 52 to 57 ps
+lanes and combiner              RVT LVT SLVT  worst stage of the block
+manager and address arithmetic  RVT LVT SLVT  within 67 ps of the period
+detector                        RVT LVT SLVT  within 61 ps of the period
+SRAM interface                  RVT           input hold without hold buffers
+read-out, AHB registers         RVT LVT       130 ps or more of setup
+resets and synchronizers        RVT LVT       800 ps bound, 510 ps or more left
+ports (logic to output ports)   RVT LVT       165 ps or more of setup
+scan                            RVT LVT       shift at 10 ns
+clock tree                      RVT LVT       insertion delay and skew as planned
+spare cells                     RVT LVT       flavours of the spare plan
+=============================== ============= =========================================
+
+A register takes the class of its unit, and the macro-side registers
+(``u_combiner.u_slot_mem``) and their clock gates form the SRAM interface.
+Every other clock gate and every clock buffer is the clock tree. The logic
+from the south data inputs (``dmrs_``, ``llr_``, ``dst_`` and ``dec_ready``)
+to their first registers is the south inputs class. Any other logic cell
+takes the classes of the register, SRAM and output-port inputs that it
+reaches, and the first of them in the order of the table, with the SRAM
+interface ahead of all. The logic ahead of a macro-side register counts with
+the lanes and combiner, because it holds the combiner's result. Cells that
+reach only scan inputs or scan enables are scan.
+
+The flow applies the rule twice. After the clock tree it is applied ahead of
+the repair, so that repair works on the flavours that the layout keeps.
+After the repair that follows global routing, the cells that repair moved
+out of their class's flavours go to the fastest flavour allowed, on the same
+footprint, so the global routes stand. No repair follows, so the stage stops
+if the setup slack is then negative. The floorplan check holds every layout
+that the flow routes to the rule and reports the flavours by class.
+
+The runs that set the rule (record "Release 1.3", section "Closure by
+class"):
+
+* G2 applied the rule after the last repair only. It moved 73 cells, and the
+  path from ``dec_ready`` to the read-out's skid gate fell from +56.9 to
+  +37.2 ps, because its cells fed read-out registers (DR-31).
+* G3 added the south inputs class, and that path came back. The worst setup
+  slack of the block was +51.8 ps again, in a lane.
+* G5 applied the rule after the clock tree as well (DR-32) and put the SRAM
+  interface's own gates in its class (DR-33). 13 cells moved after the tree
+  and 95 after global routing, which left the flow's estimate at +42.8 ps.
+  The SLVT share is 6.4% (2,680 of 41,584 cells).
+
+A change of flavour keeps the area of a cell, but upsizing does not. The
+floorplan check accepts a starting utilization of at most 55% of the frozen
+core, 10,968 um2 of cells and macros, and this RTL's netlist stands at 53.12%
+(10,593 um2). Synthesis at 800 ps may therefore add about 375 um2, 7.5% of
+the cell area, before the outline would have to be planned again.
