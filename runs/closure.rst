@@ -1,11 +1,12 @@
-Closure after the hand-off review (T1, T2, F6, F7)
-==================================================
+Closure after the hand-off review (T1, T2, F6 to F9)
+====================================================
 
 The signed-off block of F4 was read as a hand-off, and six cases came out of
 it (DR-17 to DR-22 in the design review). Two timing-only runs of the sign-off
 command checked the layout on the way (T1 on the fixed outline with the new
 shift constraints, T2 after the one RTL change). F6 and F7 are ``make
-signoff`` from clean clones of the closing commits.
+signoff`` from clean clones of the closing commits, and F8 and F9 the release
+runs of release 1.0.
 
 Outline (DR-17)
 ---------------
@@ -221,3 +222,19 @@ coverage, lines and branches    99.6%, 99.0% 99.6%, 99.0%
 Not checked: the throughput rule for occasions with two to four chains and
 for short buffers out of step, the latencies at LANES = 8, and the timing
 models against a parent's own flat timing.
+
+Release runs (F8, F9)
+---------------------
+
+Release 1.0 is commit 677c0cc. F8 was ``make signoff`` from a clean clone of
+it, from 04:13 UTC on 2026-12-21. It rebuilt the layout and the views, passed
+the project's own checks and ended in SIGNOFF PASS with 29 checks, the record
+included, in 37 minutes. Its figures equal those of F7 above. F9 (``signoff
+run signoff/mieres_pbd.toml --release`` on the same build, 04:50 to 05:10 UTC)
+applied the release bars and ended in SIGNOFF PASS with 29 checks and nothing
+open, in 20 minutes.
+
+The views manifest of F8 described the LEF as an M1 to M7 obstruction with
+supply pins on M8 and M9, which commit e4c44b8 corrected. The LEF itself
+obstructs M1 to M9 and has its supply pins on M9 (integration notes,
+"Views").

@@ -178,17 +178,23 @@ F10 was ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
 tree's repair had changed 40 spare flops from one threshold flavour to
 another, and the check compared cell names with the flavour. It now compares
 the kind without it (commit 947657b). The machine stopped during the
-sign-off command, which gave no verdict. F11 was ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
-947657b, 07:57 to 08:30 UTC on 2026-12-21: all 14 own checks passed and the
-sign-off command ended in SIGNOFF PASS with 29 checks (frozen, antenna,
-levels, faults and record not applicable), ``power_mw`` 54.211, setup
-+59.2 ps at SS, hold +9.8 ps at FF, 41,323 placed cells. Its figures are in
-``runs/signoff.csv``. The release commit is 2d0adf8, which adds only records and
-notes to 947657b. From a clean clone of it, F12 (``make signoff
-SIGNOFF_ARGS=--record``, 08:33 to 09:10 UTC) rebuilt the same routed layout
-(identical DEF) and ended in SIGNOFF PASS with 29 checks and the same figures,
-and F13 (``signoff run signoff/mieres_pbd.toml --release`` on that build,
-09:10 to 09:28 UTC) ended in SIGNOFF PASS with 30 checks and nothing open.
+sign-off command, which gave no verdict.
+
+F11 was the same command from a clean clone of commit 947657b, 07:57 to 08:30
+UTC on 2026-12-21. All 14 own checks passed and the sign-off command ended in
+SIGNOFF PASS with 29 checks (frozen, antenna, levels, faults and record not
+applicable), ``power_mw`` 54.211, setup +59.2 ps at SS, hold +9.8 ps at FF and
+41,323 placed cells. Its figures are in ``runs/signoff.csv``.
+
+The release commit is 2d0adf8, which adds only records and notes to 947657b.
+From a clean clone of it, F12 (``make signoff SIGNOFF_ARGS=--record``, 08:33 to
+09:10 UTC, 37 minutes) rebuilt the same routed layout (identical DEF) and the
+views, passed all 14 own checks and ended in SIGNOFF PASS with 29 checks, the
+record included. The figures that it wrote (``power_mw`` 54.2, setup +59.2 ps
+at SS, hold +9.8 ps at FF) equal those in ``runs/signoff.csv``. F13
+(``signoff run signoff/mieres_pbd.toml --release`` on that build, 09:10 to
+09:28 UTC, 17 minutes) applied the release bars and ended in SIGNOFF PASS with
+30 checks and nothing open, the record compared.
 
 Not checked, and open
 ---------------------

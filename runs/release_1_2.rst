@@ -175,6 +175,10 @@ ports were all open in 1.1, which the command's reading of the start netlist
 leaves out. The patch now takes constants from the groups' tie-low nets and
 makes its AO21 from an AO22, so it uses no such cell.
 
+Naming M8, M9, V7 and V8 under ``layers`` is the correct configuration. The
+cells and fill are held by ``base_layers``, and ``make masks`` lists the layers
+that changed.
+
 E2 applied the reviewed patch. Sign-off ``--only
 equiv,rtl,structure,crossings,gatesim`` and ``--only
 frozen,slack,electrical,parasitics,clocks`` passed: setup +58.5 ps at SS,
@@ -228,6 +232,20 @@ spare cells free by region          420               lanes 168, manager 84,
                                                       read-out 63, detector 63,
                                                       AHB registers 37
 synthesized cells (sign-off)        35,459            35,358
+shift mode setup / hold             +617 / +9.8 ps    +617 / +9.8 ps
+port registers from the mean        11.8 ps           11.8 ps
+SLVT share                          3.6%              3.6%
+starting utilization                53.16%            53.12%
+placed utilization                  58.8%             58.8%
+static IR drop                      1.7%              1.7% (11.8 mV)
+idle / full load, cell power        9.2%              9.2%
+one carrier / full load             35.1%             35.1%
+throughput (bench)                  0.9902            0.9902
+coverage, lines and branches        99.6%, 99.0%      99.6%, 99.0%
+mutants, all                        30 of 30          30 of 30
+mutants, control                    19 of 20          19 of 20
+DRC, LVS, router violations         none              none
+outline, pins, SRAMs against 1.0    equal (rebuilt)   equal (rebuilt)
 =================================== ================= =================
 
 The class figures are the project's endpoint report (``make endpoints``).
@@ -245,11 +263,27 @@ logic barely toggles in the power window.
 Release runs
 ------------
 
-The release commit is 8a10ffc. From a clean clone of it, F17 (``make signoff
-SIGNOFF_ARGS=--record``, 13:43 to 14:01 UTC on 2026-12-21) rebuilt the base,
-the ECO and the views, passed all 17 of the project's own checks and ended in
-SIGNOFF PASS with 30 checks, the same routed DEF and figures as F14, and
-``runs/signoff.csv`` unchanged. Its sign-off lines for the ECO::
+The release commit is 8a10ffc. F17 was ``make signoff SIGNOFF_ARGS=--record``
+from a clean clone of it, 13:43 to 14:01 UTC on 2026-12-21, 18 minutes on 15
+cores. It rebuilt release 1.1's routed layout from its commit (about seven
+minutes), applied the ECO and the final stage (about two minutes),
+synthesized the RTL and built the views. It then ran all 17 of the project's
+own checks on the patched design, each with its broken input, and all passed:
+
+* the four-state reset check and the scan flush of the routed netlist
+* the floorplan, outline, scan and SLVT check
+* the clock report against the port limit, with the SRAM input rule
+* the spare cell check against the patch record
+* the three-workload power report with the SRAM clock edge count
+* the endpoint report with the timing models read back
+* the base layout's digest and the layer-by-layer GDS comparison
+
+Last came ``signoff run`` on the whole design in both modes at every corner,
+which ended in SIGNOFF PASS with 30 checks, the ``[frozen]`` table included.
+It read ``power_mw`` 54.2, setup +58.5 ps at SS and hold +9.8 ps at FF, with
+no cell added, removed, resized or moved and 35 nets rerouted. The figures
+equal F14's and left ``runs/signoff.csv`` unchanged, and the routed DEF
+equals F14's (SHA-256 74cfd0a5...3374c0). Its sign-off lines for the ECO::
 
     PASS  frozen       10 of 10 items passed, 106 s
     PASS  equiv        6 of 6 items passed, 104 s
@@ -259,13 +293,16 @@ SIGNOFF PASS with 30 checks, the same routed DEF and figures as F14, and
     figures: ... power_mw=54.211 period_ns=0.889 setup_slack_ns=0.058504 hold_slack_ns=0.009769
 
 F18 (``signoff run signoff/mieres_pbd.toml --release`` on that build, 14:01
-to 14:08 UTC) ended in SIGNOFF PASS with 31 checks, the record compared
-(``record 18 of 18 items passed``), and nothing open.
+to 14:08 UTC, 7 minutes) ended in SIGNOFF PASS with 31 checks, the record
+compared (``record 18 of 18 items passed``), and nothing open.
+
+``make ci`` from a clean clone of 8a10ffc with an empty HOME passed all 12
+steps in five minutes on 15 cores, beside a sign-off run.
 
 F15 and F16 ran the same two steps on commit 82b7f71 (11:58 to 12:49 UTC),
 with the same routed DEF, figures and verdicts. They are superseded because
 the router's ECO settings then moved into the make include (with an
-identical DEF) and the respin flow's SRAM input fix was committed.
+identical DEF) and the respin flow's SRAM input fix (run R3) was committed.
 
 Not checked, and open
 ---------------------
@@ -278,11 +315,6 @@ Not checked, and open
   each of those runs and read RESULT PASS, but the refusal at a 1 ps limit
   was not run. The rules are back, and a sign-off check without a rule now
   fails.
-* The ``[frozen]`` table's ``layers`` names M8, M9, V7 and V8, the layers
-  that the ECO must leave alone, and not the router's layers: the sign-off
-  command holds the layers that it names unchanged, so naming M1 to M7 and V1
-  to V6 fails on every rerouted net (run E1). The cells and fill are held by
-  ``base_layers``, and ``make masks`` lists the layers that changed.
 * ``equiv`` rests 54 of its 23,079 compare points (lane registers
   ``floor_q``) on 20,000 random cycles rather than a proof, and compares with
   ``scan_en`` and ``scan_mode`` at 0 only (run F17).

@@ -26,13 +26,19 @@ T1    f6daf02 (w)   timing    n/a        +21.8    0        +10.2      n/a    n/a
 T2    1f69156 (w)   timing    n/a        +38.6    0        +8.5       n/a    n/a      n/a         ``closure.rst``
 F6    41a69dc       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       ``closure.rst``
 F7    3d0d835       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       ``closure.rst``
-F8    677c0cc       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       README
+F8    677c0cc       sign-off  40,310     +38.6    0        +8.5       0      0        5,971       ``closure.rst``
 L1    d7628f7 (w)   routing   n/a        +30.7 f  0        n/a        n/a    n/a      n/a         ``release_1_1.rst``
 L3    85ee5fa (w)   routing   n/a        +12.6 f  0        n/a        n/a    n/a      n/a         ``release_1_1.rst``
 L4    85ee5fa (w)   sign-off  n/a        +61.7    0        -1.9       n/a    n/a      n/a         ``release_1_1.rst``
 L5    1e93508       sign-off  n/a        +59.2    0        +9.8       n/a    n/a      n/a         ``release_1_1.rst``
-F11   947657b       sign-off  41,323     +59.2    0        +9.8       0      0        6,074       README
-F12   2d0adf8       sign-off  41,323     +59.2    0        +9.8       0      0        6,074       README
+F11   947657b       sign-off  41,323     +59.2    0        +9.8       0      0        6,074       ``release_1_1.rst``
+F12   2d0adf8       sign-off  41,323     +59.2    0        +9.8       0      0        6,074       ``release_1_1.rst``
+G1    5421c0b (w)   sign-off  41,599     +56.9    0        +9.4       0      0        6,107       ``release_1_3.rst``
+G2    77df1ad (w)   routing   n/a        +37.2 f  0        +8.7 f     0      n/a      n/a         ``release_1_3.rst``
+G3    002a04a (w)   routing   41,599     +51.8 f  0        n/a        0      n/a      n/a         ``release_1_3.rst``
+G4    8856026       sign-off  41,599     +54.5    0        +9.2       0      0        6,107       ``release_1_3.rst``
+G5    9906c98 (w)   routing   41,584     +43.7 f  0        n/a        0      n/a      n/a         ``release_1_3.rst``
+G6    cf513cd       sign-off  41,584     +52.2    0        +9.2       0      0        6,106       ``release_1_3.rst``
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -60,8 +66,8 @@ F6    41a69dc       make signoff, clean clone: fail  ``closure.rst``
                     on shift-mode reset crossings
 F7    3d0d835       make signoff, clean clone: PASS  ``closure.rst``
 W5    3d0d835       power ratios: 10.1%, 35.6%       ``power.rst``
-F8    677c0cc       make signoff, clean clone: PASS  README, "Release 1.0"
-F9    677c0cc       --release on the F8 build:       README, "Release 1.0"
+F8    677c0cc       make signoff, clean clone: PASS  ``closure.rst``
+F9    677c0cc       --release on the F8 build:       ``closure.rst``
                     SIGNOFF PASS
 L4    85ee5fa (w)   slack and power only: hold       ``release_1_1.rst``
                     -1.9 ps on shift paths, netlist
@@ -75,13 +81,13 @@ F10   1e93508       make signoff --record, clean     ``release_1_1.rst``
                     clone: spare check failed
                     (threshold flavour), sign-off
                     cut off by a machine stop
-F11   947657b       make signoff --record, clean     README, ``release_1_1.rst``
+F11   947657b       make signoff --record, clean     ``release_1_1.rst``
                     clone: SIGNOFF PASS, 29 checks,
                     power_mw 54.2, own checks pass
-F12   2d0adf8       make signoff --record, clean     README, "Release 1.1"
+F12   2d0adf8       make signoff --record, clean     ``release_1_1.rst``
                     clone of the release commit:
                     SIGNOFF PASS, 29 checks
-F13   2d0adf8       --release on the F12 build:      README, "Release 1.1"
+F13   2d0adf8       --release on the F12 build:      ``release_1_1.rst``
                     SIGNOFF PASS, 30 checks
 E1    7737770 (w)   make eco, first patch; sign-off  ``release_1_2.rst``
                     --only frozen: layer items and
@@ -95,27 +101,34 @@ R2    3bbc123       make final LAYOUT=respin, clean  ``release_1_2.rst``
                     clone: GDS; clock report FAIL,
                     six SRAM inputs through hold
                     buffers
-F14   3bbc123       make signoff --record, clean     README, ``release_1_2.rst``
+F14   3bbc123       make signoff --record, clean     ``release_1_2.rst``
                     clone: SIGNOFF PASS, 30 checks,
                     power_mw 54.2, frozen 0 cells
                     changed; own check-layout
                     failed (no netlist yet)
-F15   82b7f71       make signoff --record, clean     README, "Release 1.2"
+F15   82b7f71       make signoff --record, clean     ``release_1_2.rst``
                     clone: SIGNOFF PASS, 30 checks,
                     17 own checks pass
-F16   82b7f71       --release on the F15 build:      README, "Release 1.2"
+F16   82b7f71       --release on the F15 build:      ``release_1_2.rst``
                     SIGNOFF PASS, 31 checks,
                     nothing open
 R3    8c8fe4a (w)   make final LAYOUT=respin: clock  ``release_1_2.rst``
                     report PASS; sign-off slack
                     +56.0, hold +8.2
-F17   8a10ffc       make signoff --record, clean     README, "Release 1.2"
+F17   8a10ffc       make signoff --record, clean     ``release_1_2.rst``
                     clone of the release commit:
                     SIGNOFF PASS, 30 checks, 17 own
                     checks pass
-F18   8a10ffc       --release on the F17 build:      README, "Release 1.2"
+F18   8a10ffc       --release on the F17 build:      ``release_1_2.rst``
                     SIGNOFF PASS, 31 checks,
                     nothing open
+G1    5421c0b (w)   1.25 GHz, whole: every check     ``release_1_3.rst``
+                    passes but record (no row yet)
+G4    8856026       1.25 GHz, make signoff --record: ``release_1_3.rst``
+                    SIGNOFF PASS, 29 checks
+G6    cf513cd       1.25 GHz, make signoff --record: ``release_1_3.rst``
+                    SIGNOFF PASS, 29 checks, own
+                    checks pass
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
