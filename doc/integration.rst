@@ -73,7 +73,8 @@ South pins are on M5 and west pins on M4. The LEF gives their exact places.
 Clocks
 ------
 
-``clk`` (1.125 GHz) and ``ahb_hclk`` (250 MHz) are asynchronous, with no phase
+``clk`` (1.125 GHz, or 1.25 GHz in the faster grade) and ``ahb_hclk``
+(250 MHz) are asynchronous, with no phase
 or frequency relation assumed between them. The block divides and generates no
 clock, and each port is timed against the clock of its domain: the
 streams, the status and scan chains 0 to 6 against ``clk``, the AHB pins and
@@ -81,8 +82,9 @@ scan chain 7 against ``ahb_hclk``. In shift mode both clocks are driven at
 10 ns from the same two pins.
 
 The parent balances its clocks at the neighbours' flops against the block's
-mean insertion delay, from the clock pin to the registers, given below from
-the sign-off run F11 of release 1.1. The port registers lie within 12 ps of
+mean insertion delay, from the clock pin to the registers, given below for
+the 1.125 GHz grade from the sign-off run F11 of release 1.1 ("Speed grades"
+gives the other grade's). The port registers lie within 12 ps of
 that mean (limit 44 ps, 5% of the period).
 
 ============ ========== ========== ==========
@@ -160,7 +162,8 @@ The interface note gives what each reset does in full.
 Port timing
 -----------
 
-The outside delays below are what the neighbours may use. They count from the
+The outside delays below are those of the 1.125 GHz grade ("Speed grades"
+gives the other grade's), and are what the neighbours may use. They count from the
 mean clock arrival at the block's registers, so the parent's clock at the
 neighbours' flops must be balanced against the block's mean insertion delay,
 which the Liberty models give. Minimum delays are zero, and the block covers
@@ -259,6 +262,68 @@ pins at the typical corner, and run F11 read 1.7% (11.8 mV) at its worst point. 
 hierarchy the drops of the levels add, so the parent's grid, from the chip's
 supply to these pins, may use the chip's budget less the block's own
 1.7% (11.8 mV). The block takes no more than 3% in any case.
+
+Speed grades
+------------
+
+The block comes in two grades of one RTL, for a baseband at 1.125 GHz or at
+1.25 GHz. Both have the same function, registers, latencies in cycles, pins,
+pin order, outline, supply pins and routing obstruction, and the same LEF,
+which equals release 1.0's for both. The chip can therefore take either macro
+without touching its floor plan. The AHB clock, its 2.0 ns budgets, the scan
+mode at 10 ns and the eight chains (lengths, clocks and polarities) are the
+same too.
+
+Everything that the layout gives differs, and the parent must take the views
+of the grade that it places (``build/flow/views`` for 1.125 GHz,
+``build/flow_1250/views`` for 1.25 GHz): the GDS, netlist, SPEF, timing
+models, SDC, scan chain description (the first and last flop of each chain)
+and power report.
+
+=================================== ====================== ======================
+Figure                              1.125 GHz              1.25 GHz
+=================================== ====================== ======================
+``clk`` period                      889 ps                 800 ps
+``dmrs_``, ``llr_`` inputs          400, 356 ps            360, 320 ps
+``dec_ready``, ``dst_`` inputs      444 ps                 400 ps
+south outputs                       400 ps                 360 ps
+resets and crossings, bound         889 ps                 800 ps
+``clk`` insertion, SS, TT, FF mean  309.4, 225.2, 177.5 ps 335.4, 242.6, 190.0 ps
+``ahb_hclk`` insertion, same        115.2, 81.4, 62.7 ps   116.3, 82.2, 63.4 ps
+power, workload run (sign-off)      54.2 mW                60.8 mW
+cells, full load (TT, routed)       14.9 mW                16.7 mW
+cells, one carrier, idle            5.2, 1.4 mW            6.0, 1.6 mW
+static drop at the block's worst    1.7% (11.8 mV)         1.9% (13.2 mV)
+SRAM power counted for the drop     3 mW each              3.4 mW each
+=================================== ====================== ======================
+
+The insertion delays are the sign-off command's mean clock arrivals (run F11
+for 1.125 GHz and run G6 for 1.25 GHz), and the parent balances the
+neighbours' clocks against those of the grade it places. The drop that the
+parent may use is the chip's budget less the block's own, which is larger at
+1.25 GHz.
+
+The worst port slacks of the 1.25 GHz grade, from ``make endpoints`` on the
+layout of run G5, in ps:
+
+============ ========== ========== ========== ==========
+Ports        func setup func hold  shift      shift hold
+             (SS)       (FF)       setup (SS) (FF)
+============ ========== ========== ========== ==========
+``dmrs_`` in 51.6       21.3       5,611.6    21.3
+``llr_`` in  67.5       20.8       5,587.5    20.8
+``dec_`` in  57.6       23.7       5,675.8    23.7
+``dst_`` in  127.2      15.5       5,727.2    15.5
+``ahb_`` in  1,138.9    13.4       5,138.9    13.4
+``scan_`` in 100.3      14.6       5,700.4    14.6
+outputs      168.8      58.1       5,722.7    58.1
+============ ========== ========== ========== ==========
+
+Its timing models were read back against the block as for the other grade.
+The ``clk`` ports agree within 29.0 ps at SS, where the model of
+``dst_crc_pass`` reads that much more setup slack than the block, and within
+5.8 ps at FF. The ``ahb_hclk`` ports differ by up to 50.5 ps at SS
+(``ahb_haddr[1]``) against more than 1.1 ns of slack, and by 11.9 ps at FF.
 
 Routing over the block
 ----------------------
@@ -443,3 +508,87 @@ These figures rest on models rather than on the layout alone:
   1.1 an SRAM takes an edge only with an access.
 * The power figures come from one simulated window of each workload, at the
   typical corner, without glitches.
+
+Releases
+--------
+
+The builds are deterministic at the pinned thread count. Clean clones of
+677c0cc and 2d0adf8 rebuilt the routed layouts of runs F8 and F12 exactly, and
+every build of release 1.2 rebuilds 1.1's layout from 2d0adf8 (``make eco``)
+and holds it to the digest of F12's routed DEF. The abstract and floor plan
+view of 1.0 are the copies in ``release/1.0``. An earlier release is rebuilt
+from its commit::
+
+    git clone REPOSITORY mieres_pbd_1_1 && cd mieres_pbd_1_1
+    git checkout 2d0adf8  # release 1.1; 677c0cc for release 1.0
+    make signoff          # or make views for the hand-off views alone
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 (commit 677c0cc) is the first hand-off. Every view comes from
+``make views`` on the build of run F8 (``build/flow/views``, with
+``manifest.txt``). The GDS, LEF and netlist are taken from the routed layout,
+and the timing models and SPEF from its extraction, one corner and mode a
+session. The SDC is the one that the sign-off command reads. The scan chain
+description is written from the routed netlist and the stitching order, and
+the power report from the three workloads on the routed netlist.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 (commit 2d0adf8) is a base-layer respin of 1.0.
+
+* The LEF is unchanged. The outline, every signal pin (shape, layer and edge
+  order), the supply pins and the SRAM places equal 1.0's, which the sign-off
+  command checks on every build against copies made from 1.0's layout
+  (``[[rebuilt]]``).
+* Nothing that the ports or registers show has changed, and the testbench of
+  1.0 passes unchanged.
+* The timing models, SPEF, netlist and GDS changed, and the ``clk`` insertion
+  delay grew by about 20 ps ("Clocks").
+* Each SRAM is clocked only when it takes an access. The sign-off command's
+  power on the workload run fell from 63.8 to 54.2 mW, and at idle the SRAMs
+  draw only leakage ("Power").
+* The base layers hold 420 spare cells in 20 groups for metal-only fixes
+  ("Spare cells").
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 (commit 8a10ffc) is register revision 0x02, made as a metal-only
+change of release 1.1's routed layout.
+
+* Four register behaviours change (interface, "Revisions"), and software
+  tells the revisions apart by ID[7:0]:
+
+  - ID[7:0] reads 0x02.
+  - A word write to ID, CFGST or OCC to ERR gets the two-cycle ERROR response
+    and has no effect.
+  - ERR no longer counts statuses for a slot with none outstanding.
+  - An illegal transfer at the first ``ahb_hclk`` edge after the fabric reset
+    is released gets ERROR, as at any other edge.
+
+* Only the masks of M2 to M7 and V1 to V6 change. Every cell, the fill, the M1
+  layer and the M8 and M9 supply mesh are those of release 1.1 (run record of
+  release 1.2, "Masks").
+* The LEF is unchanged, and so are the outline, pins, supply pins and SRAM
+  places, which still equal release 1.0's.
+* The timing models, SPEF, netlist and GDS changed, and the parent must take
+  the new ones. The clock trees did not change, so the insertion delays of 1.1
+  stand. The new decode costs the AHB inputs up to 84 ps of setup at SS
+  (1,114 ps left) and adds about 7 ps of hold at FF. Every other port moved by
+  2.1 ps or less.
+* Power is unchanged to the third decimal in every workload.
+
+The ECO stage, and how the next metal fix is made, are in "ECO flow".
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 holds two speed grades of the block ("Speed grades"). The
+1.125 GHz grade is release 1.2's layout, rebuilt as before, and its views are
+unchanged. The 1.25 GHz grade is a new base-layer layout of the same RTL at
+an 800 ps compute period, with the outline, pins, abstract and SRAM places of
+release 1.0. Nothing that the ports or registers show has changed, and the
+testbench of release 1.2 passes unchanged at both periods.
