@@ -1393,8 +1393,8 @@ Power and static drop
 Dynamic power scales with the clock, by 889 / 800 = 1.111. The standard-cell
 leakage at TT is small enough to scale with it. At TT the cells read above leak
 8.5 nW (NAND2x1) to 26.4 nW (SDFHx1) as SLVT, and 0.85 to 2.6 nW as LVT. Taking
-the largest of these for every cell, the 1,488 SLVT cells of the 1.2 layout
-(3.6% of 41,323) and the rest leak about 1,488 x 26.4 nW + 39,835 x 2.6 nW =
+the largest of these for every cell, the 1,485 SLVT cells of the 1.2 layout
+(3.6% of 41,323) and the rest leak about 1,485 x 26.4 nW + 39,838 x 2.6 nW =
 0.14 mW. The power of run W6 (record "Three-workload power", section "Results")
 then scales as below. The SRAM leakage of 1.031 mW does not scale. These are
 estimates.
@@ -1533,4 +1533,5 @@ A change of flavour keeps the area of a cell, but upsizing does not. The
 floorplan check accepts a starting utilization of at most 55% of the frozen
 core, 10,968 um2 of cells and macros, and this RTL's netlist stands at 53.12%
 (10,593 um2). Synthesis at 800 ps may therefore add about 375 um2, 7.5% of
-the cell area, before the outline would have to be planned again.
+the cell area, before the outline would have to be planned again. It added
+5 um2: the netlist at 800 ps stands at 53.15% (10,598 um2, 35,314 cells).
