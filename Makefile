@@ -390,7 +390,7 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	tclsh scripts/scan_description.tcl $(FINAL_NETLIST) $(VIEWS)/scan_order.txt $(VIEWS)/scan_chains.txt
 	$(MAKE) --no-print-directory power
 	cp $(POWER)/report.txt $(VIEWS)/power.txt
-	python3 scripts/views_manifest.py $(VIEWS) $(FINAL)/layout.txt
+	python3 scripts/views_manifest.py $(VIEWS) $(FINAL)/layout.txt $(PERIOD_PS)
 	@cat $(VIEWS)/manifest.txt
 	touch $@
 

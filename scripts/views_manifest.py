@@ -27,7 +27,7 @@ def git(*args):
 
 
 def main():
-    folder, stamp = sys.argv[1], sys.argv[2]
+    folder, stamp, period = sys.argv[1], sys.argv[2], sys.argv[3]
     with open(stamp) as file:
         layout = file.read().strip()
     if not layout:
@@ -38,7 +38,7 @@ def main():
     made = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     faults = 0
     lines = [
-        f"Views of mieres_pbd, made by make views at {made} on commit {commit}.",
+        f"Views of mieres_pbd at a {period} ps compute period, made by make views at {made} on commit {commit}.",
         f"Layout: {layout}.",
         "",
         f"{'file':28} {'bytes':>11}  contents",
