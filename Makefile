@@ -154,7 +154,7 @@ $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/sca
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl flow/vt_classes.tcl \
 	flow/export.tcl flow/report_clocks.tcl,))
 $(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_post.tcl flow/vt_classes.tcl,))
-$(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl scripts/floorplan_view.tcl,))
+$(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl scripts/floorplan_view.tcl scripts/views_manifest.py,$(PERIOD_PS)))
 $(eval $(call stage_key,endpoints,$(B)/views/$(TOP)_slow.spef $(B)/views/$(TOP)_fast.spef $(SDC) \
 	scripts/report_endpoints.tcl scripts/compare_model.tcl,$(SRAM_MARGIN_PS)))
 
