@@ -80,6 +80,10 @@ G5    9906c98 (w)   flow and endpoints, rule after the tree too,     +43.7 ps f
                     SRAM gates in their class
 G6    cf513cd       ``make signoff GRADES=1250 --record`` on G5:     +52.2 ps
                     SIGNOFF PASS, 29 checks, own checks pass
+F19   cf513cd (w)   ``make signoff GRADES=1125``, the 1.125 GHz      +58.5 ps
+                    grade with the new constraints table and
+                    configuration: SIGNOFF PASS, 31 checks,
+                    record compared, own checks pass
 ===== ============= ================================================ ==========
 
 "(w)" marks a working copy committed as the commit named, and "f" a slack
@@ -183,8 +187,9 @@ the check reports them and enforces nothing there.
 Both grades
 -----------
 
-The 1.125 GHz figures are from its layout as rebuilt in this release, which
-equals F17's. The 1.25 GHz figures are from run G6, the sign-off of G5's
+The 1.125 GHz figures are from its layout as rebuilt in this release (run
+F19), whose routed DEF equals F17's (SHA-256 74cfd0a5...) and whose sign-off
+figures equal those of ``runs/signoff.csv``. The 1.25 GHz figures are from run G6, the sign-off of G5's
 layout. Setup is at SS and hold at FF, in ps.
 
 =================================== ================ ================

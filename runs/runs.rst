@@ -39,6 +39,7 @@ G3    002a04a (w)   routing   41,599     +51.8 f  0        n/a        0      n/a
 G4    8856026       sign-off  41,599     +54.5    0        +9.2       0      0        6,107       ``release_1_3.rst``
 G5    9906c98 (w)   routing   41,584     +43.7 f  0        n/a        0      n/a      n/a         ``release_1_3.rst``
 G6    cf513cd       sign-off  41,584     +52.2    0        +9.2       0      0        6,106       ``release_1_3.rst``
+F19   cf513cd (w)   sign-off  41,323     +58.5    0        +9.8       0      0        6,074       ``release_1_3.rst``
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -128,6 +129,10 @@ G4    8856026       1.25 GHz, make signoff --record: ``release_1_3.rst``
                     SIGNOFF PASS, 29 checks
 G6    cf513cd       1.25 GHz, make signoff --record: ``release_1_3.rst``
                     SIGNOFF PASS, 29 checks, own
+                    checks pass
+F19   cf513cd (w)   1.125 GHz, make signoff          ``release_1_3.rst``
+                    GRADES=1125: SIGNOFF PASS, 31
+                    checks, record compared, own
                     checks pass
 ===== ============= ================================ =========================
 
