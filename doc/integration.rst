@@ -586,7 +586,8 @@ The ECO stage, and how the next metal fix is made, are in "ECO flow".
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 holds two speed grades of the block ("Speed grades"). The
+Release 1.3 (commit 3a63a86) holds two speed grades of the block ("Speed
+grades"). The
 1.125 GHz grade is release 1.2's layout, rebuilt as before, and its views are
 unchanged. The 1.25 GHz grade is a new base-layer layout of the same RTL at
 an 800 ps compute period, with the outline, pins, abstract and SRAM places of

@@ -248,6 +248,35 @@ Lines from the reports of the 1.25 GHz grade::
 The picture is the routed layout of G5 (``make picture GRADE=1250``), with
 the M8 and M9 mesh left out.
 
+Release runs
+------------
+
+Release 1.3 is commit 3a63a86. From a clean clone of it beside the locked
+files, with ``build`` linked to an empty folder:
+
+* ``make signoff SIGNOFF_ARGS=--record`` (run F20, 16:46 to 17:20 UTC on
+  2026-12-21, 34 minutes on 15 cores) built both grades' layouts side by side
+  and signed them off one after the other. The 1.125 GHz grade rebuilt
+  release 1.1's layout from its commit, applied the ECO to the same routed
+  DEF as F17 (SHA-256 74cfd0a5...), passed its 17 own checks and ended in
+  SIGNOFF PASS with 30 checks. The 1.25 GHz grade routed the same layout as
+  G5 and G6 (SHA-256 of the routed DEF cfff513f...), passed its 15 own checks
+  and ended in SIGNOFF PASS with 29 checks. The figures it wrote equal those
+  in ``runs/signoff.csv`` for both grades.
+* ``signoff run signoff/mieres_pbd.toml --release`` (run F21, 17:35 to 17:45
+  UTC) applied the release bars on the F20 build and ended in SIGNOFF PASS
+  with 31 checks and nothing open, the record compared.
+* ``signoff run signoff/mieres_pbd_1250.toml --release`` (run F22, 17:45 to
+  17:56 UTC) did the same for the faster grade and ended in SIGNOFF PASS with
+  30 checks and nothing open, the record compared.
+
+Lines from F20 and F22::
+
+    SIGNOFF PASS mieres_pbd: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mieres_pbd_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not checked or open
 -------------------
 

@@ -40,6 +40,10 @@ G4    8856026       sign-off  41,599     +54.5    0        +9.2       0      0  
 G5    9906c98 (w)   routing   41,584     +43.7 f  0        n/a        0      n/a      n/a         ``release_1_3.rst``
 G6    cf513cd       sign-off  41,584     +52.2    0        +9.2       0      0        6,106       ``release_1_3.rst``
 F19   cf513cd (w)   sign-off  41,323     +58.5    0        +9.8       0      0        6,074       ``release_1_3.rst``
+F20   3a63a86       sign-off  41,323     +58.5    0        +9.8       0      0        6,074       ``release_1_3.rst``
+                    (1.125)
+F20   3a63a86       sign-off  41,584     +52.2    0        +9.2       0      0        6,106       ``release_1_3.rst``
+                    (1.25)
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -134,6 +138,17 @@ F19   cf513cd (w)   1.125 GHz, make signoff          ``release_1_3.rst``
                     GRADES=1125: SIGNOFF PASS, 31
                     checks, record compared, own
                     checks pass
+F20   3a63a86       make signoff --record, clean     ``release_1_3.rst``
+                    clone of the release commit:
+                    SIGNOFF PASS at both grades (30
+                    and 29 checks), 17 and 15 own
+                    checks pass
+F21   3a63a86       1.125 GHz --release on the F20   ``release_1_3.rst``
+                    build: SIGNOFF PASS, 31 checks,
+                    nothing open
+F22   3a63a86       1.25 GHz --release on the F20    ``release_1_3.rst``
+                    build: SIGNOFF PASS, 30 checks,
+                    nothing open
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
