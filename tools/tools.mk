@@ -80,3 +80,14 @@ define simulate_activity
 	  status=$$?; tail -2 $(1); \
 	  if [ $$status -ne 0 ] || ! tail -5 $(1) | grep -q "BENCH PASS"; then echo "FAIL $(1)"; exit 1; fi
 endef
+
+# GLOBAL ROUTE SUMMARY
+# The overflow after laypnr's repair passes, its tightest area, and the slack
+# that the threshold-voltage hook leaves.
+# $(1) the flow's work folder, $(2) summary
+define grt_summary
+	log=$(1)/logs/asap7/$(TOP)/base/5_1_grt.log; \
+	  for pattern in "GRT-9038\] Overflow:" "GRT-9011" "GRT-0018" "^worst slack max" "^worst slack min"; do \
+	    grep -h "$$pattern" $$log | tail -1 | grep . || { echo "FAIL no '$$pattern' in $$log"; exit 1; }; \
+	  done > $(2)
+endef
