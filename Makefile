@@ -2,27 +2,37 @@ TOP := mieres_pbd
 THREADS := 8
 LANES ?=
 
-# SPEED GRADES
-# The 1.125 GHz grade is release 1.2's layout. The 1.25 GHz grade is a full
-# flow from this RTL with a build folder of its own. The constraints take
-# the period and port budgets from their table by grade.
+# SPEED GRADES AND OUTLINES
+# The 1.125 GHz grade is release 1.2's layout. The 1.25 GHz grade and the
+# area-reduced derivative (1.125 GHz in the compact outline) are full flows
+# from this RTL, each with a build folder of its own. The constraints take the
+# period and port budgets from their table by grade, and the flow takes the
+# die and core from the outline table.
 GRADE ?= 1125
-ifeq ($(GRADE),1125)
+OUTLINE ?= full
+ifeq ($(GRADE)-$(OUTLINE),1125-full)
 B := build/flow
 GRADE_NAME := $(TOP)
 LAYOUT ?= eco
 SRAM_MARGIN_PS := 300
-else ifeq ($(GRADE),1250)
+else ifeq ($(GRADE)-$(OUTLINE),1250-full)
 B := build/flow_1250
 GRADE_NAME := $(TOP)_1250
 LAYOUT ?= respin
 SRAM_MARGIN_PS := 150
+else ifeq ($(GRADE)-$(OUTLINE),1125-compact)
+B := build/flow_compact
+GRADE_NAME := $(TOP)_compact
+LAYOUT ?= respin
+SRAM_MARGIN_PS := 300
 else
-$(error GRADE is 1125 or 1250, not $(GRADE))
+$(error no layout for GRADE=$(GRADE) and OUTLINE=$(OUTLINE))
 endif
 export PBD_GRADE := $(GRADE)
+export PBD_OUTLINE := $(OUTLINE)
+START_UTILIZATION := $(word 10,$(shell awk '$$1 == "$(OUTLINE)"' flow/outlines.txt))
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-DESIGN_FILE := $(if $(filter 1125,$(GRADE)),design.json,designs/$(GRADE_NAME).json)
+DESIGN_FILE := $(if $(filter 1125,$(GRADE)),design.json,designs/$(TOP)_$(GRADE).json)
 # The compute period, for the power runs and the timing models.
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 PERIOD_PS := $(shell python3 -c 'print(round($(PERIOD_NS) * 1000))')
@@ -61,9 +71,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 # RELEASE LAYOUT
 # Release 1.2 is a metal-only change of release 1.1's routed layout (the ECO
 # stage below). LAYOUT=respin takes the full flow from this RTL instead, as a
-# base-layer respin would, and the 1.25 GHz grade has only that.
-ifeq ($(GRADE)$(LAYOUT),1250eco)
-$(error the 1.25 GHz grade has no ECO layout)
+# base-layer respin would, and the other layouts have only that.
+ifneq ($(LAYOUT)-$(GRADE_NAME),eco-$(TOP))
+ifeq ($(LAYOUT),eco)
+$(error only the 1.125 GHz grade in the full outline has an ECO layout)
+endif
 endif
 ifeq ($(LAYOUT),eco)
 LAYOUT_WORK := build/eco/orfs
@@ -87,7 +99,7 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts route final check-layout test-vt check-clocks test-clocks signoff signoff-grade scan-flush-final \
+PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts grt route final check-layout test-vt check-clocks test-clocks signoff signoff-grade scan-flush-final \
 	eco test-eco-base masks test-masks picture-eco
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
@@ -95,7 +107,8 @@ all: place
 # The bench and the layout checks run side by side, two jobs at most. Each
 # step's outcome is counted, and any failure fails the whole.
 CI_STEPS := unit four-state test-four-state bench synth place equiv early check-floorplan test-check \
-	scan-flush test-scan-flush bench@1250 synth@1250 place@1250 equiv@1250 early@1250 check-floorplan@1250
+	scan-flush test-scan-flush bench@1250 synth@1250 place@1250 equiv@1250 early@1250 check-floorplan@1250 \
+	synth@compact place@compact equiv@compact early@compact check-floorplan@compact
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@$(MAKE) --no-print-directory -k -j2 $(CI_STEPS:%=build/ci/%.done); \
@@ -111,6 +124,10 @@ build/ci/%.done:
 
 build/ci/%@1250.done:
 	$(MAKE) --no-print-directory $* GRADE=1250
+	@touch $@
+
+build/ci/%@compact.done:
+	$(MAKE) --no-print-directory $* OUTLINE=compact
 	@touch $@
 
 # Layout steps follow one another, since each checks its stage keys.
@@ -130,6 +147,11 @@ build/ci/place@1250.done: build/ci/synth@1250.done
 build/ci/equiv@1250.done: build/ci/place@1250.done
 build/ci/early@1250.done: build/ci/equiv@1250.done
 build/ci/check-floorplan@1250.done: build/ci/early@1250.done
+build/ci/synth@compact.done: build/ci/check-floorplan@1250.done
+build/ci/place@compact.done: build/ci/synth@compact.done
+build/ci/equiv@compact.done: build/ci/place@compact.done
+build/ci/early@compact.done: build/ci/equiv@compact.done
+build/ci/check-floorplan@compact.done: build/ci/early@compact.done
 
 layout-checks: equiv early check-floorplan test-check
 
@@ -144,7 +166,7 @@ $(KEYS)/$(1).key: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-FLOW_COMMON := $(CONFIG) $(SDC) tools/tools.mk
+FLOW_COMMON := $(CONFIG) flow/outlines.txt $(SDC) tools/tools.mk
 $(eval $(call stage_key,synth,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,$(GRADE) $(LANES) $(DONT_USE) $(SLOW_LIBS)))
 $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/export.tcl,))
@@ -153,7 +175,8 @@ $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/sca
 	flow/report_place.tcl,))
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl flow/vt_classes.tcl \
 	flow/export.tcl flow/report_clocks.tcl,))
-$(eval $(call stage_key,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_post.tcl flow/vt_classes.tcl,))
+$(eval $(call stage_key,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_post.tcl flow/vt_classes.tcl,))
+$(eval $(call stage_key,route,$(RESULTS)/5_1_grt.odb $(FLOW_COMMON) flow/export.tcl,))
 $(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl scripts/floorplan_view.tcl scripts/views_manifest.py,$(PERIOD_PS)))
 $(eval $(call stage_key,endpoints,$(B)/views/$(TOP)_slow.spef $(B)/views/$(TOP)_fast.spef $(SDC) \
 	scripts/report_endpoints.tcl scripts/compare_model.tcl,$(SRAM_MARGIN_PS)))
@@ -220,13 +243,32 @@ $(CTS_DEF): $(KEYS)/cts.key
 
 $(RESULTS)/4_cts.odb: $(CTS_DEF)
 
-# ROUTING
-# Global and detailed routing, antenna repair and fill cells.
+# GLOBAL ROUTE
+# A layout is judged here before detailed routing: the router's overflow and
+# slack, the density of the cell band and a congestion picture.
+GRT_DEF := $(B)/grt/$(TOP).def
+grt: $(GRT_DEF)
+$(GRT_DEF): $(KEYS)/grt.key
+	mkdir -p $(@D)
+	$(PNR_FLOW) do-grt > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(call export_layout,$(RESULTS)/5_1_grt.odb,$@,$(@D)/$(TOP).v)
+	$(call grt_summary,$(ORFS_WORK),$(@D)/summary.txt)
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $@) LEFS="$(LEFS)" CONGESTION_MAP=$(abspath $(@D))/congestion.csv \
+	  openroad -gui -exit -no_splash -no_init -threads $(THREADS) flow/picture_congestion.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -20 $(@D)/picture.log; exit 1; }
+	grep "^BAND" $(@D)/picture.log >> $(@D)/summary.txt
+	python3 scripts/congestion_png.py $(@D)/congestion.csv $(@D)/congestion.png >> $(@D)/summary.txt
+	@cat $(@D)/summary.txt
+
+$(RESULTS)/5_1_grt.odb: $(GRT_DEF)
+
+# DETAILED ROUTE
+# Detailed routing, antenna repair and fill cells.
 ROUTE_DEF := $(B)/route/$(TOP).def
 route: $(ROUTE_DEF)
 $(ROUTE_DEF): $(KEYS)/route.key
 	mkdir -p $(@D)
-	$(PNR_FLOW) do-route > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
+	$(PNR_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/flow.log 2>&1 || { tail -30 $(@D)/flow.log; exit 1; }
 	$(call export_layout,$(RESULTS)/5_route.odb,$@,$(@D)/$(TOP).v)
 
 $(RESULTS)/5_route.odb: $(ROUTE_DEF)
@@ -490,7 +532,7 @@ early: $(PLACE_DEF)
 equiv: $(PLACE_NETLIST)
 	$(call equivalence,$(PLACE_NETLIST),$(SYNTH)/stages,$(B)/equivalence)
 
-CHECK = CHECK_LEFS="$(LEFS)" CHECK_NETLIST=$${CHECK_NETLIST:-$(SYNTH_NETLIST)} \
+CHECK = CHECK_LEFS="$(LEFS)" CHECK_NETLIST=$${CHECK_NETLIST:-$(SYNTH_NETLIST)} CHECK_OUTLINE=$(OUTLINE) \
 	openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 check-floorplan: $(PLACE_DEF)
 	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/check_floorplan.log 2>&1; \
@@ -499,7 +541,7 @@ check-floorplan: $(PLACE_DEF)
 # The check must refuse settings that route signals on the supply layers, a
 # setting it cannot read, a layout that is missing, one with most cells in
 # SLVT, one with two south pins swapped, and a netlist grown by 2,000 flops,
-# which no longer fits the frozen outline.
+# which no longer fits the outline.
 test-check: $(PLACE_DEF)
 	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M9/' $(CONFIG) > $(B)/routing_on_m9.mk
 	! CHECK_CONFIG=$(B)/routing_on_m9.mk CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/test_layers.log 2>&1
@@ -517,7 +559,7 @@ test-check: $(PLACE_DEF)
 	awk '/^endmodule/ { for (i = 0; i < 2000; i++) printf "  DFFHQNx1_ASAP7_75t_R grown_%d ( );\n", i } { print }' \
 	  $(SYNTH_NETLIST) > $(B)/grown.v
 	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(B)/grown.v $(CHECK) > $(B)/test_grown.log 2>&1
-	grep -q "^FAIL starting utilization .*53% +/- 2" $(B)/test_grown.log
+	grep -q "^FAIL starting utilization .*$(START_UTILIZATION)% +/- 2" $(B)/test_grown.log
 
 # The same checks on the routed layout, with the threshold-voltage rule on
 # a layout that this flow routed.
@@ -606,16 +648,19 @@ SIGNOFF_CHECKS += test-eco-base masks test-masks
 else
 SIGNOFF_CHECKS += test-vt
 endif
-# The grades' layouts and views build side by side. Their checks and
-# sign-off runs then follow one another, one sign-off at a time.
-GRADES ?= 1125 1250
+# The layouts and views build side by side. Their checks and sign-off runs
+# then follow one another, one sign-off at a time. SIGNOFF_LAYOUTS=compact
+# signs off the derivative alone.
+SIGNOFF_LAYOUTS ?= 1125 1250 compact
+layout_settings = $(if $(filter compact,$(1)),OUTLINE=compact,GRADE=$(1))
 signoff:
-	@$(MAKE) --no-print-directory -k -j2 $(GRADES:%=build/views-%.done)
-	@status=0; for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; done; exit $$status
+	@$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_LAYOUTS:%=build/views-%.done)
+	@status=0; for layout in $(SIGNOFF_LAYOUTS); do \
+	  settings=GRADE=$$layout; [ $$layout != compact ] || settings=OUTLINE=compact; \
+	  $(MAKE) --no-print-directory signoff-grade $$settings || status=1; done; exit $$status
 
 build/views-%.done: FORCE
-	$(MAKE) --no-print-directory views GRADE=$* > build/views-$*.log 2>&1 || { tail -20 build/views-$*.log; exit 1; }
+	$(MAKE) --no-print-directory views $(call layout_settings,$*) > build/views-$*.log 2>&1 || { tail -20 build/views-$*.log; exit 1; }
 
 CHECKS_DONE := build/signoff-checks/$(GRADE_NAME)
 signoff-grade: $(FINAL_GDS) $(VIEWS_DONE) $(SYNTH_NETLIST)

@@ -25,10 +25,12 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE_CELLS
 
 # FLOORPLAN
-# The outline was frozen with the RTL (specification, "Outline"), so that a
-# later netlist keeps the die, the pins and the SRAM row where they are.
-export DIE_AREA = 0 0 179.465 119.649
-export CORE_AREA = 3.24 2.16 176.202 117.45
+# The die and core boxes come from the outline table by PBD_OUTLINE: the
+# grades' outline frozen with the RTL, or the area-reduced derivative's.
+OUTLINE_TABLE = $(PROJECT_DIR)/flow/outlines.txt
+OUTLINE_ROW := $(shell awk -v name=$(or $(PBD_OUTLINE),$(error PBD_OUTLINE is not set)) '$$1 == name' $(OUTLINE_TABLE))
+export DIE_AREA = $(or $(wordlist 2,5,$(OUTLINE_ROW)),$(error no outline $(PBD_OUTLINE) in $(OUTLINE_TABLE)))
+export CORE_AREA = $(wordlist 6,9,$(OUTLINE_ROW))
 # Pins are placed in the floorplan step. With this hook set, the flow's own
 # pin placer leaves them there.
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl

@@ -24,7 +24,7 @@ proc stop {message} {
 }
 
 # INPUTS
-foreach name {CHECK_CONFIG CHECK_DEF CHECK_LEFS CHECK_NETLIST} {
+foreach name {CHECK_CONFIG CHECK_DEF CHECK_LEFS CHECK_NETLIST CHECK_OUTLINE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
@@ -34,6 +34,29 @@ foreach file [concat $::env(CHECK_CONFIG) $::env(CHECK_DEF) $::env(CHECK_LEFS) $
         stop "cannot read $file"
     }
 }
+
+# OUTLINE TABLE
+set outline_table [file join [file dirname [info script]] .. flow outlines.txt]
+if {[catch {open $outline_table} table]} {
+    stop "cannot read $outline_table"
+}
+set outlines {}
+while {[gets $table line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 10 || ![string is double -strict [lindex $line end]]} {
+        stop "$outline_table: cannot read '$line'"
+    }
+    dict set outlines [lindex $line 0] [lrange $line 1 end]
+}
+close $table
+if {![dict exists $outlines $::env(CHECK_OUTLINE)]} {
+    stop "no outline $::env(CHECK_OUTLINE) in $outline_table"
+}
+set outline [dict get $outlines $::env(CHECK_OUTLINE)]
+set table_die [lrange $outline 0 3]
+set table_core [lrange $outline 4 7]
+set start_target [lindex $outline 8]
 
 # SETTINGS
 # Every line of the flow settings must be a comment, a blank line or an
@@ -75,14 +98,8 @@ proc layer_index {name} {
 
 check {[setting MIN_ROUTING_LAYER] eq "M2"} "signals start on M2"
 check {[setting MAX_ROUTING_LAYER] eq "M7"} "signals end on M7 (set [setting MAX_ROUTING_LAYER])"
-# The frozen outline, in um
-set frozen_die {0 0 179.465 119.649}
-set frozen_core {3.24 2.16 176.202 117.45}
-proc same_box {setting box} {
-    expr {[llength $setting] == 4 && [tcl::mathop::+ {*}[lmap a $setting b $box {expr {abs($a - $b)}}]] < 1e-6}
-}
-check {[same_box [setting DIE_AREA] $frozen_die]} "die box is the frozen one ($frozen_die)"
-check {[same_box [setting CORE_AREA] $frozen_core]} "core box is the frozen one ($frozen_core)"
+check {[string match {*OUTLINE_ROW*} [setting DIE_AREA]] && [string match {*OUTLINE_ROW*} [setting CORE_AREA]]} \
+    "die and core boxes from the outline table"
 check {[setting MACRO_HALO] == 2} "2 um SRAM halo"
 check {abs([setting MACRO_CHANNEL] - 5) <= 1} "SRAM pin channel of about 5 um"
 check {[layer_index [setting PIN_LAYER_SOUTH]] <= 6 && [layer_index [setting PIN_LAYER_WEST]] <= 6} "pins on signal layers"
@@ -112,22 +129,22 @@ proc dbu_box {box} {
 # OUTLINE
 # The rows are cut under the SRAMs, so they give the core's bottom and sides
 # but not its top.
-lassign [dbu_box $frozen_die] die_x0 die_y0 die_x1 die_y1
+lassign [dbu_box $table_die] die_x0 die_y0 die_x1 die_y1
 check {[$die xMin] == $die_x0 && [$die yMin] == $die_y0 && [$die xMax] == $die_x1 && [$die yMax] == $die_y1} \
-    [format "die %.3f x %.3f um as frozen" [um [$die dx]] [um [$die dy]]]
+    [format "die %.3f x %.3f um as in the outline table" [um [$die dx]] [um [$die dy]]]
 set rows [$block getCoreArea]
-lassign [dbu_box $frozen_core] core_x0 core_y0 core_x1 core_y1
+lassign [dbu_box $table_core] core_x0 core_y0 core_x1 core_y1
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 check {[$rows xMin] == $core_x0 && [$rows yMin] == $core_y0 && [$rows xMax] == $core_x1 && [$rows yMax] <= $core_y1
-    && ($core_y1 - $core_y0) % $row_height == 0} [format "rows fill the frozen core, %.3f um wide" [um [$rows dx]]]
+    && ($core_y1 - $core_y0) % $row_height == 0} [format "rows fill the table's core, %.3f um wide" [um [$rows dx]]]
 set core [odb::Rect]
 $core init $core_x0 $core_y0 $core_x1 $core_y1
 set ratio [expr {double([$die dx]) / [$die dy]}]
 check {abs($ratio - 1.5) < 0.015} [format "die %.2f x %.2f um, 3:2 with the long side south" [um [$die dx]] [um [$die dy]]]
 
 # STARTING UTILIZATION
-# The synthesized netlist, SRAMs included, in the frozen core. The outline
-# holds while this stays within two points of 53%.
+# The synthesized netlist, SRAMs included, in the table's core. The outline
+# holds while this stays within two points of the table's figure.
 set netlist [open $::env(CHECK_NETLIST)]
 set start_area 0.0
 set start_cells 0
@@ -155,8 +172,8 @@ if {$module_count != 1 || $start_cells == 0} {
     stop "$::env(CHECK_NETLIST) is not one flat module with cells"
 }
 set start_utilization [expr {100.0 * $start_area / ([um [$core dx]] * [um [$core dy]])}]
-check {abs($start_utilization - 53) <= 2} [format "starting utilization %.2f%% (%d cells, %.0f um2), 53%% +/- 2" \
-    $start_utilization $start_cells $start_area]
+check {abs($start_utilization - $start_target) <= 2} [format "starting utilization %.2f%% (%d cells, %.0f um2), %g%% +/- 2" \
+    $start_utilization $start_cells $start_area $start_target]
 
 # SRAMS
 set halo [expr {round([setting MACRO_HALO] * $dbu)}]
@@ -250,7 +267,8 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-check {$utilization >= 53 && $utilization <= 70} [format "placed utilization %.1f%%, from 53%% at the floorplan" $utilization]
+check {$utilization >= $start_target && $utilization <= $start_target + 17} \
+    [format "placed utilization %.1f%%, from %g%% at the floorplan" $utilization $start_target]
 
 # THRESHOLD VOLTAGE
 set cells 0

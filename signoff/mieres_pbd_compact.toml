@@ -1,0 +1,19 @@
+include = ["signoff/mieres_pbd_compact.limits.toml", "signoff/mieres_pbd_checks.toml"]
+design = "design.json"
+
+# The area-reduced derivative is routed by the full flow from this RTL in the
+# compact outline, at the 1.125 GHz grade's constraints.
+[files]
+synth = "build/flow_compact/synth/mieres_pbd.v"
+def = "build/flow_compact/final/mieres_pbd.def"
+gds = "build/flow_compact/final/mieres_pbd.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mieres_pbd.sdc"]
+vars = { SDC_MODE = "func", PBD_GRADE = "1125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mieres_pbd.sdc"]
+vars = { SDC_MODE = "shift", PBD_GRADE = "1125" }
