@@ -177,8 +177,10 @@ $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.t
 	flow/export.tcl flow/report_clocks.tcl,))
 $(eval $(call stage_key,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_post.tcl flow/vt_classes.tcl,))
 $(eval $(call stage_key,route,$(RESULTS)/5_1_grt.odb $(FLOW_COMMON) flow/export.tcl,))
-$(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl scripts/floorplan_view.tcl scripts/views_manifest.py,$(PERIOD_PS)))
-$(eval $(call stage_key,endpoints,$(B)/views/$(TOP)_slow.spef $(B)/views/$(TOP)_fast.spef $(SDC) \
+$(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl tools/views_timer.tcl \
+	scripts/floorplan_view.tcl scripts/views_manifest.py,$(PERIOD_PS)))
+MODEL_VIEWS := $(foreach mode,func shift,$(B)/views/$(TOP)_$(mode).sdc $(foreach corner,slow fast,$(B)/views/$(TOP)_$(mode)_$(corner).lib))
+$(eval $(call stage_key,endpoints,$(B)/views/$(TOP)_slow.spef $(B)/views/$(TOP)_fast.spef $(MODEL_VIEWS) $(SDC) \
 	scripts/report_endpoints.tcl scripts/compare_model.tcl,$(SRAM_MARGIN_PS)))
 
 # SYNTHESIS
@@ -421,7 +423,8 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	  mode=$${view%:*}; corner=$${view#*:}; \
 	  libs="$(TIMING_SLOW_LIBS)"; [ $$corner = slow ] || libs="$(TIMING_FAST_LIBS)"; \
 	  $(call PNR_FLOW_AT,$(LAYOUT_WORK)) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs | xargs realpath)" \
-	    VIEWS_OUT=$(abspath $(VIEWS)) > $(VIEWS)/$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
+	    PNR_VIEWS_TCL=$(abspath tools/views_timer.tcl) VIEWS_OUT=$(abspath $(VIEWS)) > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done
 	sed -i '/^# generated-by: /d' $(VIEWS)/$(TOP).lef
 	VIEW_LEFS="$(LEFS)" VIEW_DEF=$(FINAL_DEF) VIEW_OUT=$(VIEWS)/floorplan.txt \
@@ -448,31 +451,36 @@ define report_endpoints
 	  openroad -exit -no_splash -no_init -threads $(THREADS) scripts/report_endpoints.tcl > $(ENDPOINTS)/$(1)_$(2)_$(3).log 2>&1; \
 	  grep -q "^RESULT" $(ENDPOINTS)/$(1)_$(2)_$(3).log || { grep "^FAIL\|^Error" $(ENDPOINTS)/$(1)_$(2)_$(3).log; exit 1; }
 endef
-# Each timing model read back against the block's own port slacks.
-# $(1) mode, $(2) setup or hold, $(3) corner, $(4) view corner
+# Each timing model read back against the block's own port slacks, with the
+# block's driving cells from its constraints view. A port whose model reads
+# more than 5 ps more slack fails.
+# $(1) mode, $(2) setup or hold, $(3) corner, $(4) view corner, $(5) libraries
 define compare_model
 	@COMPARE_MODEL=$(VIEWS)/$(TOP)_$(1)_$(4).lib COMPARE_PORTS=$(ENDPOINTS)/$(1)_$(2)_$(3)_ports.tsv \
+	  COMPARE_LIBS="$(5)" COMPARE_SDC=$(VIEWS)/$(TOP)_$(1).sdc \
 	  COMPARE_PERIOD=$(PERIOD_PS) COMPARE_MODE=$(1) COMPARE_CHECK=$(2) COMPARE_OUT=$(ENDPOINTS)/model_$(1)_$(2)_$(3).txt \
 	  sta -no_splash -exit scripts/compare_model.tcl > $(ENDPOINTS)/model_$(1)_$(2)_$(3).log 2>&1; \
+	  grep "^PESSIMISTIC" $(ENDPOINTS)/model_$(1)_$(2)_$(3).log; \
 	  grep "^RESULT" $(ENDPOINTS)/model_$(1)_$(2)_$(3).log || { grep "^FAIL\|^Error" $(ENDPOINTS)/model_$(1)_$(2)_$(3).log; exit 1; }
 endef
 ENDPOINTS_DONE := $(ENDPOINTS)/done
 endpoints: $(ENDPOINTS_DONE)
-$(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef: $(VIEWS_DONE)
+$(VIEWS)/$(TOP)_slow.spef $(VIEWS)/$(TOP)_fast.spef $(MODEL_VIEWS): $(VIEWS_DONE)
 $(ENDPOINTS_DONE): $(KEYS)/endpoints.key
 	rm -rf $(ENDPOINTS) && mkdir -p $(ENDPOINTS)
 	$(call report_endpoints,func,setup,SS,$(TIMING_SLOW_LIBS),$(VIEWS)/$(TOP)_slow.spef)
 	$(call report_endpoints,func,hold,FF,$(TIMING_FAST_LIBS),$(VIEWS)/$(TOP)_fast.spef)
 	$(call report_endpoints,shift,setup,SS,$(TIMING_SLOW_LIBS),$(VIEWS)/$(TOP)_slow.spef)
 	$(call report_endpoints,shift,hold,FF,$(TIMING_FAST_LIBS),$(VIEWS)/$(TOP)_fast.spef)
-	$(call compare_model,func,setup,SS,slow)
-	$(call compare_model,func,hold,FF,fast)
-	$(call compare_model,shift,setup,SS,slow)
-	$(call compare_model,shift,hold,FF,fast)
+	$(call compare_model,func,setup,SS,slow,$(TIMING_SLOW_LIBS))
+	$(call compare_model,func,hold,FF,fast,$(TIMING_FAST_LIBS))
+	$(call compare_model,shift,setup,SS,slow,$(TIMING_SLOW_LIBS))
+	$(call compare_model,shift,hold,FF,fast,$(TIMING_FAST_LIBS))
 	touch $@
 	cat $(ENDPOINTS)/*.txt
 
-# The report must refuse parasitics that miss half the nets.
+# The report must refuse parasitics that miss half the nets, and the
+# comparison a model with one optimistic setup arc.
 ENDPOINTS_CUT := $(B)/endpoints_cut
 test-endpoints: $(ENDPOINTS_DONE)
 	rm -rf $(ENDPOINTS_CUT) && mkdir -p $(ENDPOINTS_CUT)
@@ -488,9 +496,14 @@ test-endpoints: $(ENDPOINTS_DONE)
 	grep "^FAIL SRAM read keeps [0-9.]* ps, below the margin of 1000 ps" $(ENDPOINTS_CUT)/margin.log
 	head -n 100 $(ENDPOINTS)/func_setup_SS_ports.tsv > $(ENDPOINTS_CUT)/ports.tsv
 	! COMPARE_MODEL=$(VIEWS)/$(TOP)_func_slow.lib COMPARE_PORTS=$(ENDPOINTS_CUT)/ports.tsv COMPARE_PERIOD=$(PERIOD_PS) COMPARE_MODE=func \
-	  COMPARE_CHECK=setup COMPARE_OUT=$(ENDPOINTS_CUT)/model.txt sta -no_splash -exit scripts/compare_model.tcl \
-	  > $(ENDPOINTS_CUT)/model.log 2>&1
+	  COMPARE_CHECK=setup COMPARE_LIBS="$(TIMING_SLOW_LIBS)" COMPARE_SDC=$(VIEWS)/$(TOP)_func.sdc \
+	  COMPARE_OUT=$(ENDPOINTS_CUT)/model.txt sta -no_splash -exit scripts/compare_model.tcl > $(ENDPOINTS_CUT)/model.log 2>&1
 	grep "^FAIL only 100 ports compared" $(ENDPOINTS_CUT)/model.log
+	tclsh scripts/plant_model.tcl $(VIEWS)/$(TOP)_func_slow.lib dst_crc_pass 20 $(ENDPOINTS_CUT)/planted.lib
+	! COMPARE_MODEL=$(ENDPOINTS_CUT)/planted.lib COMPARE_PORTS=$(ENDPOINTS)/func_setup_SS_ports.tsv COMPARE_PERIOD=$(PERIOD_PS) COMPARE_MODE=func \
+	  COMPARE_CHECK=setup COMPARE_LIBS="$(TIMING_SLOW_LIBS)" COMPARE_SDC=$(VIEWS)/$(TOP)_func.sdc \
+	  COMPARE_OUT=$(ENDPOINTS_CUT)/planted.txt sta -no_splash -exit scripts/compare_model.tcl > $(ENDPOINTS_CUT)/planted.log 2>&1
+	grep "^FAIL dst_crc_pass: the model reads [0-9.]* ps more setup slack than the block, over 5 ps" $(ENDPOINTS_CUT)/planted.log
 
 # UNIT BENCHES
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv

@@ -14,13 +14,21 @@ set out $::env(VIEWS_OUT)
 set name $::env(DESIGN_NAME)
 
 # CONSTRAINTS
+# The driving cells of the inputs are held back while the constraints are
+# read, because a model writer may count a port's driver into every arc. The
+# model's arcs go by the slew at its pins, and the parent brings its own
+# drivers. They are set again for the constraints view.
 set ::env(SDC_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $::env(PBD_SDC)
-set_propagated_clock [all_clocks]
-if {$corner eq "slow"} {
-    write_sdc $out/${name}_$mode.sdc
+set held_drivers {}
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+    lappend ::held_drivers $args
 }
+read_sdc $::env(PBD_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
 
 # PARASITICS
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
@@ -29,11 +37,17 @@ if {$mode eq "func"} {
 }
 
 # TIMING MODEL
-# The driving cells of the ports would be counted into every arc of the
-# model, so the inputs get an ideal edge instead.
-set_input_transition 0 [all_inputs]
-set_clock_latency -source 0 [all_clocks]
+# The router's timer is set to read gates as the sign-off timer does.
+source $::env(PNR_VIEWS_TCL)
 write_timing_model -scene $corner $out/${name}_${mode}_$corner.lib
+
+# CONSTRAINTS VIEW
+foreach driver $held_drivers {
+    set_driving_cell {*}$driver
+}
+if {$corner eq "slow"} {
+    write_sdc $out/${name}_$mode.sdc
+}
 
 # ABSTRACT
 if {$mode eq "func" && $corner eq "slow"} {

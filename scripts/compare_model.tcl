@@ -1,13 +1,13 @@
 # INPUTS
-foreach name {COMPARE_MODEL COMPARE_PORTS COMPARE_MODE COMPARE_CHECK COMPARE_OUT COMPARE_PERIOD} {
+foreach name {COMPARE_MODEL COMPARE_PORTS COMPARE_MODE COMPARE_CHECK COMPARE_OUT COMPARE_PERIOD COMPARE_LIBS COMPARE_SDC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"
         exit 1
     }
 }
-foreach name {COMPARE_MODEL COMPARE_PORTS} {
-    if {![file readable $::env($name)]} {
-        puts "FAIL cannot read $::env($name)"
+foreach file [concat $::env(COMPARE_MODEL) $::env(COMPARE_PORTS) $::env(COMPARE_SDC) $::env(COMPARE_LIBS)] {
+    if {![file readable $file]} {
+        puts "FAIL cannot read $file"
         exit 1
     }
 }
@@ -30,7 +30,13 @@ while {[gets $file line] >= 0} {
         puts "FAIL cannot read '$line' in $::env(COMPARE_PORTS)"
         exit 1
     }
-    dict set block [lindex $fields 0] [lrange $fields 1 end]
+    lassign $fields name direction slack arrival required clock
+    if {$direction ni {input output} || ![string is double -strict $slack]
+        || ![string is double -strict $arrival] || ![string is double -strict $required]} {
+        puts "FAIL cannot read '$line' in $::env(COMPARE_PORTS)"
+        exit 1
+    }
+    dict set block $name [lrange $fields 1 end]
 }
 close $file
 
@@ -71,6 +77,9 @@ puts $file [join $declarations \n]
 puts $file "  mieres_pbd block ([join $connections {, }]);"
 puts $file "endmodule"
 close $file
+foreach lib $::env(COMPARE_LIBS) {
+    read_liberty $lib
+}
 read_verilog $wrapper
 link_design model_top
 
@@ -90,6 +99,25 @@ foreach port [all_outputs] {
     set_load [expr {$south && $mode eq "func" ? 5 : 10}] $port
 }
 
+# The inputs get the block's driving cells from its constraints view, clock
+# ports included. The block's port slacks count these drivers, and the
+# parent's timer puts them in front of the model's pins.
+set drivers 0
+set file [open $::env(COMPARE_SDC)]
+while {[gets $file line] >= 0} {
+    if {![string match "set_driving_cell *" $line]} continue
+    if {[catch {eval $line} message]} {
+        puts "FAIL cannot apply '$line': $message"
+        exit 1
+    }
+    incr drivers
+}
+close $file
+if {$drivers != [llength [all_inputs]]} {
+    puts "FAIL $::env(COMPARE_SDC) drives $drivers of [llength [all_inputs]] inputs"
+    exit 1
+}
+
 # The block's arrival at each input and required time at each output become
 # plain port delays against the ideal edge.
 dict for {name fields} $block {
@@ -105,12 +133,18 @@ dict for {name fields} $block {
 }
 
 # COMPARISON
+# A model may read at most 5 ps more slack than the block. More than 10 ps
+# less is listed, and the integration notes give its cause.
+set optimistic_limit 5
+set pessimistic_limit 10
 set table [open $::env(COMPARE_OUT) w]
 puts $table "$check of mode $mode: the block's port slack and the model's, in ps"
 puts $table ""
 puts $table [format "%-18s %-6s %-8s %9s %9s %7s" port dir clock block model diff]
 set largest 0
 set largest_port ""
+set optimistic {}
+set pessimistic {}
 dict for {name fields} $block {
     lassign $fields direction slack arrival required clock
     set option [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -125,13 +159,36 @@ dict for {name fields} $block {
         set largest $difference
         set largest_port $name
     }
-    puts $table [format "%-18s %-6s %-8s %9.1f %9.1f %7.1f" $name $direction $clock $slack $model $difference]
+    set note ""
+    if {$difference > $optimistic_limit} {
+        lappend optimistic $name $difference
+        set note optimistic
+    } elseif {$difference < -$pessimistic_limit} {
+        lappend pessimistic $name $difference
+        set note pessimistic
+    }
+    puts $table [format "%-18s %-6s %-8s %9.1f %9.1f %7.1f %s" $name $direction $clock $slack $model $difference $note]
 }
 puts $table ""
 puts $table [format "largest difference %.1f ps at %s" $largest $largest_port]
+puts $table "[expr {[llength $optimistic] / 2}] ports over $optimistic_limit ps optimistic,\
+    [expr {[llength $pessimistic] / 2}] over $pessimistic_limit ps pessimistic"
 close $table
+
+# CHECKS
 if {[dict size $block] < 400} {
     puts "FAIL only [dict size $block] ports compared"
     exit 1
 }
-puts "RESULT [dict size $block] ports compared, largest difference [format %.1f $largest] ps at $largest_port"
+foreach {name difference} $pessimistic {
+    puts [format "PESSIMISTIC %s: the model reads %.1f ps less %s slack than the block" $name [expr {-$difference}] $check]
+}
+foreach {name difference} $optimistic {
+    puts [format "FAIL %s: the model reads %.1f ps more %s slack than the block, over %d ps" \
+        $name $difference $check $optimistic_limit]
+}
+if {[llength $optimistic]} {
+    exit 1
+}
+puts [format "RESULT %d ports compared, largest difference %.1f ps at %s, %d over %d ps pessimistic" \
+    [dict size $block] $largest $largest_port [expr {[llength $pessimistic] / 2}] $pessimistic_limit]
