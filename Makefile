@@ -30,7 +30,9 @@ $(error no layout for GRADE=$(GRADE) and OUTLINE=$(OUTLINE))
 endif
 export PBD_GRADE := $(GRADE)
 export PBD_OUTLINE := $(OUTLINE)
-START_UTILIZATION := $(word 10,$(shell awk '$$1 == "$(OUTLINE)"' flow/outlines.txt))
+OUTLINE_ROW := $(shell awk '$$1 == "$(OUTLINE)"' flow/outlines.txt)
+START_UTILIZATION := $(word 10,$(OUTLINE_ROW))
+START_BAND := $(word 11,$(OUTLINE_ROW))
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
 DESIGN_FILE := $(if $(filter 1125,$(GRADE)),design.json,designs/$(TOP)_$(GRADE).json)
 # The compute period, for the power runs and the timing models.
@@ -99,7 +101,7 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-PHONY_LAYOUT := views endpoints test-endpoints check-spares test-spares cts grt route final check-layout test-vt check-clocks test-clocks signoff signoff-grade scan-flush-final \
+PHONY_LAYOUT := views release-views endpoints test-endpoints check-spares test-spares cts grt route final check-layout test-vt check-clocks test-clocks signoff signoff-grade scan-flush-final \
 	eco test-eco-base masks test-masks picture-eco
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
@@ -171,7 +173,7 @@ $(eval $(call stage_key,synth,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk
 $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/export.tcl,))
 $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
-	flow/scan_enable.tcl flow/global_place_post.tcl flow/spares.tcl flow/spare_plan.tcl flow/export.tcl \
+	flow/scan_enable.tcl flow/global_place_post.tcl flow/sram_guides.tcl flow/spares.tcl flow/spare_plan.tcl flow/export.tcl \
 	flow/report_place.tcl,))
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl flow/vt_classes.tcl \
 	flow/export.tcl flow/report_clocks.tcl,))
@@ -439,6 +441,15 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	@cat $(VIEWS)/manifest.txt
 	touch $@
 
+# RELEASED FLOOR PLAN
+# The derivative's abstract and floor plan view, as the chip team takes them
+# over, are copied from its views into release/1.4 and committed there.
+# Sign-off then holds every later build to them ([[rebuilt]]).
+release-views: $(VIEWS_DONE)
+	@[ "$(GRADE_NAME)" = "$(TOP)_compact" ] || { echo "FAIL release-views is for OUTLINE=compact"; exit 1; }
+	mkdir -p release/1.4
+	cp $(VIEWS)/$(TOP).lef $(VIEWS)/floorplan.txt release/1.4/
+
 # WORST ENDPOINTS
 # Setup at the slow corner and hold at the fast one, each in a session of its
 # own, on the routed layout and the parasitics of the views.
@@ -553,8 +564,8 @@ check-floorplan: $(PLACE_DEF)
 
 # The check must refuse settings that route signals on the supply layers, a
 # setting it cannot read, a layout that is missing, one with most cells in
-# SLVT, one with two south pins swapped, and a netlist grown by 2,000 flops,
-# which no longer fits the outline.
+# SLVT, one with two south pins swapped, one with a VDD strap taken off M7,
+# and a netlist grown by 2,000 flops, which no longer fits the outline.
 test-check: $(PLACE_DEF)
 	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M9/' $(CONFIG) > $(B)/routing_on_m9.mk
 	! CHECK_CONFIG=$(B)/routing_on_m9.mk CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/test_layers.log 2>&1
@@ -569,10 +580,14 @@ test-check: $(PLACE_DEF)
 	sed 's/\bdmrs_valid\b/PINSWAP/g; s/\bllr_valid\b/dmrs_valid/g; s/\bPINSWAP\b/llr_valid/g' $(PLACE_DEF) > $(B)/pins.def
 	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/pins.def $(CHECK) > $(B)/test_pins.log 2>&1
 	grep -q "^FAIL llr_valid is out of order on the south edge" $(B)/test_pins.log
+	awk '/^ *- VDD / { vdd = 1 } /^ *- VSS / { vdd = 0 } vdd && !done && /NEW M7 .* STRIPE/ { done = 1; next } { print }' \
+	  $(PLACE_DEF) > $(B)/strap.def
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/strap.def $(CHECK) > $(B)/test_strap.log 2>&1
+	grep -q "^FAIL M7 stripes, [0-9]* of VDD and [0-9]* of VSS" $(B)/test_strap.log
 	awk '/^endmodule/ { for (i = 0; i < 2000; i++) printf "  DFFHQNx1_ASAP7_75t_R grown_%d ( );\n", i } { print }' \
 	  $(SYNTH_NETLIST) > $(B)/grown.v
 	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(B)/grown.v $(CHECK) > $(B)/test_grown.log 2>&1
-	grep -q "^FAIL starting utilization .*$(START_UTILIZATION)% +/- 2" $(B)/test_grown.log
+	grep -q "^FAIL starting utilization .*$(START_UTILIZATION)% +/- $(START_BAND)" $(B)/test_grown.log
 
 # The same checks on the routed layout, with the threshold-voltage rule on
 # a layout that this flow routed.
@@ -595,7 +610,8 @@ test-vt: $(FINAL_DEF) $(SYNTH_NETLIST)
 # SPARE CELLS
 # The spares that the ECO used must be those of its record. The first copy
 # moves the first group of the lane band to the registers' corner, and the
-# check must find that region short. The second leaves the record's first
+# check must find that region short. The next shifts that group 20 um east,
+# still among the lanes, and the check must find it away from its median. The second leaves the record's first
 # spare off the list, and the check must find it used but not listed.
 ifeq ($(LAYOUT),eco)
 SPARES_USED := $(ECO_RECORD)
@@ -609,6 +625,10 @@ test-spares: $(FINAL_DEF)
 	awk '/^ *- spare_lanes_0_/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 4000 4000 )") } { print }' $(FINAL_DEF) > $(FINAL)/spares_moved.def
 	! CHECK_DEF=$(FINAL)/spares_moved.def CHECK_USED=$(SPARES_USED) $(SPARES_CHECK) > $(FINAL)/test_spares.log 2>&1
 	grep "^FAIL lanes: [0-9]* spare cells placed among the region's registers" $(FINAL)/test_spares.log
+	awk '/^ *- spare_(tie_)?lanes_0_/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	  sub(/\( [0-9]+ /, "( " x + 20000 " ") } { print }' $(FINAL_DEF) > $(FINAL)/spares_shifted.def
+	! CHECK_DEF=$(FINAL)/spares_shifted.def CHECK_USED=$(SPARES_USED) $(SPARES_CHECK) > $(FINAL)/test_spares_shift.log 2>&1
+	grep "^FAIL lanes: every spare cell within 2[0-9].[0-9] um of its group's median" $(FINAL)/test_spares_shift.log
 ifeq ($(LAYOUT),eco)
 	awk '/^USED/ && !done { done = 1; next } { print }' $(ECO_RECORD) > $(FINAL)/spares_unlisted.txt
 	! CHECK_DEF=$(FINAL_DEF) CHECK_USED=$(FINAL)/spares_unlisted.txt $(SPARES_CHECK) > $(FINAL)/test_spares_list.log 2>&1

@@ -31,6 +31,7 @@ OUTLINE_TABLE = $(PROJECT_DIR)/flow/outlines.txt
 OUTLINE_ROW := $(shell awk -v name=$(or $(PBD_OUTLINE),$(error PBD_OUTLINE is not set)) '$$1 == name' $(OUTLINE_TABLE))
 export DIE_AREA = $(or $(wordlist 2,5,$(OUTLINE_ROW)),$(error no outline $(PBD_OUTLINE) in $(OUTLINE_TABLE)))
 export CORE_AREA = $(wordlist 6,9,$(OUTLINE_ROW))
+export PBD_SRAM_GUIDES = $(word 13,$(OUTLINE_ROW))
 # Pins are placed in the floorplan step. With this hook set, the flow's own
 # pin placer leaves them there.
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl

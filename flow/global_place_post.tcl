@@ -1,3 +1,5 @@
-# After global placement: the scan enable tree, then the spare cells.
+# After global placement: the scan enable tree, the SRAM control registers,
+# then the spare cells.
 source $::env(FLOW_SCRIPTS)/scan_enable.tcl
+source $::env(FLOW_SCRIPTS)/sram_guides.tcl
 source $::env(FLOW_SCRIPTS)/spares.tcl

@@ -11,7 +11,19 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 # Sparse M7 straps carry M6 up to the mesh, as M6 and M8 run the same way.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.3 -pitch 21.6 -offset 8.0
+# The pairs start 8 um into the core, unless the last pair would then end
+# outside it with only its first net. The pairs then move west by the
+# shortfall and 0.2 um, so that both nets keep their last strap.
+set block [ord::get_db_block]
+set core_width [expr {double([[$block getCoreArea] dx]) / [$block getDbUnitsPerMicron]}]
+set m7_offset 8.0
+set m7_pair [expr {2 * 0.544 + 0.3}]
+set m7_remainder [expr {fmod($core_width - $m7_offset, 21.6)}]
+if {$m7_remainder > 0.544 && $m7_remainder < $m7_pair} {
+    set m7_offset [expr {$m7_offset - ($m7_pair - $m7_remainder) - 0.2}]
+}
+utl::info FLW 761 [format "M7 straps from %.3f um into the core" $m7_offset]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.3 -pitch 21.6 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 

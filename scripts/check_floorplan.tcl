@@ -44,7 +44,8 @@ set outlines {}
 while {[gets $table line] >= 0} {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[llength $line] != 10 || ![string is double -strict [lindex $line end]]} {
+    if {[llength $line] != 13 || ![string is double -strict [lindex $line 9]] || ![string is double -strict [lindex $line 10]]
+        || ![string is double -strict [lindex $line 11]] || [lindex $line 12] ni {0 1}} {
         stop "$outline_table: cannot read '$line'"
     }
     dict set outlines [lindex $line 0] [lrange $line 1 end]
@@ -56,7 +57,7 @@ if {![dict exists $outlines $::env(CHECK_OUTLINE)]} {
 set outline [dict get $outlines $::env(CHECK_OUTLINE)]
 set table_die [lrange $outline 0 3]
 set table_core [lrange $outline 4 7]
-set start_target [lindex $outline 8]
+lassign [lrange $outline 8 10] start_target start_band placed_max
 
 # SETTINGS
 # Every line of the flow settings must be a comment, a blank line or an
@@ -172,8 +173,8 @@ if {$module_count != 1 || $start_cells == 0} {
     stop "$::env(CHECK_NETLIST) is not one flat module with cells"
 }
 set start_utilization [expr {100.0 * $start_area / ([um [$core dx]] * [um [$core dy]])}]
-check {abs($start_utilization - $start_target) <= 2} [format "starting utilization %.2f%% (%d cells, %.0f um2), %g%% +/- 2" \
-    $start_utilization $start_cells $start_area $start_target]
+check {abs($start_utilization - $start_target) <= $start_band} [format "starting utilization %.2f%% (%d cells, %.0f um2), %g%% +/- %g" \
+    $start_utilization $start_cells $start_area $start_target $start_band]
 
 # SRAMS
 set halo [expr {round([setting MACRO_HALO] * $dbu)}]
@@ -259,6 +260,30 @@ foreach inst [$block getInsts] {
 }
 check {$intruders == 0} "no cell within the SRAM halos ($intruders found)"
 
+# SUPPLY STRAPS
+# Each supply layer must carry as many VDD stripes as VSS stripes, so that
+# neither net loses a strap at the edge of a narrower core.
+foreach layer {M5 M6 M7 M8 M9} {
+    set counts {}
+    foreach net_name {VDD VSS} {
+        set count 0
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            foreach swire [$net getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer
+                        && [$box getWireShapeType] eq "STRIPE"} {
+                        incr count
+                    }
+                }
+            }
+        }
+        lappend counts $count
+    }
+    lassign $counts vdd vss
+    check {$vdd > 0 && $vdd == $vss} "$layer stripes, $vdd of VDD and $vss of VSS"
+}
+
 # UTILIZATION
 set area 0
 foreach inst [$block getInsts] {
@@ -267,8 +292,8 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-check {$utilization >= $start_target && $utilization <= $start_target + 17} \
-    [format "placed utilization %.1f%%, from %g%% at the floorplan" $utilization $start_target]
+check {$utilization >= $start_target && $utilization <= $placed_max} \
+    [format "placed utilization %.1f%%, from %g%% at the floorplan to at most %g%%" $utilization $start_target $placed_max]
 
 # THRESHOLD VOLTAGE
 set cells 0

@@ -99,6 +99,7 @@ proc spare_used {inst} {
 # REGION BOXES
 # Each region's box is the extent of its own registers in this layout.
 set boxes {}
+set medians {}
 set placed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -125,10 +126,25 @@ foreach region $::spare_regions {
         puts "FAIL region $name has no registers"
         exit 1
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    dict set boxes $name [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+    dict set boxes $name [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    # Group medians as the spare script takes them: the registers sorted west
+    # to east, cut into equal slices, and the median of each slice.
+    set points [lsort -integer -index 0 [lmap x $xs y $ys {list $x $y}]]
+    set slice [expr {[llength $points] / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lrange $points [expr {$group * $slice}] [expr {($group + 1) * $slice - 1}]]
+        set middle [expr {[llength $part] / 2}]
+        dict set medians $name $group [list [lindex [lsort -integer [lmap point $part {lindex $point 0}]] $middle] \
+            [lindex [lsort -integer [lmap point $part {lindex $point 1}]] $middle]]
+    }
 }
+
+# GROUP PLACES
+# Legalization spreads a group over a few microns, and the registers move a
+# little after global placement, so each spare cell must lie within this
+# distance of its group's median in x and in y.
+set group_reach 8.0
 
 # SPARE CELLS
 set group_size 0
@@ -144,6 +160,7 @@ foreach region $::spare_regions {
     set found 0
     set loose 0
     set wrong_clock 0
+    set reach 0.0
     set scan 0
     set used 0
     set unlisted 0
@@ -157,6 +174,12 @@ foreach region $::spare_regions {
         if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [$inst isPlaced]} {
             incr inside
         }
+        if {![regexp "^spare_(?:tie_)?${name}_(\\d+)_" [$inst getName] -> group] || ![dict exists $medians $name $group]} {
+            puts "FAIL $name: [$inst getName] belongs to no group of the plan"
+            exit 1
+        }
+        lassign [dict get $medians $name $group] median_x median_y
+        set reach [expr {max($reach, abs($x - $median_x) / double($dbu), abs($y - $median_y) / double($dbu))}]
         if {[spare_used $inst]} {
             incr used
             set entry [expr {[dict exists $listed [$inst getName]] ? [dict get $listed [$inst getName]] : ""}]
@@ -201,6 +224,8 @@ foreach region $::spare_regions {
     set expected [expr {$groups * $group_size}]
     check {$found == $expected} "$name: $found spare cells, plan $expected ($groups groups of $group_size)"
     check {$inside == $expected} "$name: $inside spare cells placed among the region's registers"
+    check {$reach <= $group_reach} [format "%s: every spare cell within %.1f um of its group's median (limit %.0f um)" \
+        $name $reach $group_reach]
     # The flops cannot be dont_touch, and repair may change their threshold
     # flavour, so kinds are compared without it.
     foreach {cell count} $::spare_group {
