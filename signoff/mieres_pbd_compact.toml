@@ -17,3 +17,15 @@ vars = { SDC_MODE = "func", PBD_GRADE = "1125" }
 name = "shift"
 sdc = ["constraints/mieres_pbd.sdc"]
 vars = { SDC_MODE = "shift", PBD_GRADE = "1125" }
+
+# RELEASED FLOOR PLAN
+# The derivative's abstract and floor plan view of release 1.4, copied from
+# its views by make release-views. The views step drops the abstract's
+# generator line.
+[[rebuilt]]
+committed = "release/1.4/mieres_pbd.lef"
+built = "build/flow_compact/views/mieres_pbd.lef"
+
+[[rebuilt]]
+committed = "release/1.4/floorplan.txt"
+built = "build/flow_compact/views/floorplan.txt"
