@@ -54,6 +54,23 @@ bound; the SLVT share (6.5%) against 28%; power (60.8 mW against 64) with the
 power window inside the full-load run; and the static drop (1.89%). The
 review's scratch files are not part of the project.
 
+Rows DR-37 to DR-44 came from a review of the area-reduced derivative's
+plan, with only the requirements, the specification and the plan in hand,
+and the reports of the derivative's first layout (run C1) to work from. These
+cases were worked through and hold: the SRAM row in the 160.002 um core,
+1.13 um from the west end and 1.04 um from the east end beyond the halos;
+every south pin on an M5 track and every west pin on an M4 track, in order,
+the west pins 0.528 or 0.576 um apart; the cell band, 9,979 um2 of rows
+holding 6,082 um2 of cells (60.9%), with 2 tracks of overflow, the tightest
+area at 77% and the gcells under the south buses at 46 to 53% on average;
+sign-off timing at +61.3 ps setup and +8.9 ps hold, with the SRAM read and
+write classes at 484.8 and 413.4 ps; SRAM input hold at FF (25.6 ps for write
+data, 38.8 ps for address and control) with routed SRAM clock leads of 38.7
+to 80.8 ps and no hold buffers; the grid arithmetic of the plan; the SLVT
+share (3.9%) with every class in its flavours; and the spare groups, each
+within 3 um of its median. The review's scratch files are not part of the
+project.
+
 Bench runs are named by their plusarg, and ``CHECK ...`` is the line that the
 run prints when the case holds. Flow checks are make targets.
 
@@ -404,4 +421,89 @@ run prints when the case holds. Flow checks are make targets.
      - low
      - None for timing, since the 150 ps margin covers 35 ps. The
        specification states it.
+     - none needed
+   * - DR-37
+     - The SRAM address and control class keeps 265.3 ps at SS in C1, at
+       ``addr_in[2]`` of bank 1 lo, against the 300 ps margin, and the
+       endpoint report fails. The address, enable and write-enable registers
+       of the lo macros of banks 0 and 1 sit 65.5 and 66.4 um east of their
+       pins (60.4 and 48.7 um in the 1.125 GHz layout), and the path from the
+       register's clock to the pin takes 338 ps through three inverters at
+       104 to 134 ps of slew. The plan judged the distances by the band's
+       centre and the lanes' width only.
+     - high
+     - In the compact outline each SRAM's address, enable and write-enable
+       registers and the inverters behind them are moved to the foot of its
+       pin channel after global placement (``flow/sram_guides.tcl``, set by
+       the outline table). The grades' layouts keep their placement. The
+       300 ps margin is kept.
+     - ``make endpoints OUTLINE=compact`` (run C2: 321.1 ps)
+   * - DR-38
+     - The static drop on VDD is 19.3 mV (2.76%) in C1, at bank 3 hi,
+       against the plan's 14.6 mV, and leaves the parent 1.7 mV. With the
+       grades' M7 offset the last VDD strap would end outside the narrower
+       core, so VDD has 7 M7 straps and VSS 8, and the VDD straps east of
+       141.7 um reach the mesh through one strap.
+     - medium
+     - The M7 pairs move west by the shortfall where the last pair would
+       otherwise leave the core with one net (7.214 um from the core's edge
+       in the compact outline, 8 um as before in the grades). The floorplan
+       check requires as many VDD as VSS stripes on M5 to M9.
+     - ``make check-layout`` (stripe counts), ``make test-check`` (a VDD M7
+       strap taken off must fail), sign-off ``ir`` on run C2
+   * - DR-39
+     - The floorplan check's bands were copied from the grades without the
+       routed data behind them. A start of 62% +/- 2 accepts 329 um2 more
+       than this netlist, and the placed window of 62% to 79% accepts a band
+       of about 79% density, while the densest band routed (C1) is at 60.9%
+       with 68.6% placed.
+     - medium
+     - The outline table gives each outline its band and placed limit: 62%
+       +/- 1.5 and at most 70% for the derivative, 53% +/- 2 and at most 70%
+       for the grades, as before.
+     - ``make check-floorplan OUTLINE=compact``; ``make test-check
+       OUTLINE=compact`` (a netlist grown by 2,000 flops must fail)
+   * - DR-40
+     - The spare check tests a group against the box of all its region's
+       registers, 3.3 to 119.5 by 2.4 to 63.2 um for the manager, so a group
+       moved 40 um from its median would pass, although the plan has the
+       check judge that.
+     - medium
+     - The check takes each group's median as the spare script does and
+       requires every cell of the group within 8 um of it in x and y. The
+       layouts keep 1.4 to 2.2 um.
+     - ``make check-spares``; ``make test-spares`` (a lane group shifted
+       20 um east must fail)
+   * - DR-41
+     - The core grid's VDD and VSS M5 straps at x = 102.44 and 102.632 um run
+       up pair 2's channel, 2.42 and 2.60 um from the macro edges, across the
+       read and write data pins, and take 8 of its 104 M5 tracks. Whether a
+       strap lands in a channel depends on where the channels fall against
+       the 10.8 um pitch (the 1.125 GHz layout has one in pair 1's).
+     - low
+     - The specification counts 96 free tracks in a channel that a strap
+       pair crosses. The router's DRC covers the pins' access.
+     - sign-off ``drc`` and ``routing`` on the derivative
+   * - DR-42
+     - The plan said the outline loses one M9 pair. Both outlines have eight
+       VDD and eight VSS M9 stripes at the same places. The narrower core
+       loses one pair on M5, M6 and M8 and, before DR-38, one VDD strap on
+       M7.
+     - low
+     - The specification is corrected.
+     - stripe counts of ``make check-layout``
+   * - DR-43
+     - The plan compared the derivative's wire length with the 1.25 GHz
+       grade's and expected power at or below the 1.125 GHz grade's. The
+       1.125 GHz layout routed 304,243 um, and the sign-off command read
+       54.34 mW on C1, above that grade's 54.21 mW. The ratios had not been
+       run.
+     - low
+     - The specification gives the measured power and ratios.
+     - sign-off ``power``; ``make test-power OUTLINE=compact``
+   * - DR-44
+     - The plan put eight tracks between south pins. They are 0.384 um apart
+       in 346 gaps and 0.432 um in 58, 8 or 9 pitches of 0.048 um.
+     - low
+     - The specification is corrected.
      - none needed

@@ -1535,3 +1535,174 @@ core, 10,968 um2 of cells and macros, and this RTL's netlist stands at 53.12%
 (10,593 um2). Synthesis at 800 ps may therefore add about 375 um2, 7.5% of
 the cell area, before the outline would have to be planned again. It added
 5 um2: the netlist at 800 ps stands at 53.15% (10,598 um2, 35,314 cells).
+
+Area-reduced derivative
+-----------------------
+
+The derivative is a third hard macro of the same block, for a chip whose
+floor plan leaves it at most 18,500 um2 instead of 21,473 um2. It runs at
+1.125 GHz under the 1.125 GHz grade's constraints and limits, with the die
+area as the one limit that changes. It is built from the same RTL, so the
+function, every latency in cycles and the throughput are those of the grades.
+Its pins have the same names, edges and order, and its abstract is its own.
+The two grades' layouts do not change.
+
+The flow takes the derivative as an outline beside the grade. A table
+(``flow/outlines.txt``) gives the die and core boxes and the starting
+utilization of each outline, and ``OUTLINE=compact`` selects the
+derivative's row, as ``GRADE`` selects the period. The floorplan, macro, pin,
+power grid, clock tree and spare-cell scripts find their objects by query
+and are shared by all three layouts, and the constraints are the 1.125 GHz
+grade's row of the constraints table.
+
+Outline
+~~~~~~~
+
+The outline keeps the grades' shape and margins: a 3:2 die with the long side
+south, 3.24 um west, 3.263 um east, 2.16 um south and 2.199 um north of the
+core. The SRAM row sets the least width.
+
+* SRAM row: 4 x (2 x 16.72 + 5) + 2 x 2 um of end halo = 157.76 um.
+* Least core at 3:2: 157.76 x 105.17 um (16,592 um2), a die of
+  164.26 x 109.53 um (17,991 um2) and a starting utilization of 63.7%.
+* Largest core within 18,500 um2: the die is 1.5 h wide and h high, with
+  h = 4.359 um + the core height, so (1.5 h) x h <= 18,500 gives h <= 111.05
+  um and a core of at most 106.69 um high and 160.08 um wide.
+* Core: rounded inward to 395 rows of 0.27 um (106.65 um) and 2,963 sites of
+  0.054 um (160.002 um), from (3.24, 2.16) to (163.242, 108.81) um, 17,064 um2.
+* Die: 166.505 x 111.009 um, 18,483.6 um2, 2,989 um2 (13.9%) below the
+  grades. The ratio is 1.49992.
+* Starting utilization: the frozen netlist's 10,574 um2 of cells and macros
+  in that core is 61.97%, against 53.03% in the grades' core. This RTL's
+  netlist at 1.125 GHz reads 62.07% (10,592 um2).
+
+The floorplan check takes 62% +/- 1.5 as the derivative's band. The upper
+end, 63.5% or 10,836 um2, leaves 244 um2 (5%) of cell growth, which with
+scan, the trees, repair and the spare cells would bring the cell band to
+about 64% density. The placed utilization must lie between 62% and 70%. The
+first layout (run C1) placed 68.6% with the band at 60.9%, the densest band
+routed in this block, and nothing denser is accepted without a new plan.
+The grades keep 53% +/- 2 and a placed limit of 70%. Each outline's band and
+limit stand in the outline table.
+
+The row leaves 2.24 um of the core width, 1.12 um at each end beyond the
+halos, so a 3:2 outline smaller than about 18,000 um2 would need the SRAMs in
+two rows per half, which the floorplan script refuses.
+
+Cell band
+~~~~~~~~~
+
+The SRAM row and its south halo take the top 44.1 um of the core, as in the
+grades, and the rows below are the cell band.
+
+=============================== ============ ============ ==========
+Figure                          Grades       Derivative   Ratio
+=============================== ============ ============ ==========
+band (row area)                 12,282 um2   9,979 um2    0.81
+band height                     71.0 um      62.4 um      0.88
+band width                      172.96 um    160.00 um    0.93
+cells at the start              4,955 um2    4,955 um2
+density at the start            40.3%        49.7%
+cells as routed                 6,144 um2    6,106 um2
+density as routed (G6, C2)      50.0%        61.2%
+=============================== ============ ============ ==========
+
+Scan, the clock trees, repair and the spare cells added about 1,190 um2 in
+the grades' layouts, and the same netlist adds about the same here. The band
+then stands at about 61%, which the grades never reached: run G6 of the
+1.25 GHz grade routed at 50%. The placer's target density (PLACE_DENSITY,
+0.62) is then only just above the band's average, so it spreads cells nearly
+evenly and cannot pack the lanes tighter to make room elsewhere.
+
+Pins
+~~~~
+
+The pin script spreads the same pins in the same order over the shorter
+edges.
+
+* South: 405 pins on the M5 tracks of the core width less 1 um at each end,
+  158.0 um. Neighbours are 8 or 9 tracks of 0.048 um apart (0.384 or
+  0.432 um), against 9 in most gaps of the grades.
+* West: 108 pins on M4 from 1 um above the core's south edge to 4 um below
+  the SRAM row, 59.65 um, 0.528 or 0.576 um apart (about 0.64 um in the
+  grades).
+* Supply: the eight VDD and eight VSS M9 stripes of the grid, at the same
+  places as in the grades, since the M9 pitch and offset count from the core's
+  west edge and the eighth pair still fits.
+
+Timing
+~~~~~~
+
+Every budget of the 1.125 GHz grade holds unchanged (see "Timing budgets"),
+and the SRAM class margin stays 300 ps at SS. The band is 8.6 um lower and
+13 um narrower than the grades', so the lanes and the combiner lie no further
+from the SRAM row. That alone does not hold the SRAM address and control
+paths, whose registers the timing-driven placer puts near the address
+generator. In the first layout (run C1) the address, enable and write-enable
+registers of the lo macros of banks 0 and 1 sat 65 to 66 um east of their
+pins, and that class kept 265.3 ps against the 300 ps margin (DR-37).
+
+In the compact outline the flow therefore moves each SRAM's ten address and
+control registers, with the inverters between them and its pins, to the foot
+of the SRAM's pin channel after global placement, before legalization
+(``flow/sram_guides.tcl``, switched on by the outline table). Their inputs
+come from full register stages of the combiner and the manager, which have
+the whole period. Run C2 kept 321.1 ps in that class. The write data
+registers stay where the placer puts them, and the write class kept 364.0 ps.
+The grades keep their placement, because their layouts do not change.
+
+The SRAM clock gates keep their place in the first row below each macro, so
+the SRAM clock lead and the input hold at FF are planned as in "Clock trees"
+and "SRAM paths".
+
+The threshold-voltage rule by class of the 1.25 GHz grade is applied to the
+derivative as to the 1.25 GHz grade, after the clock tree and after global
+routing, and the floorplan check holds the routed layout to it. The 28% SLVT
+limit is unchanged.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches. The narrower and lower core
+has one pair fewer on M5, M6 and M8, and the same eight pairs on M7 and M9.
+With the grades' M7 offset of 8 um the eighth M7 pair would end outside the
+core with only its VSS strap, and the VDD straps over bank 3 hi would reach
+the mesh through one strap (19.3 mV, 2.76%, in run C1, DR-38). The M7 pairs
+therefore move west by the shortfall and 0.2 um where the last pair would
+not fit, to 7.214 um in the compact outline, and stay at 8 um in the grades.
+The floorplan check requires as many VDD as VSS stripes on M5 to M9.
+
+A core M5 strap pair can fall into an SRAM pin channel, depending on where the
+channels lie against the 10.8 um pitch. Pair 2's channel holds one, which
+leaves 96 of its 104 M5 tracks to the pins (pair 1's in the grades).
+
+The cells' current is that of the 1.125 GHz grade in 81% of the band area.
+
+* Cell current density: 25 mW / 0.7 V / 9,979 um2 = 3.6 uA/um2, so a rail
+  carries j = 1.93 uA per um.
+* M1 rails at the 10.8 um strap pitch: 1.93 uA/um x 70 ohm/um x 10.8^2 / 8 =
+  2.0 mV, or 3.9 mV in the lane band, against 7 mV.
+* M5 straps: 3.6 uA/um2 x 10.8 x 10.8 um = 0.42 mA, with a worst drop of
+  0.42 mA x 42 ohm / 8 = 2.2 mV, or 4.4 mV in the lane band.
+* The SRAM grid is unchanged, and the SRAMs' 3 mW each do not depend on the
+  outline.
+* Measured drop of the 1.125 GHz layout: 11.8 mV (1.7%). Scaled by the band
+  area ratio, 1 / 0.81, it gives about 14.6 mV (2.1%) against 21 mV.
+* Run C2, with both nets' M7 straps, measured 12.6 mV (1.80%) on VDD and
+  12.1 mV (1.72%) on VSS.
+
+Power follows the cells and their wires. Run C2 routed 307,562 um at global
+route, against 304,243 um for the 1.125 GHz layout, since the SRAM control
+registers' inputs now cross the band. The sign-off command read 54.35 mW on
+the workload run, against 54.21 mW for the 1.125 GHz grade and the limit of
+58 mW. The ratios at idle and with one carrier come from the power runs of
+the release record.
+
+Spare cells
+~~~~~~~~~~~
+
+The plan of "Spare cells" holds: 20 groups, 420 cells, each region's groups
+at the medians of its registers. In the denser band legalization may move a
+group further from its median, so the spare check takes each group's median
+as the spare script does and holds every cell of the group within 8 um of it
+(DR-40). The layouts keep 1.4 to 2.2 um.
