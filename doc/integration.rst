@@ -208,26 +208,39 @@ In shift mode ``scan_en`` is timed as an input with the same 40% budget on
 both clocks, to every scan flop and clock-gate test enable: 4.9 ns of setup
 slack at SS and 105 ps of hold at FF.
 
-Each timing model was read back into the timer as one instance, with the
-block's arrival and required times as plain port delays, the same
-uncertainty, loads and 5% OCV on the model (``make endpoints``, run F11 of
-release 1.1; run F14 of 1.2 gave the same except where noted). At
-FF the hold slacks agree within 6 ps on the ``clk`` ports and 12 ps on the
-``ahb_hclk`` ports. At SS the ``clk`` ports agree within 15 ps except the
-status inputs (``dst_slot``, ``dst_crc_pass``), where the model reads up to
-26 ps more slack. The ``ahb_hclk`` ports differ by up to 45 ps at SS, the
-model's inputs reading 22 to 44 ps less setup slack and its outputs about
-36 ps more, against more than 1.1 ns of slack. In 1.2 the largest difference
-is 51.0 ps at ``ahb_hsize[0]``. The shift models give the same
-differences. Lines from the report (func, setup, SS, in ps)::
+The timing models hold no driving cell. Their arcs go by the slew at each
+pin, and their input pins carry the port nets' capacitance, so the parent
+must time its own drivers in front of them, clock ports included
+(``ahb_hclk`` carries about 10 fF, and a BUFx4 there costs about 20 ps at
+SS). The router's timer writes them with every input of a gate timed alone,
+as the sign-off timer times it.
 
-    port               dir    clock        block     model    diff
-    dmrs_valid         input  clk           60.7      56.9    -3.8
-    dec_data[5]        output clk          273.0     285.2    12.2
-    dst_slot[0]        input  clk          198.1     220.1    22.0
-    ahb_hsel           input  ahb_hclk    1574.9    1542.9   -31.9
-    ahb_hsize[0]       input  ahb_hclk    1350.5    1306.1   -44.3
-    largest difference -44.3 ps at ahb_hsize[0]
+Each model was read back into the timer as one instance, with the block's
+arrival and required times as plain port delays and the same uncertainty,
+loads, input driving cells and 5% OCV as the block (``make endpoints``). The
+comparison fails on any port whose model reads more than 5 ps more slack than
+the block, and lists any port whose model reads more than 10 ps less. On the
+three layouts no port does either, in both modes. The largest differences,
+model less block, in ps (func; the shift models agree with func to 1.4 ps):
+
+=========== ========== =============================== ===============================
+Layout      Check      Most optimistic port            Most pessimistic port
+=========== ========== =============================== ===============================
+1.125 GHz   setup, SS  +2.8 ``ahb_hready``             -1.4 ``ahb_hreadyout``
+1.125 GHz   hold, FF   +2.6 ``dst_slot[1]``            -1.8 ``ahb_haddr[7]``
+1.25 GHz    setup, SS  +2.9 ``ahb_hwdata[4]``          -1.9 ``dst_crc_pass``
+1.25 GHz    hold, FF   +3.7 ``dst_crc_pass``           -2.2 ``ahb_hwdata[0]``
+derivative  setup, SS  +2.3 ``ahb_hwrite``             -1.4 ``ahb_hreadyout``
+derivative  hold, FF   +2.4 ``dst_slot[1]``            -1.6 ``ahb_haddr[2]``
+=========== ========== =============================== ===============================
+
+The models of releases 1.1 to 1.3 were compared without the block's driving
+cells on the model's inputs, which gave the differences of up to 51 ps that
+those releases listed. The models of those releases also made the AHB decode
+paths up to 25 ps slower than the block, because the router's timer added a
+delay for inputs switching together. Release 1.4's views of both grades are
+written the new way from the same routed layouts (record of release 1.4,
+"Timing models").
 
 The models come without the block's OCV derate, so the parent's own 5% on
 cell delays must also cover the block instance.
@@ -319,11 +332,74 @@ Ports        func setup func hold  shift      shift hold
 outputs      168.8      58.1       5,722.7    58.1
 ============ ========== ========== ========== ==========
 
-Its timing models were read back against the block as for the other grade.
-The ``clk`` ports agree within 29.0 ps at SS, where the model of
-``dst_crc_pass`` reads that much more setup slack than the block, and within
-5.8 ps at FF. The ``ahb_hclk`` ports differ by up to 50.5 ps at SS
-(``ahb_haddr[1]``) against more than 1.1 ns of slack, and by 11.9 ps at FF.
+Its timing models agree with the block as the other grade's do ("Port
+timing").
+
+Area-reduced derivative
+-----------------------
+
+The derivative is a third macro of the same RTL at 1.125 GHz, for a chip
+whose floor plan leaves the block at most 18,500 um2. It has the function,
+registers, latencies in cycles, port budgets, clocks, scan chains and pin
+names and order of the 1.125 GHz grade, and the same routing obstruction
+(M1 to M9) and supply layer (M9). Its outline, pin places and abstract are
+its own, so the chip's floor plan must be made for the macro it places. Its
+views are in ``build/flow_compact/views``, and its abstract and floor plan
+view of release 1.4 are kept in ``release/1.4``.
+
+========================= =========================================================
+Feature                   Place
+========================= =========================================================
+outline                   166.505 x 111.009 um (18,483.6 um2), origin at the
+                          south-west corner, the long side south
+south signal pins         405 pins on M5, x from 4.272 to 162.216 um, y = 0
+west signal pins          108 pins on M4, x = 0, y from 3.168 to 62.808 um
+VDD, VSS                  eight 1.6 um M9 stripes each, north to south from
+                          y = 2.151 to 108.819 um, VDD from x = 9.04 um and VSS
+                          from x = 6.44 um, both at a pitch of 21.6 um
+SRAM row                  under the north edge, bottom edge at y = 66.768 um
+routing obstruction       M1 to M9 over the whole outline
+========================= =========================================================
+
+The south pins are 0.384 or 0.432 um apart (about 0.42 um on the grades) and
+the west pins 0.528 or 0.576 um (about 0.64 um), in the same order. The M9
+stripes lie at the same x as on the grades and are 8.64 um shorter.
+
+What differs for the chip team between the three macros:
+
+=================================== ============ ============ ============
+Figure                              1.125 GHz    1.25 GHz     derivative
+=================================== ============ ============ ============
+outline (um)                        179.465 x    179.465 x    166.505 x
+                                    119.649      119.649      111.009
+abstract                            release/1.0  release/1.0  release/1.4
+``clk`` period, south budgets       889 ps       800 ps       889 ps
+``clk`` insertion, SS mean          309.4 ps     335.4 ps     307.3 ps
+``clk`` insertion, TT, FF mean      225.2, 177.5 242.6, 190.0 225.0, 177.7
+``ahb_hclk`` insertion, SS mean     115.2 ps     116.3 ps     108.9 ps
+power, workload run (sign-off)      54.2 mW      60.8 mW      54.35 mW
+static drop at the block's worst    1.7%         1.9%         1.8%
+=================================== ============ ============ ============
+
+The worst port slacks of the derivative, from ``make endpoints`` on its
+layout (run C2), in ps:
+
+============ ========== ========== ========== ==========
+Ports        func setup func hold  shift      shift hold
+             (SS)       (FF)       setup (SS) (FF)
+============ ========== ========== ========== ==========
+``dmrs_`` in 51.7       19.8       5,562.7    19.8
+``llr_`` in  158.4      8.5        5,625.4    8.5
+``dec_`` in  89.2       10.9       5,711.8    10.9
+``dst_`` in  213.3      4.4        5,768.3    4.4
+``ahb_`` in  1,174.6    11.7       5,174.6    11.7
+``scan_`` in 146.3      9.5        5,701.8    9.5
+outputs      184.7      59.6       5,719.2    60.8
+============ ========== ========== ========== ==========
+
+The derivative's power at TT with routed parasitics (run C2) is 15.034 mW of
+cells at full load, 5.231 mW with one carrier and 1.360 mW at idle, with the
+SRAMs' estimates as in the grade (16.663, 4.950 and 1.031 mW).
 
 Routing over the block
 ----------------------
@@ -457,8 +533,10 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed block, into
-``build/flow/views``, and ends with ``manifest.txt``, which names each file,
-its contents and the commits of the views and of the layout.
+``build/flow/views`` (``build/flow_1250/views`` with ``GRADE=1250``, and
+``build/flow_compact/views`` with ``OUTLINE=compact``), and ends with
+``manifest.txt``, which names each file, its contents and the commits of the
+views and of the layout.
 
 ============================== ============================= =================================
 View                           Corner or mode                Use
@@ -490,7 +568,7 @@ netlist and GDS again, the GDS on M2 to M7 and V1 to V6 alone.
 
 Each timing model was written in a session of its own, so the fast model has
 the fast corner's clock to output. The LEF is a block of SIZE 179.465 BY
-119.649, the die. Its obstruction covers M1 to M9 over the whole outline, so
+119.649, the die (166.505 BY 111.009 for the derivative). Its obstruction covers M1 to M9 over the whole outline, so
 the M1 to M7 keep-out of the signal layers is complete and the M8 mesh lies
 inside it too. Its supply pins are the M9 stripes alone, which is where the
 parent connects. The GDS holds the SRAMs as empty cells
@@ -593,3 +671,23 @@ unchanged. The 1.25 GHz grade is a new base-layer layout of the same RTL at
 an 800 ps compute period, with the outline, pins, abstract and SRAM places of
 release 1.0. Nothing that the ports or registers show has changed, and the
 testbench of release 1.2 passes unchanged at both periods.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 (commit @RELCOMMIT@) adds the area-reduced derivative ("Area-reduced
+derivative") and new timing models for all three macros.
+
+* The derivative is a new hard macro in 166.505 x 111.009 um, with its own
+  LEF, kept in ``release/1.4``. The chip's floor plan must be made for it.
+  Pin names, edges and order, the port budgets, the clocks and the scan
+  chains are those of the 1.125 GHz grade.
+* The grades' routed layouts, GDS, netlists, SPEF, SDC, LEF and floor plan
+  views are unchanged.
+* The timing models of all three macros are written without the driving
+  cells of the inputs and with each input of a gate timed alone. The parent
+  must put its own drivers in front of them, clock ports included ("Port
+  timing"). They agree with the block within 3.7 ps at every port. Against
+  release 1.3's models only the AHB decode arcs changed, by up to 25 ps of
+  setup. The other differences that releases 1.1 to 1.3 listed came from
+  the comparison's missing drivers, not from the models.

@@ -31,3 +31,19 @@ mieres_pbd_1250,setup_slack_ns,0.052186
 mieres_pbd_1250,synth_cells,35306
 mieres_pbd_1250,timed_endpoints,38816
 mieres_pbd_1250,wire_length_um,233026
+mieres_pbd_compact,bench_llr_per_lane_cycle,0.9902
+mieres_pbd_compact,bench_load_end_ns,12027
+mieres_pbd_compact,bench_load_start_ns,240
+mieres_pbd_compact,cell_area_um2,6072.51
+mieres_pbd_compact,core_area_um2,9979.32
+mieres_pbd_compact,die_area_um2,18483.6
+mieres_pbd_compact,excepted_endpoints,1548
+mieres_pbd_compact,exceptions,13
+mieres_pbd_compact,hold_slack_ns,0.007926
+mieres_pbd_compact,max_delays_ns,0.889
+mieres_pbd_compact,period_ns,0.889
+mieres_pbd_compact,power_mw,54.3502
+mieres_pbd_compact,setup_slack_ns,0.055821
+mieres_pbd_compact,synth_cells,35358
+mieres_pbd_compact,timed_endpoints,38816
+mieres_pbd_compact,wire_length_um,233633
