@@ -230,7 +230,7 @@ Layout      Check      Most optimistic port            Most pessimistic port
 1.125 GHz   hold, FF   +2.6 ``dst_slot[1]``            -1.8 ``ahb_haddr[7]``
 1.25 GHz    setup, SS  +2.9 ``ahb_hwdata[4]``          -1.9 ``dst_crc_pass``
 1.25 GHz    hold, FF   +3.7 ``dst_crc_pass``           -2.2 ``ahb_hwdata[0]``
-derivative  setup, SS  +2.3 ``ahb_hwrite``             -1.4 ``ahb_hreadyout``
+derivative  setup, SS  +2.3 ``ahb_hwdata[5]``          -1.4 ``ahb_hreadyout``
 derivative  hold, FF   +2.4 ``dst_slot[1]``            -1.6 ``ahb_haddr[2]``
 =========== ========== =============================== ===============================
 
@@ -675,8 +675,7 @@ testbench of release 1.2 passes unchanged at both periods.
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 (commit @RELCOMMIT@) adds the area-reduced derivative ("Area-reduced
-derivative") and new timing models for all three macros.
+Release 1.4 adds the area-reduced derivative ("Area-reduced derivative") and new timing models for all three macros.
 
 * The derivative is a new hard macro in 166.505 x 111.009 um, with its own
   LEF, kept in ``release/1.4``. The chip's floor plan must be made for it.

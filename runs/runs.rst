@@ -44,6 +44,12 @@ F20   3a63a86       sign-off  41,323     +58.5    0        +9.8       0      0  
                     (1.125)
 F20   3a63a86       sign-off  41,584     +52.2    0        +9.2       0      0        6,106       ``release_1_3.rst``
                     (1.25)
+C1    9e81ce2 (w)   sign-off  40,938     +61.3    0        +8.9       2      0        6,082 (b)   ``release_1_4.rst``
+                    (deriv.)
+C2    ecd865f (w)   sign-off  41,298     +55.8    0        +7.9       4      0        6,106 (b)   ``release_1_4.rst``
+                    (deriv.)
+C3    14d1fed       sign-off  41,298     +55.8    0        +7.9       4      0        6,073       ``release_1_4.rst``
+                    (deriv.)
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -149,6 +155,16 @@ F21   3a63a86       1.125 GHz --release on the F20   ``release_1_3.rst``
 F22   3a63a86       1.25 GHz --release on the F20    ``release_1_3.rst``
                     build: SIGNOFF PASS, 30 checks,
                     nothing open
+C1    9e81ce2       derivative, whole, clean clone:  ``release_1_4.rst``
+                    every check passes but record
+                    (no row yet); own endpoint
+                    report fails the SRAM address
+                    margin (259.5 ps)
+C2    ecd865f (w)   derivative, slack, power, ir:    ``release_1_4.rst``
+                    pass, drop 1.80%, 54.35 mW
+C3    14d1fed       derivative, make signoff         ``release_1_4.rst``
+                    --record, clean clone: SIGNOFF
+                    PASS, 29 checks, own checks pass
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
@@ -158,4 +174,6 @@ routed but not taken to sign-off, and is described in the record. S1 slacks are 
 repair. From F1 on, slacks are the sign-off command's, with extracted
 parasitics, setup in ``func`` at SS and hold at FF, and the area is its cell
 area without fill and taps. "(s)" marks the synthesized area of that run, which is the figure the
-53% starting utilization is taken from.
+53% starting utilization is taken from. "(b)" marks the cell area in the cell
+band at global route, and the overflow of C1 to C3 is the router's, in tracks,
+at global route.
