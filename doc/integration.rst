@@ -675,7 +675,8 @@ testbench of release 1.2 passes unchanged at both periods.
 Release 1.4
 ~~~~~~~~~~~
 
-Release 1.4 adds the area-reduced derivative ("Area-reduced derivative") and new timing models for all three macros.
+Release 1.4 (commit 3d4ea83) adds the area-reduced derivative ("Area-reduced
+derivative") and new timing models for all three macros.
 
 * The derivative is a new hard macro in 166.505 x 111.009 um, with its own
   LEF, kept in ``release/1.4``. The chip's floor plan must be made for it.

@@ -311,6 +311,48 @@ Lines from the reports of the derivative::
     one carrier is 34.8% of full load, within 40%
     ok   420 spare cells, 1.02% of 41174 placed cells (about 1%)
 
+Release runs
+------------
+
+Release 1.4 is commit 3d4ea83. From a clean clone of it beside the locked
+files, with ``build`` linked to an empty folder:
+
+* ``make signoff SIGNOFF_ARGS=--record`` (run F23, 20:34 to 21:37 UTC on
+  2026-12-21, 63 minutes on 15 cores) built the three layouts' views side by
+  side and signed them off one after the other.
+
+  - The 1.125 GHz grade rebuilt release 1.1's layout from its commit and
+    applied the ECO to the same routed DEF as F17 and F20 (SHA-256
+    74cfd0a5...). It passed its 17 own checks and ended in SIGNOFF PASS with
+    30 checks.
+  - The 1.25 GHz grade routed the same layout as G5, G6 and F20 (SHA-256
+    cfff513f...), passed its 15 own checks and ended in SIGNOFF PASS with 29
+    checks.
+  - The derivative routed the same layout as C2 and C3 (SHA-256
+    cacffb4d...), passed its 15 own checks and ended in SIGNOFF PASS with 29
+    checks.
+  - The figures it wrote equal those in ``runs/signoff.csv`` for all three.
+
+* ``signoff run signoff/mieres_pbd.toml --release`` (run F24, 21:40 to 21:50
+  UTC) applied the release bars on the F23 build and ended in SIGNOFF PASS
+  with 31 checks and nothing open, the record compared.
+* ``signoff run signoff/mieres_pbd_1250.toml --release`` (run F25, 21:53 to
+  22:01 UTC) did the same for the faster grade and ended in SIGNOFF PASS with 30
+  checks and nothing open, the record compared.
+* ``signoff run signoff/mieres_pbd_compact.toml --release`` (run F26,
+  22:05 to 22:13 UTC) did the same for the derivative and ended in SIGNOFF
+  PASS with 30 checks and nothing open, the record compared.
+
+Lines from F23 to F26::
+
+    SIGNOFF PASS mieres_pbd: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mieres_pbd: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not checked or open
 -------------------
 
@@ -324,3 +366,10 @@ Not checked or open
   18,000 um2 would need two SRAM rows per half.
 * The models' residue of up to 3.7 ps at the status inputs was not traced
   further.
+* The views' SDC takes the reference pins of its port delays from the
+  router's timer, which picks other registers near the mean clock arrival
+  than the sign-off command does (for example ``cfg_enable[0]`` against
+  ``cfg_hold[121]``). The difference in arrival was not measured.
+* The RTL equivalence check of the derivative rests 221 of its 23,079
+  compare points (``floor_q``) on 20,000 random cycles (54 and 18 on the
+  grades), and compares with ``scan_en`` and ``scan_mode`` at 0 only.

@@ -50,6 +50,12 @@ C2    ecd865f (w)   sign-off  41,298     +55.8    0        +7.9       4      0  
                     (deriv.)
 C3    14d1fed       sign-off  41,298     +55.8    0        +7.9       4      0        6,073       ``release_1_4.rst``
                     (deriv.)
+F23   3d4ea83       sign-off  41,323     +58.5    0        +9.8       0      0        6,074       ``release_1_4.rst``
+                    (1.125)
+F23   3d4ea83       sign-off  41,584     +52.2    0        +9.2       0      0        6,106       ``release_1_4.rst``
+                    (1.25)
+F23   3d4ea83       sign-off  41,298     +55.8    0        +7.9       4      0        6,073       ``release_1_4.rst``
+                    (deriv.)
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -165,6 +171,20 @@ C2    ecd865f (w)   derivative, slack, power, ir:    ``release_1_4.rst``
 C3    14d1fed       derivative, make signoff         ``release_1_4.rst``
                     --record, clean clone: SIGNOFF
                     PASS, 29 checks, own checks pass
+F23   3d4ea83       make signoff --record, clean     ``release_1_4.rst``
+                    clone of the release commit:
+                    SIGNOFF PASS at all three
+                    layouts (30, 29 and 29 checks),
+                    17, 15 and 15 own checks pass
+F24   3d4ea83       1.125 GHz --release on the F23   ``release_1_4.rst``
+                    build: SIGNOFF PASS, 31 checks,
+                    nothing open
+F25   3d4ea83       1.25 GHz --release on the F23    ``release_1_4.rst``
+                    build: SIGNOFF PASS, 30 checks,
+                    nothing open
+F26   3d4ea83       derivative --release on the F23  ``release_1_4.rst``
+                    build: SIGNOFF PASS, 30 checks,
+                    nothing open
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
