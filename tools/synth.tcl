@@ -18,6 +18,9 @@ set parameters {}
 if {$::env(SYNTH_LANES) ne ""} {
     set parameters [list -parameter LANES=$::env(SYNTH_LANES)]
 }
+foreach define $::env(SYNTH_DEFINES) {
+    lappend parameters -define $define
+}
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 
 # Registers keep their names and their stored polarity, so that the scan

@@ -8,7 +8,7 @@ define synthesize
 	mkdir -p $(1)
 	SYNTH_OUT=$(abspath $(1)) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_LANES="$(2)" \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_LANES="$(2)" SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=$(abspath $(SDC)) SDC_MODE=flow \
 	$(SYNTHESIS) --run-record $(abspath $(1))/record.json tools/synth.tcl > $(1)/synth.log 2>&1 \
 	  || { tail -20 $(1)/synth.log; exit 1; }
@@ -48,7 +48,7 @@ endef
 # $(1) netlist, $(2) stages folder of synthesis, $(3) work folder
 define equivalence
 	rm -rf $(3) && mkdir -p $(3)/in
-	$(SYNTHESIS) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) \
 	  --findings $(3)/in/ref.found -o $(3)/in/ref.v $(abspath $(RTL_FILES)) > $(3)/ref.log 2>&1 \
 	  || { tail -20 $(3)/ref.log; exit 1; }
 	python3 tools/drop_port.py scan_out < $(1) > $(3)/in/net.v
