@@ -1,6 +1,10 @@
-// Slot memory: eight SRAM macros in four banks, bank mapping and port arbitration.
+// Slot memory: SRAM macros in four banks, bank mapping and port arbitration.
+`ifndef PBD_SRAM_WIDTH
+`define PBD_SRAM_WIDTH 64
+`endif
 module pbd_slot_mem #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter int SRAM_WIDTH = `PBD_SRAM_WIDTH  // 64: two 256x64 macros a bank, 128: one 256x128
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -31,6 +35,12 @@ module pbd_slot_mem #(
 );
 
   localparam bit HALVES = (LANES == 8);
+  localparam bit WIDE = (SRAM_WIDTH == 128);
+
+  // A 128-bit word has no write mask, so the half-word writes of 8 lanes need 64-bit macros.
+  if (SRAM_WIDTH != 64 && !(WIDE && !HALVES)) begin : gen_setting_error
+    $error("SRAM_WIDTH %0d with %0d lanes is not a slot memory setting", SRAM_WIDTH, LANES);
+  end
 
   // BANK MAPPING
   logic [1:0] write_bank;
@@ -90,7 +100,9 @@ module pbd_slot_mem #(
   logic [63:0] rdata_lo [4];
   logic [63:0] rdata_hi [4];
 
-  for (genvar b = 0; b < 4; b++) begin : gen_bank
+  // Each setting's loop is empty in the other, so the two-macro banks keep
+  // their instance names.
+  for (genvar b = 0; b < (WIDE ? 0 : 4); b++) begin : gen_bank
     logic [7:0]  addr_lo;
     logic [7:0]  addr_hi;
     logic [63:0] wdata_lo;
@@ -123,6 +135,24 @@ module pbd_slot_mem #(
       .addr      (addr_hi),
       .wdata     (wdata_hi),
       .rdata     (rdata_hi[b])
+    );
+  end
+
+  for (genvar b = 0; b < (WIDE ? 4 : 0); b++) begin : gen_wide_bank
+    logic [7:0] addr;
+
+    assign addr = write_lo[b] ? write_addr : read_go_lo[b] ? read_addr : ro_addr;
+
+    pbd_sram_256x128 u_sram (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .gate_open (gate_open),
+      .scan_en   (scan_en),
+      .access    (write_lo[b] | read_go_lo[b] | ro_go[b]),
+      .write     (write_lo[b]),
+      .addr      (addr),
+      .wdata     (write_data),
+      .rdata     ({rdata_hi[b], rdata_lo[b]})
     );
   end
 
