@@ -2,39 +2,51 @@ TOP := mieres_pbd
 THREADS := 8
 LANES ?=
 
-# SPEED GRADES AND OUTLINES
-# The 1.125 GHz grade is release 1.2's layout. The 1.25 GHz grade and the
-# area-reduced derivative (1.125 GHz in the compact outline) are full flows
-# from this RTL, each with a build folder of its own. The constraints take the
-# period and port budgets from their table by grade, and the flow takes the
-# die and core from the outline table.
+# SPEED GRADES, OUTLINES AND MEMORIES
+# The 1.125 GHz grade is release 1.2's layout. The 1.25 GHz grade, the
+# area-reduced derivative (1.125 GHz in the compact outline) and the 256x128
+# derivative (1.125 GHz in the grades' outline with four 256x128 SRAMs) are
+# full flows from this RTL, each with a build folder of its own. The
+# constraints take the period and port budgets from their table by grade, and
+# the flow takes the die and core from the outline table and the SRAMs from
+# the memory table.
 GRADE ?= 1125
 OUTLINE ?= full
-ifeq ($(GRADE)-$(OUTLINE),1125-full)
+MEMORY ?= 256x64
+ifeq ($(GRADE)-$(OUTLINE)-$(MEMORY),1125-full-256x64)
 B := build/flow
 GRADE_NAME := $(TOP)
 LAYOUT ?= eco
 SRAM_MARGIN_PS := 300
-else ifeq ($(GRADE)-$(OUTLINE),1250-full)
+else ifeq ($(GRADE)-$(OUTLINE)-$(MEMORY),1250-full-256x64)
 B := build/flow_1250
 GRADE_NAME := $(TOP)_1250
 LAYOUT ?= respin
 SRAM_MARGIN_PS := 150
-else ifeq ($(GRADE)-$(OUTLINE),1125-compact)
+else ifeq ($(GRADE)-$(OUTLINE)-$(MEMORY),1125-compact-256x64)
 B := build/flow_compact
 GRADE_NAME := $(TOP)_compact
 LAYOUT ?= respin
 SRAM_MARGIN_PS := 300
+else ifeq ($(GRADE)-$(OUTLINE)-$(MEMORY),1125-full-256x128)
+B := build/flow_sram128
+GRADE_NAME := $(TOP)_sram128
+LAYOUT ?= respin
+SRAM_MARGIN_PS := 300
 else
-$(error no layout for GRADE=$(GRADE) and OUTLINE=$(OUTLINE))
+$(error no layout for GRADE=$(GRADE), OUTLINE=$(OUTLINE) and MEMORY=$(MEMORY))
 endif
 export PBD_GRADE := $(GRADE)
 export PBD_OUTLINE := $(OUTLINE)
+export PBD_MEMORY := $(MEMORY)
 OUTLINE_ROW := $(shell awk '$$1 == "$(OUTLINE)"' flow/outlines.txt)
 START_UTILIZATION := $(word 10,$(OUTLINE_ROW))
 START_BAND := $(word 11,$(OUTLINE_ROW))
+MEMORY_ROW := $(shell awk '$$1 == "$(MEMORY)"' flow/memories.txt)
+export PBD_SRAM_MASTER := $(or $(word 2,$(MEMORY_ROW)),$(error no memory $(MEMORY) in flow/memories.txt))
+export PBD_SRAM_COUNT := $(word 3,$(MEMORY_ROW))
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
-DESIGN_FILE := $(if $(filter 1125,$(GRADE)),design.json,designs/$(TOP)_$(GRADE).json)
+DESIGN_FILE := $(if $(filter $(TOP) $(TOP)_compact,$(GRADE_NAME)),design.json,designs/$(GRADE_NAME).json)
 # The compute period, for the power runs and the timing models.
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 PERIOD_PS := $(shell python3 -c 'print(round($(PERIOD_NS) * 1000))')
@@ -44,6 +56,8 @@ REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+# The memory setting reaches the RTL as a define of the design description.
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))')
 SDC := constraints/mieres_pbd.sdc
 CONFIG := flow/config.mk
 
@@ -57,16 +71,16 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
-	$(LIB_DIR)/fakeram_256x64.lib
+	$(LIB_DIR)/$(PBD_SRAM_MASTER).lib
 FAST_LIBS := $(foreach vt,LVT RVT SLVT, \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz) \
-	$(LIB_DIR)/fakeram_256x64.lib
+	$(LIB_DIR)/$(PBD_SRAM_MASTER).lib
 LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	$(PLATFORM_DIR)/lef/$(PBD_SRAM_MASTER).lef
 # The platform's list, and DFFHQx4, which has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
@@ -110,7 +124,9 @@ all: place
 # step's outcome is counted, and any failure fails the whole.
 CI_STEPS := unit four-state test-four-state bench synth place equiv early check-floorplan test-check \
 	scan-flush test-scan-flush bench@1250 synth@1250 place@1250 equiv@1250 early@1250 check-floorplan@1250 \
-	synth@compact place@compact equiv@compact early@compact check-floorplan@compact
+	synth@compact place@compact equiv@compact early@compact check-floorplan@compact \
+	bench@sram128 four-state@sram128 synth@sram128 place@sram128 equiv@sram128 early@sram128 check-floorplan@sram128 \
+	scan-flush@sram128
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@$(MAKE) --no-print-directory -k -j2 $(CI_STEPS:%=build/ci/%.done); \
@@ -130,6 +146,10 @@ build/ci/%@1250.done:
 
 build/ci/%@compact.done:
 	$(MAKE) --no-print-directory $* OUTLINE=compact
+	@touch $@
+
+build/ci/%@sram128.done:
+	$(MAKE) --no-print-directory $* MEMORY=256x128
 	@touch $@
 
 # Layout steps follow one another, since each checks its stage keys.
@@ -154,6 +174,14 @@ build/ci/place@compact.done: build/ci/synth@compact.done
 build/ci/equiv@compact.done: build/ci/place@compact.done
 build/ci/early@compact.done: build/ci/equiv@compact.done
 build/ci/check-floorplan@compact.done: build/ci/early@compact.done
+build/ci/bench@sram128.done: build/ci/bench@1250.done
+build/ci/four-state@sram128.done: build/ci/bench@sram128.done
+build/ci/synth@sram128.done: build/ci/check-floorplan@compact.done
+build/ci/place@sram128.done: build/ci/synth@sram128.done
+build/ci/equiv@sram128.done: build/ci/place@sram128.done
+build/ci/early@sram128.done: build/ci/equiv@sram128.done
+build/ci/check-floorplan@sram128.done: build/ci/early@sram128.done
+build/ci/scan-flush@sram128.done: build/ci/check-floorplan@sram128.done
 
 layout-checks: equiv early check-floorplan test-check
 
@@ -168,8 +196,8 @@ $(KEYS)/$(1).key: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-FLOW_COMMON := $(CONFIG) flow/outlines.txt $(SDC) tools/tools.mk
-$(eval $(call stage_key,synth,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,$(GRADE) $(LANES) $(DONT_USE) $(SLOW_LIBS)))
+FLOW_COMMON := $(CONFIG) flow/outlines.txt flow/memories.txt $(SDC) tools/tools.mk
+$(eval $(call stage_key,synth,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,$(GRADE) $(LANES) $(DONT_USE) $(SLOW_LIBS) $(RTL_DEFINES)))
 $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/export.tcl,))
 $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
@@ -518,13 +546,24 @@ test-endpoints: $(ENDPOINTS_DONE)
 
 # UNIT BENCHES
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv
+SRAM_MODEL := tb/models/$(PBD_SRAM_MASTER).sv
+SIM_DEFINES := $(addprefix -D,$(RTL_DEFINES))
 UNIT := build/unit
 UNIT_DATAPATH := $(CELL_MODELS) rtl/pbd_icg.sv tb/models/fakeram_256x64.sv rtl/pbd_sram_256x64.sv \
 	rtl/pbd_slot_mem.sv rtl/pbd_lane.sv rtl/pbd_combiner.sv rtl/pbd_addr_gen.sv
+# 256x128 setting
+UNIT_SRAM128 := tb/models/fakeram_256x128.sv rtl/pbd_sram_256x128.sv
+UNIT_SRAM128_DEFINES := -DPBD_SRAM_WIDTH=128
+UNIT_SLOT_MEM := $(CELL_MODELS) rtl/pbd_icg.sv tb/models/fakeram_256x64.sv rtl/pbd_sram_256x64.sv rtl/pbd_slot_mem.sv
 unit:
 	$(call simulate,$(UNIT)/detector.log,pbd_dmrs_det_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_dmrs_det.sv tests/unit/pbd_dmrs_det_tb.sv,+seed=1)
 	$(call simulate,$(UNIT)/combiner.log,pbd_combiner_tb,$(UNIT_DATAPATH) tests/unit/pbd_combiner_tb.sv,+seed=1)
 	$(call simulate,$(UNIT)/operations.log,pbd_combiner_ops_tb,$(UNIT_DATAPATH) tests/unit/pbd_combiner_ops_tb.sv,+seed=1)
+	$(call simulate,$(UNIT)/combiner_sram128.log,pbd_combiner_tb,$(UNIT_DATAPATH) $(UNIT_SRAM128) tests/unit/pbd_combiner_tb.sv,$(UNIT_SRAM128_DEFINES) +seed=1)
+	$(call simulate,$(UNIT)/operations_sram128.log,pbd_combiner_ops_tb,$(UNIT_DATAPATH) $(UNIT_SRAM128) tests/unit/pbd_combiner_ops_tb.sv,$(UNIT_SRAM128_DEFINES) +seed=1)
+	$(call simulate,$(UNIT)/slot_memory.log,pbd_slot_mem_tb,$(UNIT_SLOT_MEM) tests/unit/pbd_slot_mem_tb.sv,+seed=1)
+	$(call simulate,$(UNIT)/slot_memory_sram128.log,pbd_slot_mem_tb,$(UNIT_SLOT_MEM) $(UNIT_SRAM128) tests/unit/pbd_slot_mem_tb.sv,$(UNIT_SRAM128_DEFINES) +seed=1)
+	$(call simulate,$(UNIT)/sram_256x128.log,pbd_sram_256x128_tb,$(CELL_MODELS) rtl/pbd_icg.sv $(UNIT_SRAM128) tests/unit/pbd_sram_256x128_tb.sv,+seed=1)
 	$(call simulate,$(UNIT)/manager.log,pbd_hyp_mgr_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_hyp_mgr.sv tests/unit/pbd_hyp_mgr_tb.sv,+seed=1)
 	$(call simulate,$(UNIT)/readout.log,pbd_readout_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_readout.sv tests/unit/pbd_readout_tb.sv,+seed=1)
 	$(call simulate,$(UNIT)/registers.log,pbd_ahb_regs_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_reset_sync.sv rtl/pbd_ahb_regs.sv tests/unit/pbd_ahb_regs_tb.sv,+seed=1)
@@ -534,7 +573,7 @@ FOURSTATE := build/fourstate
 RESET_RTL ?= $(RTL_FILES)
 RESET_LOG ?= $(FOURSTATE)/reset.log
 four-state:
-	$(call simulate,$(RESET_LOG),mieres_pbd_reset_tb,$(CELL_MODELS) tb/models/fakeram_256x64.sv $(RESET_RTL) tests/fourstate/mieres_pbd_reset_tb.sv,)
+	$(call simulate,$(RESET_LOG),mieres_pbd_reset_tb,$(CELL_MODELS) $(SRAM_MODEL) $(RESET_RTL) tests/fourstate/mieres_pbd_reset_tb.sv,$(SIM_DEFINES))
 
 # A copy whose clock gates stay closed in reset must fail the check.
 GATE_OPEN_CASE := $(FOURSTATE)/gate_open_without_reset
@@ -556,7 +595,7 @@ early: $(PLACE_DEF)
 equiv: $(PLACE_NETLIST)
 	$(call equivalence,$(PLACE_NETLIST),$(SYNTH)/stages,$(B)/equivalence)
 
-CHECK = CHECK_LEFS="$(LEFS)" CHECK_NETLIST=$${CHECK_NETLIST:-$(SYNTH_NETLIST)} CHECK_OUTLINE=$(OUTLINE) \
+CHECK = CHECK_LEFS="$(LEFS)" CHECK_NETLIST=$${CHECK_NETLIST:-$(SYNTH_NETLIST)} CHECK_OUTLINE=$(OUTLINE) CHECK_MEMORY=$(MEMORY) \
 	openroad -exit -no_splash -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 check-floorplan: $(PLACE_DEF)
 	CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/check_floorplan.log 2>&1; \
@@ -642,7 +681,7 @@ endif
 SCAN_FLUSH := $(B)/scanflush
 SCAN_NETLIST ?= $(PLACE_NETLIST)
 SCAN_RUN ?= $(SCAN_FLUSH)/placed
-SCAN_CELL_LIBS := $(filter-out %fakeram_256x64.lib,$(SLOW_LIBS))
+SCAN_CELL_LIBS := $(filter-out %$(PBD_SRAM_MASTER).lib,$(SLOW_LIBS))
 scan-flush: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_RUN)
 	rm -f $(SCAN_RUN)/flush.log
@@ -651,7 +690,7 @@ scan-flush: $(SCAN_NETLIST)
 	cells=$$(grep -oE '^ [A-Za-z0-9_]+_ASAP7_75t_(R|L|SL) ' $(SCAN_NETLIST) | grep -v '^ ICG' | sort -u | tr -d ' ' | tr '\n' ' '); \
 	  TMPDIR=/tmp yosys -q -l $(SCAN_RUN)/cells.log -p "read_liberty -ignore_miss_func $(SCAN_CELL_LIBS); \
 	  select -set used $$cells; delete @used %n; write_verilog -noattr $(SCAN_RUN)/cells.v" > /dev/null
-	$(call simulate,$(SCAN_RUN)/flush.log,scan_flush_tb,$(SCAN_RUN)/cells.v $(CELL_MODELS) tb/models/fakeram_256x64.sv \
+	$(call simulate,$(SCAN_RUN)/flush.log,scan_flush_tb,$(SCAN_RUN)/cells.v $(CELL_MODELS) $(SRAM_MODEL) \
 	  $(SCAN_RUN)/scan_chain_pkg.sv $(SCAN_NETLIST) tests/scan/scan_flush_tb.sv,)
 
 # The copy has chains 0 and 1 crossed and chain 5 cut. The flush must fail on
@@ -683,13 +722,14 @@ SIGNOFF_CHECKS += test-vt
 endif
 # The layouts and views build side by side. Their checks and sign-off runs
 # then follow one another, one sign-off at a time. SIGNOFF_LAYOUTS=compact
-# signs off the derivative alone.
-SIGNOFF_LAYOUTS ?= 1125 1250 compact
-layout_settings = $(if $(filter compact,$(1)),OUTLINE=compact,GRADE=$(1))
+# signs off the area-reduced derivative alone, and sram128 the derivative
+# with 256x128 SRAMs.
+SIGNOFF_LAYOUTS ?= 1125 1250 compact sram128
+layout_settings = $(if $(filter compact,$(1)),OUTLINE=compact,$(if $(filter sram128,$(1)),MEMORY=256x128,GRADE=$(1)))
 signoff:
 	@$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_LAYOUTS:%=build/views-%.done)
 	@status=0; for layout in $(SIGNOFF_LAYOUTS); do \
-	  settings=GRADE=$$layout; [ $$layout != compact ] || settings=OUTLINE=compact; \
+	  case $$layout in compact) settings=OUTLINE=compact;; sram128) settings=MEMORY=256x128;; *) settings=GRADE=$$layout;; esac; \
 	  $(MAKE) --no-print-directory signoff-grade $$settings || status=1; done; exit $$status
 
 build/views-%.done: FORCE

@@ -34,9 +34,14 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM has a typical view only, so its arcs carry 10% either way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAMs have a typical view only, so their arcs carry 10% either way.
+# Each layout links one of the two masters.
+set sram_lib_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
+if {[llength $sram_lib_cells] == 0} {
+    error "no SRAM library cell to derate"
+}
+set_timing_derate -early 0.90 -cell_delay $sram_lib_cells
+set_timing_derate -late 1.10 -cell_delay $sram_lib_cells
 
 # TEST MODES
 if {$mode eq "func"} {

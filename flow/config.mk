@@ -16,8 +16,15 @@ export PBD_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+# The SRAM master and its arrangement come from the memory table by PBD_MEMORY.
+MEMORY_TABLE = $(PROJECT_DIR)/flow/memories.txt
+MEMORY_ROW := $(shell awk -v name=$(or $(PBD_MEMORY),$(error PBD_MEMORY is not set)) '$$1 == name' $(MEMORY_TABLE))
+export PBD_SRAM_MASTER = $(or $(word 2,$(MEMORY_ROW)),$(error no memory $(PBD_MEMORY) in $(MEMORY_TABLE)))
+export PBD_SRAM_COUNT = $(word 3,$(MEMORY_ROW))
+export PBD_SRAM_ARRANGEMENT = $(word 4,$(MEMORY_ROW))
+export PBD_SRAM_ORIENTATIONS = $(word 5,$(MEMORY_ROW))
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(PBD_SRAM_MASTER).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(PBD_SRAM_MASTER).lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # DFFHQx4 has no scan twin. The platform sets this list after us, hence override.
@@ -31,7 +38,9 @@ OUTLINE_TABLE = $(PROJECT_DIR)/flow/outlines.txt
 OUTLINE_ROW := $(shell awk -v name=$(or $(PBD_OUTLINE),$(error PBD_OUTLINE is not set)) '$$1 == name' $(OUTLINE_TABLE))
 export DIE_AREA = $(or $(wordlist 2,5,$(OUTLINE_ROW)),$(error no outline $(PBD_OUTLINE) in $(OUTLINE_TABLE)))
 export CORE_AREA = $(wordlist 6,9,$(OUTLINE_ROW))
-export PBD_SRAM_GUIDES = $(word 13,$(OUTLINE_ROW))
+# Either the outline or the memory can ask for the SRAM control registers to
+# be placed at their pin channels.
+export PBD_SRAM_GUIDES = $(if $(filter 1,$(word 13,$(OUTLINE_ROW)) $(word 6,$(MEMORY_ROW))),1,0)
 # Pins are placed in the floorplan step. With this hook set, the flow's own
 # pin placer leaves them there.
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
@@ -51,6 +60,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYER_SOUTH = M5
 export PIN_LAYER_WEST = M4
+# The 42 um SRAM row and twice its halo: the west pins of every released
+# abstract end this far below the core's top.
+export PIN_WEST_CLEARANCE = 46
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1

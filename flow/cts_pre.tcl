@@ -8,14 +8,14 @@
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
-# The eight SRAMs and their clock gates leave the tree while it is built, so
+# The SRAMs and their clock gates leave the tree while it is built, so
 # that the builder does not give them a tree of their own. post_cts.tcl feeds
 # each gate from the tree a level or more above the leaves of its macro-side
 # registers, with a buffer between gate and macro.
 set block [ord::get_db_block]
 set ::pbd_srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    if {[[$inst getMaster] getName] ne $::env(PBD_SRAM_MASTER)} continue
     set pin [$inst findITerm clk]
     set net [$pin getNet]
     if {$net eq "NULL"} {
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     $pin disconnect
     [$gate findITerm CLK] disconnect
 }
-if {[llength $::pbd_srams] != 8} {
-    utl::error FLW 722 "expected eight SRAMs, found [llength $::pbd_srams]"
+if {[llength $::pbd_srams] != $::env(PBD_SRAM_COUNT)} {
+    utl::error FLW 722 "expected $::env(PBD_SRAM_COUNT) SRAMs, found [llength $::pbd_srams]"
 }
 puts "SRAM clock pins and gates taken off the tree: [llength $::pbd_srams]"

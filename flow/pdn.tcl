@@ -39,7 +39,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Dense M5 straps cross the SRAMs' M4 supply pins. With the core grid's M5
 # pitch alone, one strap of each net crossed a macro, and its few M5 to M6
 # vias and the M4 pins behind them dropped 28 mV (4%) at the SRAM.
-define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo 2.0
+define_pdn_grid -name sram -macro -cells $::env(PBD_SRAM_MASTER) -voltage_domains CORE -halo 2.0
 add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.168 -pitch 3.6 -offset 0.9
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -75,7 +75,9 @@ set tracks [tracks_within $::env(PIN_LAYER_SOUTH) x [expr {[$core xMin] + $margi
 spread_pins $south $::env(PIN_LAYER_SOUTH) x [expr {double([$die yMin]) / $dbu}] $tracks
 
 # WEST EDGE
-# North to south: clocks, resets, scan, AHB. The pins stay below the SRAM row.
+# North to south: clocks, resets, scan, AHB. The pins end PIN_WEST_CLEARANCE
+# below the core's top, below the 42 um SRAM row of the released abstracts,
+# whatever the memory.
 set west {}
 foreach base {clk ahb_hclk rst_n ahb_hresetn scan_en scan_mode scan_in scan_out} {
     lappend west {*}[port_bits $base]
@@ -83,11 +85,7 @@ foreach base {clk ahb_hclk rst_n ahb_hresetn scan_en scan_mode scan_in scan_out}
 foreach signal {hsel haddr htrans hwrite hsize hwdata hready hreadyout hrdata hresp} {
     lappend west {*}[port_bits ahb_$signal]
 }
-set macro_height 0
-foreach inst [find_macros] {
-    set macro_height [expr {max($macro_height, [[$inst getMaster] getHeight])}]
-}
-set top [expr {[$core yMax] - $macro_height - round(2 * $::env(MACRO_HALO) * $dbu)}]
+set top [expr {[$core yMax] - round($::env(PIN_WEST_CLEARANCE) * $dbu)}]
 set tracks [lreverse [tracks_within $::env(PIN_LAYER_WEST) y [expr {[$core yMin] + $margin}] $top]]
 spread_pins $west $::env(PIN_LAYER_WEST) y [expr {double([$die xMin]) / $dbu}] $tracks
 

@@ -92,7 +92,7 @@ proc pbd_free_net {net} {
 }
 
 proc pbd_sram_tag {name} {
-    regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_macro ""} $name] _ tag
+    regsub -all {[^A-Za-z0-9]+} [string map {u_combiner.u_slot_mem.gen_bank "" u_combiner.u_slot_mem.gen_wide_bank "" u_macro ""} $name] _ tag
     return $tag
 }
 

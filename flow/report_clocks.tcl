@@ -90,7 +90,7 @@ dict for {clock pins} $by_clock {
         if {[dict exists $port_regs [get_name $inst]]} {
             lappend port_late [list [get_full_name $pin] $max $min]
         }
-        if {[get_property $inst ref_name] eq "fakeram_256x64"} {
+        if {[get_property $inst ref_name] eq $::env(PBD_SRAM_MASTER)} {
             lappend sram_early [list [get_full_name $pin] $min]
         }
     }
@@ -142,7 +142,7 @@ dict for {clock pins} $by_clock {
 # wire there for slew or setup.
 set block [ord::get_db_block]
 say ""
-foreach sram [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] {
+foreach sram [get_cells -hierarchical -filter "ref_name == $::env(PBD_SRAM_MASTER)"] {
     set inst [$block findInst [get_full_name $sram]]
     set direct 0
     set buffered 0

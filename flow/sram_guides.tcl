@@ -11,10 +11,12 @@ if {$::env(PBD_SRAM_GUIDES) eq "1"} {
     set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
     set moved 0
     foreach sram [$block getInsts] {
-        if {[[$sram getMaster] getName] ne "fakeram_256x64"} continue
+        if {[[$sram getMaster] getName] ne $::env(PBD_SRAM_MASTER)} continue
         set box [$sram getBBox]
-        set pin_x [expr {[$sram getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-        set toward [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+        set pin_box [[$sram findITerm {addr_in[0]}] getBBox]
+        set east [expr {[$pin_box xMax] == [$box xMax]}]
+        set pin_x [expr {$east ? [$box xMax] : [$box xMin]}]
+        set toward [expr {$east ? 1 : -1}]
         set x [expr {$pin_x + $toward * round(1.0 * $dbu)}]
         set y [expr {[$box yMin] - $halo - round(1.0 * $dbu)}]
         foreach iterm [$sram getITerms] {

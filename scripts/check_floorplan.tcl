@@ -24,7 +24,7 @@ proc stop {message} {
 }
 
 # INPUTS
-foreach name {CHECK_CONFIG CHECK_DEF CHECK_LEFS CHECK_NETLIST CHECK_OUTLINE} {
+foreach name {CHECK_CONFIG CHECK_DEF CHECK_LEFS CHECK_NETLIST CHECK_OUTLINE CHECK_MEMORY} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         stop "$name is not set"
     }
@@ -58,6 +58,28 @@ set outline [dict get $outlines $::env(CHECK_OUTLINE)]
 set table_die [lrange $outline 0 3]
 set table_core [lrange $outline 4 7]
 lassign [lrange $outline 8 10] start_target start_band placed_max
+
+# MEMORY TABLE
+set memory_table [file join [file dirname [info script]] .. flow memories.txt]
+if {[catch {open $memory_table} table]} {
+    stop "cannot read $memory_table"
+}
+set memories {}
+while {[gets $table line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] != 6 || ![string is integer -strict [lindex $line 2]] || [lindex $line 3] ni {pairs columns}
+        || [lindex $line 5] ni {0 1}} {
+        stop "$memory_table: cannot read '$line'"
+    }
+    dict set memories [lindex $line 0] [lrange $line 1 end]
+}
+close $table
+if {![dict exists $memories $::env(CHECK_MEMORY)]} {
+    stop "no memory $::env(CHECK_MEMORY) in $memory_table"
+}
+lassign [dict get $memories $::env(CHECK_MEMORY)] sram_master sram_count arrangement orientations
+set orientations [split $orientations ,]
 
 # SETTINGS
 # Every line of the flow settings must be a comment, a blank line or an
@@ -184,13 +206,16 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-check {[llength $macros] == 8} "eight SRAMs"
+check {[llength $macros] == $sram_count} "$sram_count SRAMs"
 set tops {}
 set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach inst $macros {
     set box [$inst getBBox]
     set name [$inst getName]
     lappend tops [$box yMax]
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        fail "$name is a [[$inst getMaster] getName], not a $sram_master"
+    }
     if {![$inst isFixed]} {
         fail "$name is not fixed"
     }
@@ -200,8 +225,14 @@ foreach inst $macros {
     if {$grid > 0 && ([$box xMin] % $grid || [$box yMin] % $grid)} {
         fail "$name is off the manufacturing grid"
     }
-    if {([$box yMin] + round(0.060 * $dbu) - round(0.012 * $dbu)) % round(0.048 * $dbu)} {
-        fail "$name has its pins off the M4 tracks"
+    set pin [$inst findITerm {addr_in[0]}]
+    if {$pin eq "NULL"} {
+        fail "$name has no addr_in\[0\] pin"
+    } else {
+        set pin_box [$pin getBBox]
+        if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - round(0.012 * $dbu)) % round(0.048 * $dbu)} {
+            fail "$name has its pins off the M4 tracks"
+        }
     }
     foreach other $macros {
         if {$other eq $inst} continue
@@ -213,29 +244,59 @@ foreach inst $macros {
 }
 check {[llength [lsort -unique $tops]] == 1 && [$core yMax] - [lindex $tops 0] < round(0.1 * $dbu)} "SRAMs in one row along the north edge"
 
-# West to east: MY then R0 in each pair, lo banks in the west half.
 set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
-set index 0
-foreach inst $row {
-    set name [$inst getName]
-    set orient [$inst getOrient]
-    set expected [expr {$index % 2 ? "R0" : "MY"}]
-    check {$orient eq $expected} "$name is $orient, pins toward its channel"
-    set west [expr {$index < 4}]
-    check {[string match *u_lo* $name] == $west} "$name in the [expr {$west ? "west" : "east"}] half"
-    incr index
-}
-for {set pair 0} {$pair < 4} {incr pair} {
-    set left [[lindex $row [expr {2 * $pair}]] getBBox]
-    set right [[lindex $row [expr {2 * $pair + 1}]] getBBox]
-    set channel [um [expr {[$right xMin] - [$left xMax]}]]
-    check {abs($channel - [setting MACRO_CHANNEL]) < 0.2} [format "pair %d channel %.3f um" $pair $channel]
-}
-for {set pair 1} {$pair < 4} {incr pair} {
-    set east [[lindex $row [expr {2 * $pair}]] getBBox]
-    set west [[lindex $row [expr {2 * $pair - 1}]] getBBox]
-    set gap [expr {[$east xMin] - [$west xMax]}]
-    check {$gap == 0} [format "pairs %d and %d abut, gap %.3f um" [expr {$pair - 1}] $pair [um $gap]]
+if {$arrangement eq "pairs"} {
+    # West to east: the table's two orientations in each pair, lo banks in the west half.
+    set index 0
+    foreach inst $row {
+        set name [$inst getName]
+        set orient [$inst getOrient]
+        set expected [lindex $orientations [expr {$index % 2}]]
+        check {$orient eq $expected} "$name is $orient, pins toward its channel"
+        set west [expr {$index < $sram_count / 2}]
+        check {[string match *u_lo* $name] == $west} "$name in the [expr {$west ? "west" : "east"}] half"
+        incr index
+    }
+    for {set pair 0} {$pair < $sram_count / 2} {incr pair} {
+        set left [[lindex $row [expr {2 * $pair}]] getBBox]
+        set right [[lindex $row [expr {2 * $pair + 1}]] getBBox]
+        set channel [um [expr {[$right xMin] - [$left xMax]}]]
+        check {abs($channel - [setting MACRO_CHANNEL]) < 0.2} [format "pair %d channel %.3f um" $pair $channel]
+    }
+    for {set pair 1} {$pair < $sram_count / 2} {incr pair} {
+        set east [[lindex $row [expr {2 * $pair}]] getBBox]
+        set west [[lindex $row [expr {2 * $pair - 1}]] getBBox]
+        set gap [expr {[$east xMin] - [$west xMax]}]
+        check {$gap == 0} [format "pairs %d and %d abut, gap %.3f um" [expr {$pair - 1}] $pair [um $gap]]
+    }
+} else {
+    # West to east by bank, each SRAM's pin edge facing a column of cells
+    # to its west, the columns equal within a site and the last SRAM at the
+    # core's east edge.
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set west_edge [$core xMin]
+    set columns {}
+    set index 0
+    foreach inst $row {
+        set name [$inst getName]
+        set orient [$inst getOrient]
+        set box [$inst getBBox]
+        check {$orient eq [lindex $orientations 0]} "$name is $orient"
+        set bank -1
+        regexp {bank\\?\[(\d+)\\?\]} $name -> bank
+        check {$bank == $index} "$name is bank $index from the west"
+        set pin_box [[$inst findITerm {addr_in[0]}] getBBox]
+        check {[$pin_box xMin] == [$box xMin]} "$name has its pins on its west edge"
+        lappend columns [expr {[$box xMin] - $halo - $west_edge}]
+        set west_edge [expr {[$box xMax] + $halo}]
+        incr index
+    }
+    set narrow [tcl::mathfunc::min {*}$columns]
+    set wide [tcl::mathfunc::max {*}$columns]
+    check {$wide - $narrow <= $site_width && [um $narrow] >= 4 * [setting MACRO_CHANNEL]} \
+        [format "columns of %.3f to %.3f um west of the SRAMs" [um $narrow] [um $wide]]
+    check {[$core xMax] - $west_edge >= 0 && [$core xMax] - $west_edge <= $site_width} \
+        [format "last SRAM at the east edge, %.3f um to spare" [um [expr {[$core xMax] - $west_edge}]]]
 }
 set first [[lindex $row 0] getBBox]
 set last [[lindex $row end] getBBox]

@@ -33,8 +33,8 @@ foreach inst [$block getInsts] {
     lappend srams [format "macro %s %s %d %d %s %s" [$inst getName] [[$inst getMaster] getName] $x $y \
         [$inst getOrient] [$inst getPlacementStatus]]
 }
-if {[llength $srams] != 8} {
-    puts "FAIL [llength $srams] SRAMs found, not 8"
+if {[llength $srams] != $::env(PBD_SRAM_COUNT)} {
+    puts "FAIL [llength $srams] SRAMs found, not $::env(PBD_SRAM_COUNT)"
     exit 1
 }
 lappend lines {*}[lsort $srams]

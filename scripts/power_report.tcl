@@ -45,6 +45,6 @@ report_activity_annotation > [file join $out annotation.txt]
 # POWER
 report_power -digits 6 > [file join $out power.rpt]
 report_power -format json -digits 6 > [file join $out power.json]
-set srams [get_cells -filter "ref_name == fakeram_256x64"]
+set srams [get_cells -filter "ref_name == $::env(PBD_SRAM_MASTER)"]
 puts "SRAM instances [llength $srams]"
 report_power -instances $srams -format json -digits 6 > [file join $out sram.json]

@@ -82,7 +82,7 @@ proc sram_pin {pin} {
     if {[$pin is_top_level_port]} {
         return ""
     }
-    if {[get_property [$pin instance] ref_name] ne "fakeram_256x64"} {
+    if {[get_property [$pin instance] ref_name] ne $::env(PBD_SRAM_MASTER)} {
         return ""
     }
     regsub {\[.*} [lindex [split [get_full_name $pin] /] end] {}
@@ -154,9 +154,9 @@ foreach end $ends {
 # An endpoint lists only its worst path, which can hide a class behind
 # another. The SRAM, port and crossing classes are therefore searched as
 # paths of their own.
-set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
-if {[llength $srams] != 8} {
-    puts "FAIL [llength $srams] SRAMs found, not 8"
+set srams [get_cells -hierarchical -filter "ref_name == $::env(PBD_SRAM_MASTER)"]
+if {[llength $srams] != $::env(PBD_SRAM_COUNT)} {
+    puts "FAIL [llength $srams] SRAMs found, not $::env(PBD_SRAM_COUNT)"
     exit 1
 }
 proc sram_pins {srams pattern} {
