@@ -12,14 +12,14 @@ POWER_IDLE_LIMIT := 0.15
 POWER_ONE_CARRIER_LIMIT := 0.40
 POWER_MIN_ANNOTATED := 0.99
 TYPICAL_LIBS := $(subst _SS_nldm_,_TT_nldm_,$(SLOW_LIBS))
-TYPICAL_CELL_LIBS := $(filter-out %fakeram_256x64.lib,$(TYPICAL_LIBS))
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
+TYPICAL_CELL_LIBS := $(filter-out %$(PBD_SRAM_MASTER).lib,$(TYPICAL_LIBS))
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
+BENCH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["inc"]))')
 POWER_ACTIVITY := $(POWER_WORKLOADS:%=$(POWER)/%/activity.vcd)
 POWER_RESULTS := $(POWER_WORKLOADS:%=$(POWER)/%/power.json)
 POWER_CHECK = python3 tests/power/power_ratios.py --window $(POWER_FROM_NS) $(POWER_TO_NS) \
 	--idle-limit $(POWER_IDLE_LIMIT) --one-carrier-limit $(POWER_ONE_CARRIER_LIMIT) \
-	--min-annotated $(POWER_MIN_ANNOTATED)
+	--min-annotated $(POWER_MIN_ANNOTATED) --memory $(MEMORY)
 
 .PHONY: power test-power test-sram-clocks
 
@@ -54,13 +54,15 @@ $(POWER)/cells.v: $(POWER)/inputs.key tests/power/cell_models.py
 
 # ACTIVITY
 # The SRAM clock counts of each run go to sram_clocks.txt beside its log.
-$(POWER_ACTIVITY): $(POWER)/%/activity.vcd: $(POWER)/cells.v $(BENCH_FILES) $(wildcard tb/*.svh) \
+# The memory define tells sram_clocks.sv which SRAMs the netlist holds.
+$(POWER_ACTIVITY): $(POWER)/%/activity.vcd: $(POWER)/cells.v $(BENCH_FILES) $(wildcard tb/*.svh) $(DESIGN_FILE) \
 		tests/power/power_dump.sv tests/power/sram_clocks.sv tests/power/power.mk
 	rm -f $@ $(@D)/dump.vcd $(@D)/sram_clocks.txt
 	$(call simulate_activity,$(@D)/sim.log,mieres_pbd_tb power_dump sram_clocks,$(BENCH_INCLUDES),\
-	  $(POWER)/cells.v $(CELL_MODELS) tb/models/fakeram_256x64.sv $(POWER_NETLIST) $(BENCH_FILES) \
-	  tests/power/power_dump.sv tests/power/sram_clocks.sv,+test=$* +period_ns=$(PERIOD_NS) +power_vcd=$(@D)/dump.vcd \
-	  +power_from_ns=$(POWER_FROM_NS) +power_to_ns=$(POWER_TO_NS) +sram_clocks=$(@D)/sram_clocks.txt)
+	  $(POWER)/cells.v $(CELL_MODELS) $(SRAM_MODEL) $(POWER_NETLIST) $(BENCH_FILES) \
+	  tests/power/power_dump.sv tests/power/sram_clocks.sv,$(SIM_DEFINES) +test=$* +period_ns=$(PERIOD_NS) \
+	  +power_vcd=$(@D)/dump.vcd +power_from_ns=$(POWER_FROM_NS) +power_to_ns=$(POWER_TO_NS) \
+	  +sram_clocks=$(@D)/sram_clocks.txt)
 	@grep -q "^POWER WINDOW $(POWER_FROM_NS) ns to $(POWER_TO_NS) ns" $(@D)/sim.log \
 	  || { echo "FAIL $*: the run ended inside the power window"; exit 1; }
 	@grep -q '^\$$dumpoff' $(@D)/dump.vcd || { echo "FAIL $*: the dump was not closed"; exit 1; }
@@ -98,14 +100,18 @@ test-power:
 # With one SRAM's gate held open, its edges outnumber its accesses and the
 # check must name that SRAM alone. Full load runs, since one_carrier leaves
 # banks 2 and 3 unused. The gate exists from release 1.1 on, and the netlist
-# of 1.0 does not elaborate with the force.
+# of 1.0 does not elaborate with the force. The forced SRAM is the second
+# bank's, its hi half with 256x64 macros.
 SRAM_FORCED := $(POWER)/gate_forced
+SRAM_FORCED_256x64 := gen_bank\[1\]\.u_hi
+SRAM_FORCED_256x128 := gen_wide_bank\[1\]\.u_sram
 test-sram-clocks: $(POWER)/cells.v
 	rm -f $(SRAM_FORCED)/sram_clocks.txt
 	$(call simulate_activity,$(SRAM_FORCED)/sim.log,mieres_pbd_tb sram_clocks sram_gate_force,$(BENCH_INCLUDES),\
-	  $(POWER)/cells.v $(CELL_MODELS) tb/models/fakeram_256x64.sv $(POWER_NETLIST) $(BENCH_FILES) \
-	  tests/power/sram_clocks.sv tests/power/sram_gate_force.sv,+test=workload +period_ns=$(PERIOD_NS) \
+	  $(POWER)/cells.v $(CELL_MODELS) $(SRAM_MODEL) $(POWER_NETLIST) $(BENCH_FILES) \
+	  tests/power/sram_clocks.sv tests/power/sram_gate_force.sv,$(SIM_DEFINES) +test=workload +period_ns=$(PERIOD_NS) \
 	  +sram_clocks=$(SRAM_FORCED)/sram_clocks.txt)
-	! python3 tests/power/sram_clocks.py --run workload $(SRAM_FORCED)/sram_clocks.txt > $(SRAM_FORCED)/check.log
-	grep -E '^FAIL workload: SRAM gen_bank\[1\]\.u_hi has [0-9]+ clock edges without an access' $(SRAM_FORCED)/check.log
+	! python3 tests/power/sram_clocks.py --memory $(MEMORY) --run workload $(SRAM_FORCED)/sram_clocks.txt \
+	  > $(SRAM_FORCED)/check.log
+	grep -E '^FAIL workload: SRAM $(SRAM_FORCED_$(MEMORY)) has [0-9]+ clock edges without an access' $(SRAM_FORCED)/check.log
 	[ $$(grep -c '^FAIL' $(SRAM_FORCED)/check.log) -eq 1 ] || { grep '^FAIL' $(SRAM_FORCED)/check.log; exit 1; }

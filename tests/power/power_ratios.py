@@ -4,11 +4,10 @@ import math
 import re
 import sys
 
-from sram_clocks import check_runs
+from sram_clocks import COUNT_WORDS, SRAMS, check_runs
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 COMPONENTS = ("internal", "switching", "leakage", "total")
-SRAMS = 8
 ANNOTATION = re.compile(r"^(vcd|saif|input|unannotated)\s+(\d+)$")
 ANNOTATED = re.compile(r"^Annotated (\d+) pin activities\.$")
 WINDOW = re.compile(r"^POWER WINDOW (\d+) ns to (\d+) ns, (\d+) LLR beats, (\d+) DMRS beats, (\d+) decoder words$")
@@ -69,12 +68,12 @@ def read_groups(path):
     return groups
 
 
-def read_srams(path, macro_total):
+def read_srams(path, macro_total, count):
     report = read_json(path)
     if not isinstance(report, list):
         raise CheckFailed(f"cannot parse {path}")
-    if len(report) != SRAMS:
-        raise CheckFailed(f"{path} lists {len(report)} SRAMs, not {SRAMS}")
+    if len(report) != count:
+        raise CheckFailed(f"{path} lists {len(report)} SRAMs, not {count}")
     total = 0.0
     for instance in report:
         if not isinstance(instance, dict) or "total" not in instance:
@@ -120,10 +119,10 @@ def read_simulation(path, window):
     return tuple(int(windows[0].group(index)) for index in (3, 4, 5))
 
 
-def read_workload(name, folder, window):
+def read_workload(name, folder, window, count):
     load = read_simulation(f"{folder}/sim.log", window)
     groups = read_groups(f"{folder}/power.json")
-    sram = read_srams(f"{folder}/sram.json", groups["Macro"]["total"])
+    sram = read_srams(f"{folder}/sram.json", groups["Macro"]["total"], count)
     annotated, pins = read_annotation(f"{folder}/annotation.txt")
     check_log(f"{folder}/power.log", annotated)
     standard = {component: groups["Total"][component] - groups["Macro"][component] for component in COMPONENTS}
@@ -163,16 +162,19 @@ def main():
     parser.add_argument("--one-carrier-limit", type=float, required=True)
     parser.add_argument("--min-annotated", type=float, required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--memory", choices=SRAMS, required=True)
     arguments = parser.parse_args()
     window = tuple(arguments.window)
+    count = len(SRAMS[arguments.memory])
 
     runs = (("full load", arguments.full), ("one carrier", arguments.one_carrier), ("idle", arguments.idle))
-    clock_lines, clock_failures = check_runs([(name, f"{folder}/sram_clocks.txt") for name, folder in runs])
+    clock_lines, clock_failures = check_runs([(name, f"{folder}/sram_clocks.txt") for name, folder in runs],
+                                             arguments.memory)
     workloads = []
     failures = []
     for name, folder in runs:
         try:
-            workloads.append(read_workload(name, folder, window))
+            workloads.append(read_workload(name, folder, window, count))
         except CheckFailed as failure:
             failures.append(str(failure))
     if failures:
@@ -206,7 +208,8 @@ def main():
             f"{1e3 * workload['clock']:8.3f} {str(workload['annotated']) + '/' + str(workload['pins']):>15}")
     lines += [
         "",
-        "cells: the standard cells, everything but the eight SRAMs, split into internal, switching and leakage",
+        f"cells: the standard cells, everything but the {COUNT_WORDS[count]} SRAMs, split into internal, "
+        "switching and leakage",
         "clock: the clock network alone, part of cells",
         "",
     ] + clock_lines

@@ -1,12 +1,21 @@
-// Clock edges and accesses of the eight SRAMs of the netlist under test.
+// Clock edges and accesses of each SRAM of the netlist under test.
 module sram_clocks;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int SRAMS = 8;
-  localparam string NAMES [SRAMS] = '{"gen_bank[0].u_lo", "gen_bank[0].u_hi", "gen_bank[1].u_lo",
-                                      "gen_bank[1].u_hi", "gen_bank[2].u_lo", "gen_bank[2].u_hi",
-                                      "gen_bank[3].u_lo", "gen_bank[3].u_hi"};
+  // The memory setting comes as the RTL's own define, absent for 256x64.
+`ifdef PBD_SRAM_WIDTH
+  localparam int SRAM_WIDTH = `PBD_SRAM_WIDTH;
+`else
+  localparam int SRAM_WIDTH = 64;
+`endif
+  localparam bit WIDE = SRAM_WIDTH == 128;
+  localparam int SRAMS = WIDE ? 4 : 8;
+
+  function automatic string sram_name(int index);
+    return WIDE ? $sformatf("gen_wide_bank[%0d].u_sram", index)
+                : $sformatf("gen_bank[%0d].u_%s", index / 2, index % 2 ? "hi" : "lo");
+  endfunction
 
   string count_file = "sram_clocks.txt";
   real from_ns = 2000.0;
@@ -22,23 +31,37 @@ module sram_clocks;
   wire [SRAMS-1:0] macro_clk;
   wire [SRAMS-1:0] ce_in;
 
-  assign macro_clk[0] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[0].u_lo.u_macro .clk;
-  assign macro_clk[1] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[0].u_hi.u_macro .clk;
-  assign macro_clk[2] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[1].u_lo.u_macro .clk;
-  assign macro_clk[3] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[1].u_hi.u_macro .clk;
-  assign macro_clk[4] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[2].u_lo.u_macro .clk;
-  assign macro_clk[5] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[2].u_hi.u_macro .clk;
-  assign macro_clk[6] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[3].u_lo.u_macro .clk;
-  assign macro_clk[7] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[3].u_hi.u_macro .clk;
+  if (SRAM_WIDTH == 128) begin : gen_wide_banks
+    assign macro_clk[0] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_wide_bank[0].u_sram.u_macro .clk;
+    assign macro_clk[1] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_wide_bank[1].u_sram.u_macro .clk;
+    assign macro_clk[2] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_wide_bank[2].u_sram.u_macro .clk;
+    assign macro_clk[3] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_wide_bank[3].u_sram.u_macro .clk;
 
-  assign ce_in[0] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[0].u_lo.u_macro .ce_in;
-  assign ce_in[1] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[0].u_hi.u_macro .ce_in;
-  assign ce_in[2] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[1].u_lo.u_macro .ce_in;
-  assign ce_in[3] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[1].u_hi.u_macro .ce_in;
-  assign ce_in[4] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[2].u_lo.u_macro .ce_in;
-  assign ce_in[5] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[2].u_hi.u_macro .ce_in;
-  assign ce_in[6] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[3].u_lo.u_macro .ce_in;
-  assign ce_in[7] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[3].u_hi.u_macro .ce_in;
+    assign ce_in[0] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_wide_bank[0].u_sram.u_macro .ce_in;
+    assign ce_in[1] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_wide_bank[1].u_sram.u_macro .ce_in;
+    assign ce_in[2] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_wide_bank[2].u_sram.u_macro .ce_in;
+    assign ce_in[3] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_wide_bank[3].u_sram.u_macro .ce_in;
+  end else if (SRAM_WIDTH == 64) begin : gen_bank_pairs
+    assign macro_clk[0] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[0].u_lo.u_macro .clk;
+    assign macro_clk[1] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[0].u_hi.u_macro .clk;
+    assign macro_clk[2] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[1].u_lo.u_macro .clk;
+    assign macro_clk[3] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[1].u_hi.u_macro .clk;
+    assign macro_clk[4] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[2].u_lo.u_macro .clk;
+    assign macro_clk[5] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[2].u_hi.u_macro .clk;
+    assign macro_clk[6] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[3].u_lo.u_macro .clk;
+    assign macro_clk[7] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[3].u_hi.u_macro .clk;
+
+    assign ce_in[0] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[0].u_lo.u_macro .ce_in;
+    assign ce_in[1] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[0].u_hi.u_macro .ce_in;
+    assign ce_in[2] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[1].u_lo.u_macro .ce_in;
+    assign ce_in[3] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[1].u_hi.u_macro .ce_in;
+    assign ce_in[4] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[2].u_lo.u_macro .ce_in;
+    assign ce_in[5] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[2].u_hi.u_macro .ce_in;
+    assign ce_in[6] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[3].u_lo.u_macro .ce_in;
+    assign ce_in[7] = mieres_pbd_tb.dut.\u_combiner.u_slot_mem.gen_bank[3].u_hi.u_macro .ce_in;
+  end else begin : gen_setting_error
+    $error("no SRAM list for SRAM_WIDTH %0d", SRAM_WIDTH);
+  end
 
   // OUTSIDE RESET
   // The compute reset leaves through two flops, so an edge counts once three
@@ -88,9 +111,9 @@ module sram_clocks;
     if (file == 0)
       $display("FAIL cannot write %s", count_file);
     else begin
-      foreach (NAMES[i])
+      for (int i = 0; i < SRAMS; i++)
         $fdisplay(file, "SRAM %s edges %0d accesses %0d clocked %0d unknown %0d window %0d",
-                  NAMES[i], edges[i], accesses[i], clocked[i], unknown[i], window[i]);
+                  sram_name(i), edges[i], accesses[i], clocked[i], unknown[i], window[i]);
       $fdisplay(file, "CLOCK edges %0d scan_mode %0d window %0.0f ns to %0.0f ns",
                 port_edges, scan_edges, from_ns, to_ns);
       $fclose(file);

@@ -718,6 +718,14 @@ module pbd_combiner_tb;
     $display("words checked %0d", words_checked);
     $display("forwarded from T-1 %0d, T-2 %0d, T-3 %0d, T-4 %0d", forwarded[1], forwarded[2], forwarded[3], forwarded[4]);
     $display("read stalls %0d, read-out waits %0d", read_stalls, readout_waits);
+    // Only the wraps of one chain of three or four words meet a word in flight,
+    // three or four cycles after its read, and never with 8 lanes.
+    if (LANES == 16 && (forwarded[3] == 0 || forwarded[4] == 0)) begin
+      fail("no wrap met a word in flight");
+    end
+    if (forwarded[1] != 0 || forwarded[2] != 0 || (LANES == 8 && forwarded[3] + forwarded[4] != 0)) begin
+      fail("forwarding at a distance that the address generator never gives");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
