@@ -40,7 +40,8 @@ Module              Job
 ``pbd_combiner``    read-combine-write pipeline, bank scoreboard, forwarding,
                     written-word maps, ``LANES`` copies of ``pbd_lane``
 ``pbd_lane``        scale, round half to even, saturating add of one LLR
-``pbd_slot_mem``    eight ``pbd_sram_256x64``, bank mapping, port arbitration
+``pbd_slot_mem``    eight ``pbd_sram_256x64`` or four ``pbd_sram_256x128``, bank
+                    mapping, port arbitration
 ``pbd_readout``     read-out scheduling and the decoder output stage
 ``pbd_ahb_regs``    AHB-Lite slave, registers, configuration holding
                     register, counter snapshot
@@ -337,6 +338,8 @@ Read-combine-write pipeline
 Slot s, word w (sixteen LLRs) lies in bank 2(s >> 1) + (w & 1) at address
 {s[0], w[7:1]}. Bank b is two macros, lo (LLRs 0 to 7) and hi (LLRs 8 to 15),
 each behind a ``pbd_sram_256x64`` whose input register sits next to the macro.
+In the derivative with 256x128 SRAMs, bank b is one macro behind a
+``pbd_sram_256x128``, with the same timing in cycles.
 Consecutive words of one slot therefore alternate between the two banks of the
 slot's pair.
 
@@ -1706,3 +1709,218 @@ at the medians of its registers. In the denser band legalization may move a
 group further from its median, so the spare check takes each group's median
 as the spare script does and holds every cell of the group within 8 um of it
 (DR-40). The layouts keep 1.4 to 2.2 um.
+
+Derivative with 256x128 SRAMs
+-----------------------------
+
+The derivative is a fourth hard macro of the same block, for a chip whose
+memory list holds the kit's 256x128 SRAM (``fakeram_256x128``) in place of the
+256x64. Each bank is one 128-bit macro instead of a lo and a hi 64-bit macro,
+so four SRAMs hold the same 131,072 bits. It runs at 1.125 GHz in the 1.125 GHz
+grade's slot: the same outline, pins, supply pins and abstract, and the
+1.125 GHz grade's constraints and limits, with 6.0 mW for each active SRAM in
+the static drop. The function, every latency in cycles and the throughput are
+those of the grades, and the three released layouts do not change.
+
+The memory is a setting of the slot memory. ``PBD_SRAM_WIDTH=128``, the one
+define of the derivative's design description, makes each bank one
+``pbd_sram_256x128`` wrapper with its own macro-side registers and one clock
+gate for the macro. Without the define the slot memory builds two
+``pbd_sram_256x64`` wrappers a bank and synthesizes to the same netlist as
+before. The flow takes the setting as ``MEMORY=256x128`` beside ``GRADE`` and
+``OUTLINE``. The memory table (``flow/memories.txt``) gives the master, the
+number of macros, their arrangement and orientation, and whether the SRAM
+control registers are guided to their pins.
+
+Macro
+~~~~~
+
+The 256x128 macro is 16.72 x 84.0 um (1,404.5 um2), twice as tall as the
+256x64, and four of them take the same 5,618 um2. All pins are on one long
+edge, on M4, at a pitch of 0.288 um:
+
+================== ========================= ======
+Group              Along the pin edge (R0)   Pins
+================== ========================= ======
+read data          0.05 to 36.6 um           128
+write data         39.2 to 75.8 um           128
+address, ce, we    78.4 to 83.4 um           10
+clock              83.6 um                   1
+================== ========================= ======
+
+That is 267 signal pins a macro, against 139 for the 256x64, over twice the
+edge. The macro obstructs M1 to M4, so M5 to M7 pass over it.
+
+Placement of the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is 172.96 x 115.29 um, as in the grades. An 84 um macro leaves
+115.29 - 84 - 2 = 29.3 um below it, which is too little for a band under one
+row: 173 x 29 um is about 5,000 um2, against the 6,100 um2 of cells that the
+grades route. Two macros stacked do not fit in the core height at all, and
+lying on their side (R90) would put the M4 pins on a horizontal edge, where
+M4 runs along the edge instead of into it.
+
+The four macros therefore stand upright under the north edge, in bank order
+from west to east, each with its pin edge facing a column of cells to its
+west, and the last macro at the core's east edge. The columns are equal:
+(172.96 - 4 x (16.72 + 2 x 2)) / 4 = 22.5 um each, 86 um tall from the band's
+top to the core's top. The pairs of the grades (pin edges facing a common
+5 um channel) would bring 534 pins into one channel, about four times the
+tracks that a 5 um channel has.
+
+Each macro is mirrored about its horizontal axis (MX), so that its address,
+enable, write-enable and clock pins sit at its foot, 0.4 to 5.6 um above its
+south edge and next to the band:
+
+* The address and control class is the SRAM class with the least slack in
+  every released layout (319.0 ps in the 1.125 GHz grade), and its registers
+  come from full register stages in the band. At the foot they sit with the
+  flow's SRAM guides at the pins, a few um from the combiner's grant logic.
+* The clock pin at the foot is about 3 um from the SRAM clock gate in the
+  first row below the macro. In the grades the pin is 44 um above that row.
+* The read data, which has the most margin of the three classes (450.6 ps in
+  the grade), is at the north end, 49 to 86 um above the band. The write data
+  lies between.
+
+With the west pin edge, the west edge pins (clocks, resets, scan and AHB,
+below y = 71.45 um, as released) enter column 0, which holds the AHB
+registers and part of the manager. The pin script keeps their span from the
+released abstract whatever the SRAM height.
+
+Channels
+~~~~~~~~
+
+Each column carries one macro's 267 pins. A pin is met on M4 from the west
+and its wire turns south in the column on M3, M5 or M7.
+
+========================= ================== ==================
+Figure                    256x64 pair        256x128 column
+========================= ================== ==================
+signal pins               278 (two macros)   267 (one macro)
+width                     5.0 um             22.5 um
+M3 vertical tracks        139                625
+M5 vertical tracks        104                469
+M7 vertical tracks        78                 351
+pins per vertical track   0.87               0.18
+========================= ================== ==================
+
+The core grid's M5 straps (10.8 um pitch) take two pairs of each column and
+its M7 straps one pair, about 30 of the 1,445 tracks. The column's M4 tracks
+run east to west into the column's cells, 1,750 of them along the pin edge
+for 267 pins.
+
+Cell band
+~~~~~~~~~
+
+The band is a comb: a south strip 172.96 x 29.3 um under the macros and the
+four columns, 12,778 um2 of rows against 12,282 um2 in the grades.
+
+=============================== ============ ============
+Figure                          Grades       Derivative
+=============================== ============ ============
+band (row area)                 12,282 um2   12,778 um2
+cells at the start              4,955 um2    4,830 um2
+density at the start            40.3%        37.8%
+cells at global route           6,144 um2    6,142 um2
+density at global route         50.0%        48.1%
+starting utilization            53.12%       52.38%
+=============================== ============ ============
+
+The starting utilization is within the grades' band of 53% +/- 2, so the
+outline table's row ``full`` serves both. The derivative's netlist has half
+the SRAM wrappers, so 12 clock gates fewer and 40 macro-side control
+registers fewer, but the same 512 write data registers.
+
+The placer puts the units where their SRAMs and ports are (run S1, median
+register places):
+
+* the detector and the address generator in the south strip, under the
+  DMRS and LLR pins and under columns 1 and 2;
+* the lanes across columns 2 and 3 and the strip below them (x 97 to 147 um,
+  y 24 to 104 um), their read registers high in column 2;
+* the combiner's pipeline registers in columns 1 and 2, the read-out in
+  column 3 west of bank 3, the manager and the AHB registers in column 0;
+* each wrapper's 138 input registers in the column beside its own macro.
+
+The DMRS, LLR and decoder data buses (128 bits each) enter the south strip
+on M5 across the whole south edge. The strip carries them north and the
+128-bit write data and four 128-bit read data buses east to west on M2, M4
+and M6. Global routing in run S1 left 1 track of overflow, with the tightest
+area over the foot of bank 1 at 93% of what detailed routing can fill.
+The wires over the macros (M5 to M7) carry most of the east-west traffic
+between the columns, which the congestion picture shows over banks 0 to 2.
+
+SRAM paths
+~~~~~~~~~~
+
+The cycles are those of the grades: the grant and the macro-side register in
+T-1, the macro access in T, the read data into the lanes in T+1, and the
+write data four register stages later, five cycles after the read, into the
+stripe's other bank. With one macro a bank a same-bank read and write in one
+cycle are refused together as before, since at 16 lanes the lo and hi macros
+of a bank were always used together. Forwarding of a word in flight is in the
+combiner and does not depend on the macro.
+
+Each path crosses the distance between a column and the lanes in one
+register stage. In run S1 the lanes' read registers sit high in column 2,
+near the read data pins (median at x 110, y 96 um). Measured along x and y
+from that median, bank 2's read data pins are 19 to 25 um away and bank 0's
+98 to 104 um, and the write data registers of each bank, which stand in its
+column, 37 um (bank 2) to 130 um (bank 0). The classes at SS against the
+300 ps margin (run S1, ``make endpoints``):
+
+============================== =========== ===========
+Class                          Grade (F20) Derivative
+============================== =========== ===========
+SRAM read                      450.6 ps    421.5 ps
+lane to SRAM write             389.1 ps    415.8 ps
+SRAM address and control       319.0 ps    483.1 ps
+============================== =========== ===========
+
+The read class gives up 29 ps to the longer read data wires, and the address
+and control class gains 164 ps from the pins at the foot.
+
+SRAM clock lead and input hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro has one clock gate, four in all, each in the first row below its
+macro. The rule of "Clock trees" holds: the gate is fed a level or more above
+the macro-side registers' leaves until the SRAM's early arrival is at least
+25 ps ahead of their mean. The wire from gate to clock pin is now about 3 um
+instead of 44 um, so the lead comes from the feed level alone: 29.0 to 38.0 ps
+at FF and 72.4 to 83.0 ps at SS in run S1. The inputs need 58 ps after the
+macro clock at FF (see "SRAM paths"), and with RVT macro-side registers the
+least lead leaves about 11 ps (see "SRAM clock lead and input hold"). Run S1
+kept 12.8 ps on write data and 25.7 ps on address at FF, with no hold buffer
+on an SRAM input.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the grades'. The SRAM grid's M5 straps (3.6 um pitch) cross each
+macro's M4 supply pins over its whole height, four or five straps of each
+net a macro, and the core grid's M6 straps cross the macro every 10.8 um and
+join them. An 84 um macro is crossed by about eight M6 pairs, so the four
+macros have as many M6 crossings in all as the eight 256x64 macros.
+
+Each active macro draws 6.0 mW / 0.7 V = 8.6 mA, twice a 256x64's, over twice
+its height, so the current per um of macro is unchanged. Four loads of 8.6 mA
+take the place of eight of 4.3 mA at the same places under the north edge,
+and the drop at the macros' pins is expected within the grades' 1.7%. The
+sign-off drop analysis gives the figure.
+
+Spare cells and power
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare plan is unchanged: 20 groups, 420 cells, each region's groups at the
+medians of its registers. The regions' registers lie in other places than in
+the grades (the lanes in columns 2 and 3), so the groups follow them, and the
+spare check holds each group within 8 um of its median.
+
+The SRAM power rests on the typical-only model, which charges one access the
+same energy for either macro. A 128-bit access is one macro access instead of
+two, so the SRAM share of the workload power reads half that of the grades
+(8.3 against 16.7 mW in run S1's power report). No saving is claimed from
+it: the model does not tell the two macros apart. The standard cells draw
+15.5 mW against the grade's 14.9 mW, for the longer wires.
