@@ -470,13 +470,18 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	touch $@
 
 # RELEASED FLOOR PLAN
-# The derivative's abstract and floor plan view, as the chip team takes them
-# over, are copied from its views into release/1.4 and committed there.
+# A derivative's own views, as the chip team takes them over, are copied into
+# the release that brought it and committed there: the area-reduced
+# derivative's abstract and floor plan into release/1.4, and the 256x128
+# derivative's floor plan into release/1.5 (its abstract is release 1.0's).
 # Sign-off then holds every later build to them ([[rebuilt]]).
+RELEASE_VIEWS_$(TOP)_compact := 1.4 $(TOP).lef floorplan.txt
+RELEASE_VIEWS_$(TOP)_sram128 := 1.5 floorplan.txt
+RELEASE_VIEWS := $(RELEASE_VIEWS_$(GRADE_NAME))
 release-views: $(VIEWS_DONE)
-	@[ "$(GRADE_NAME)" = "$(TOP)_compact" ] || { echo "FAIL release-views is for OUTLINE=compact"; exit 1; }
-	mkdir -p release/1.4
-	cp $(VIEWS)/$(TOP).lef $(VIEWS)/floorplan.txt release/1.4/
+	@[ -n "$(RELEASE_VIEWS)" ] || { echo "FAIL release-views is for OUTLINE=compact or MEMORY=256x128"; exit 1; }
+	mkdir -p release/$(firstword $(RELEASE_VIEWS))
+	cp $(addprefix $(VIEWS)/,$(wordlist 2,9,$(RELEASE_VIEWS))) release/$(firstword $(RELEASE_VIEWS))/
 
 # WORST ENDPOINTS
 # Setup at the slow corner and hold at the fast one, each in a session of its
@@ -569,7 +574,7 @@ unit:
 	$(call simulate,$(UNIT)/registers.log,pbd_ahb_regs_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_reset_sync.sv rtl/pbd_ahb_regs.sv tests/unit/pbd_ahb_regs_tb.sv,+seed=1)
 
 # FOUR-STATE RESET CHECK
-FOURSTATE := build/fourstate
+FOURSTATE := $(B)/fourstate
 RESET_RTL ?= $(RTL_FILES)
 RESET_LOG ?= $(FOURSTATE)/reset.log
 four-state:

@@ -29,3 +29,10 @@ vars = { SDC_MODE = "shift", PBD_GRADE = "1125" }
 [[rebuilt]]
 committed = "release/1.0/mieres_pbd.lef"
 built = "build/flow_sram128/views/mieres_pbd.lef"
+
+# RELEASED FLOOR PLAN
+# The derivative's floor plan view of release 1.5, copied from its views by
+# make release-views, with its own SRAM places.
+[[rebuilt]]
+committed = "release/1.5/floorplan.txt"
+built = "build/flow_sram128/views/floorplan.txt"
