@@ -609,7 +609,9 @@ check-floorplan: $(PLACE_DEF)
 # The check must refuse settings that route signals on the supply layers, a
 # setting it cannot read, a layout that is missing, one with most cells in
 # SLVT, one with two south pins swapped, one with a VDD strap taken off M7,
-# and a netlist grown by 2,000 flops, which no longer fits the outline.
+# and a netlist grown by 2,000 flops, which no longer fits the outline. With
+# the SRAMs in columns it must also refuse a layout without VDD straps on M5
+# and one with a write data register moved into another SRAM's column.
 test-check: $(PLACE_DEF)
 	sed 's/^export MAX_ROUTING_LAYER = M7$$/export MAX_ROUTING_LAYER = M9/' $(CONFIG) > $(B)/routing_on_m9.mk
 	! CHECK_CONFIG=$(B)/routing_on_m9.mk CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/test_layers.log 2>&1
@@ -632,6 +634,17 @@ test-check: $(PLACE_DEF)
 	  $(SYNTH_NETLIST) > $(B)/grown.v
 	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(PLACE_DEF) CHECK_NETLIST=$(B)/grown.v $(CHECK) > $(B)/test_grown.log 2>&1
 	grep -q "^FAIL starting utilization .*$(START_UTILIZATION)% +/- $(START_BAND)" $(B)/test_grown.log
+ifeq ($(word 4,$(MEMORY_ROW)),columns)
+	awk '/^ *- VDD / { vdd = 1 } /^ *- VSS / { vdd = 0 } vdd && /NEW M5 .* STRIPE/ { next } { print }' \
+	  $(PLACE_DEF) > $(B)/rails.def
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/rails.def $(CHECK) > $(B)/test_rails.log 2>&1
+	grep -q "^FAIL M5 straps of both nets within 6.5 um of each of [0-9]* row ends at an SRAM halo" $(B)/test_rails.log
+	sed -E 's/^( *- u_combiner\.u_slot_mem\.gen_wide_bank\\\[0\\\]\.u_sram\.wdata_q\\\[7\\\]\S* \S+ .*PLACED \( )[0-9]+ /\1100008 /' \
+	  $(PLACE_DEF) > $(B)/stray.def
+	! cmp -s $(PLACE_DEF) $(B)/stray.def
+	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/stray.def $(CHECK) > $(B)/test_stray.log 2>&1
+	grep -q "^FAIL macro-side registers of 4 SRAMs in their columns (1 outside)" $(B)/test_stray.log
+endif
 
 # The same checks on the routed layout, with the threshold-voltage rule on
 # a layout that this flow routed.

@@ -71,6 +71,25 @@ share (3.9%) with every class in its flavours; and the spare groups, each
 within 3 um of its median. The review's scratch files are not part of the
 project.
 
+Rows DR-45 to DR-52 came from a review of the plan of the derivative with
+256x128 SRAMs, with only the requirements, the specification and the plan in
+hand, and the reports of the derivative's first layout (run D1) to work
+from. These cases were worked through and hold: the macro's size, pins and
+obstruction against the kit's LEF and Liberty; the MX orientation, which puts
+the clock, enables and address 0.4 to 5.6 um above the macro's foot; the four
+columns of 22.48 to 22.53 um in bank order and their track counts; the band
+of 12,778 um2 with 6,142 um2 of cells at global route (48.1%) and 1 track of
+overflow; the three SRAM classes at SS (421.5, 415.8 and 483.1 ps against
+300 ps); write-back, forwarding and the grant rules with one macro a bank, in
+the RTL and in the slot memory, wrapper and combiner unit benches; SRAM input
+hold at FF (12.8 ps for write data, 25.7 ps for address) with leads of 29.0
+to 38.0 ps and no hold buffers; the SRAM grid over 84 um macros and the
+macros' own drop (5.2 to 6.3 mV); the abstract, equal to release 1.0's with
+every south and west pin in order; the spare groups, each within 2.0 um of
+its median; the SRAM clock edges against accesses; the SDC's derate on both
+masters; and the design description's define. The review's scratch files
+are not part of the project.
+
 Bench runs are named by their plusarg, and ``CHECK ...`` is the line that the
 run prints when the case holds. Flow checks are make targets.
 
@@ -507,3 +526,90 @@ run prints when the case holds. Flow checks are make targets.
      - low
      - The specification is corrected.
      - none needed
+   * - DR-45
+     - The cells drop 17.8 mV (2.54%) on VDD and 14.6 mV (2.08%) on VSS in
+       D1, at the east side of column 2, against the grades' 1.7%. At the
+       grades' M5 offset each column has pairs 2 and 12.8 um from its west
+       end, and the next pair falls into the halo of the macro to the east,
+       where the grid cuts it. The last 9.7 um of every row in a column is
+       fed from one side, where the macro-side registers crowd. The plan
+       judged the drop at the macros' pins only.
+     - medium
+     - With the SRAMs in columns the M5 pairs are centred on the first
+       column (offset 5.70 um), so that each row end lies about 5.7 um from
+       a pair, and the floorplan check requires an M5 strap of each net
+       within 6.5 um of every row end at an SRAM halo. The grades' grid is
+       unchanged.
+     - sign-off ``ir`` (D2: 1.83% and 1.68%); ``make test-check
+       MEMORY=256x128`` (a layout without VDD straps on M5 fails)
+   * - DR-46
+     - 40 of bank 0's 128 write data registers and 9 of bank 1's stand in
+       the next column east, across their macro, in D1. The write class's
+       worst path runs from ``wdata_q[22]`` at (66.6, 97.5) over the macro
+       on M6 and back through three repair inverters (415.8 ps). The class
+       depended on where the placer put these registers.
+     - low
+     - With the SRAMs in columns every input register of a macro, write
+       data included, is placed at its own pin's height beside the pin edge
+       before legalization, and the floorplan check requires every
+       macro-side register in its own SRAM's column.
+     - ``make test-check MEMORY=256x128`` (a register moved into another
+       column fails); ``make endpoints MEMORY=256x128`` (D2: 450.3 ps)
+   * - DR-47
+     - Figures of the plan that D1's reports contradict: the starting
+       utilization (52.97% and 4,944 um2 of cells, not 52.38% and 4,830),
+       the read pins' distances from the lanes (4 to 26 and 82 to 104 um),
+       the end of the address pins (83.3 um), the loads "at the same
+       places", and a cross-reference to its own section.
+     - low
+     - The specification is corrected.
+     - ``make check-floorplan MEMORY=256x128`` gives the utilization
+   * - DR-48
+     - The channel arithmetic counted about 30 tracks of power straps in a
+       column (18 on M5 and 20 on M7 on the track grid), called the pairs'
+       shared channel four times short (1.7 times its 321 tracks), and sent
+       the east-west traffic over the macros on M5 to M7, where only M6
+       runs that way (311 to 479 nets over a bank).
+     - low
+     - The specification is corrected.
+     - sign-off ``routing`` and ``drc`` on the derivative
+   * - DR-49
+     - The first layout was named S1, the name of the trial synthesis run,
+       and had no run record or row in the sign-off record.
+     - low
+     - The attempts are D1 and D2, recorded in the run table, the release
+       record and ``runs/signoff.csv``.
+     - sign-off ``record``
+   * - DR-50
+     - The plan gave no sign-off power figure. The sign-off command reads
+       47.0 mW on D1, of which 32.3 mW are the SRAMs: 8.3 mW from the
+       typical-only model and 24.0 mW from the limits' 6.0 mW for each
+       active macro. Set against the grade's 54.2 mW it looks like a saving
+       that nobody can claim.
+     - low
+     - The specification gives the figure as an estimate, with its parts.
+     - sign-off ``power``
+   * - DR-51
+     - Leftovers of eight macros: the shared sign-off checks declared the
+       256x64 macro, so the derivative's sign-off loaded its view; the
+       floorplan check judged a 5 um pin channel that columns do not have;
+       the clock hook's comments gave a clock pin 44 um up and 74 inputs;
+       and the SDC reference test named a 256x64 clock pin.
+     - low
+     - The 256x64 macro is declared in the three 256x64 configurations
+       alone, the channel item applies to pairs only, the comments are
+       corrected, and the test finds an SRAM clock pin by master.
+     - sign-off ``macros`` on the derivative; ``make test-sdc-reference
+       MEMORY=256x128``
+   * - DR-52
+     - Mutant 7 of the sign-off draw, ``read_go_lo[3]`` stuck at 1 in bank
+       3's ``access``, survives the locked testbench: bank 3 is read in every
+       cycle, which no output shows, and its clock edges still equal its
+       accesses, so the SRAM clock check cannot see it either.
+     - low
+     - None in the design. The locked testbench cannot be changed, so the
+       survivor stays listed. The slot memory unit bench counts each macro's
+       clock edges against the cycles that must access it, and fails on
+       the mutant (``macro 3: 1 clock edges, expected 0``).
+     - ``make unit`` (slot memory bench at 128 bits), run once on the
+       mutated copy by hand

@@ -1744,12 +1744,13 @@ Group              Along the pin edge (R0)   Pins
 ================== ========================= ======
 read data          0.05 to 36.6 um           128
 write data         39.2 to 75.8 um           128
-address, ce, we    78.4 to 83.4 um           10
+address, ce, we    78.4 to 83.3 um           10
 clock              83.6 um                   1
 ================== ========================= ======
 
 That is 267 signal pins a macro, against 139 for the 256x64, over twice the
-edge. The macro obstructs M1 to M4, so M5 to M7 pass over it.
+edge. The macro obstructs M1 to M4, so M5 to M7 pass over it. The four
+macros have 552 input pins, against 592 for the eight 256x64 macros.
 
 Placement of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1766,8 +1767,8 @@ from west to east, each with its pin edge facing a column of cells to its
 west, and the last macro at the core's east edge. The columns are equal:
 (172.96 - 4 x (16.72 + 2 x 2)) / 4 = 22.5 um each, 86 um tall from the band's
 top to the core's top. The pairs of the grades (pin edges facing a common
-5 um channel) would bring 534 pins into one channel, about four times the
-tracks that a 5 um channel has.
+5 um channel) would bring 534 pins into one channel, 1.7 times its 321
+vertical tracks.
 
 Each macro is mirrored about its horizontal axis (MX), so that its address,
 enable, write-enable and clock pins sit at its foot, 0.4 to 5.6 um above its
@@ -1805,10 +1806,14 @@ M7 vertical tracks        78                 351
 pins per vertical track   0.87               0.18
 ========================= ================== ==================
 
-The core grid's M5 straps (10.8 um pitch) take two pairs of each column and
-its M7 straps one pair, about 30 of the 1,445 tracks. The column's M4 tracks
-run east to west into the column's cells, 1,750 of them along the pin edge
-for 267 pins.
+The core grid's M5 straps (10.8 um pitch) take two pairs of each column, 18
+of its M5 tracks, and its M7 straps one pair, 20 of its M7 tracks, before the
+M3 under the M2 to M5 via stacks is counted. That leaves about 0.19 pins per
+free vertical track. The column's M4 tracks run east to west into the
+column's cells, 1,750 of them along the pin edge for 267 pins. Only M6 runs
+east to west over a macro: in run D1, 311, 461 and 479 nets cross the
+middles of banks 0, 1 and 2 on M6, against about 1,200 free M6 tracks over
+84 um.
 
 Cell band
 ~~~~~~~~~
@@ -1820,11 +1825,12 @@ four columns, 12,778 um2 of rows against 12,282 um2 in the grades.
 Figure                          Grades       Derivative
 =============================== ============ ============
 band (row area)                 12,282 um2   12,778 um2
-cells at the start              4,955 um2    4,830 um2
-density at the start            40.3%        37.8%
-cells at global route           6,144 um2    6,142 um2
-density at global route         50.0%        48.1%
-starting utilization            53.12%       52.38%
+cells at the start              4,955 um2    4,944 um2
+density at the start            40.3%        38.7%
+cells at global route (D2)      6,144 um2    6,112 um2
+density at global route (D2)    50.0%        47.8%
+starting utilization            53.12%       52.97%
+placed utilization (D2)         58.8%        58.8%
 =============================== ============ ============
 
 The starting utilization is within the grades' band of 53% +/- 2, so the
@@ -1832,7 +1838,7 @@ outline table's row ``full`` serves both. The derivative's netlist has half
 the SRAM wrappers, so 12 clock gates fewer and 40 macro-side control
 registers fewer, but the same 512 write data registers.
 
-The placer puts the units where their SRAMs and ports are (run S1, median
+The placer puts the units where their SRAMs and ports are (run D2, median
 register places):
 
 * the detector and the address generator in the south strip, under the
@@ -1841,15 +1847,16 @@ register places):
   y 24 to 104 um), their read registers high in column 2;
 * the combiner's pipeline registers in columns 1 and 2, the read-out in
   column 3 west of bank 3, the manager and the AHB registers in column 0;
-* each wrapper's 138 input registers in the column beside its own macro.
+* each wrapper's 138 input registers at their own pins, where the flow puts
+  them (see "SRAM paths").
 
 The DMRS, LLR and decoder data buses (128 bits each) enter the south strip
 on M5 across the whole south edge. The strip carries them north and the
 128-bit write data and four 128-bit read data buses east to west on M2, M4
-and M6. Global routing in run S1 left 1 track of overflow, with the tightest
-area over the foot of bank 1 at 93% of what detailed routing can fill.
-The wires over the macros (M5 to M7) carry most of the east-west traffic
-between the columns, which the congestion picture shows over banks 0 to 2.
+and M6. Global routing left 1 track of overflow in both attempts, with the
+tightest area at 93% (D1, over the foot of bank 1) and 94% (D2, beside bank
+2's read data pins) of what detailed routing can fill. The congestion
+picture shows the M6 traffic between the columns over banks 0 to 2.
 
 SRAM paths
 ~~~~~~~~~~
@@ -1863,23 +1870,34 @@ of a bank were always used together. Forwarding of a word in flight is in the
 combiner and does not depend on the macro.
 
 Each path crosses the distance between a column and the lanes in one
-register stage. In run S1 the lanes' read registers sit high in column 2,
-near the read data pins (median at x 110, y 96 um). Measured along x and y
-from that median, bank 2's read data pins are 19 to 25 um away and bank 0's
-98 to 104 um, and the write data registers of each bank, which stand in its
-column, 37 um (bank 2) to 130 um (bank 0). The classes at SS against the
-300 ps margin (run S1, ``make endpoints``):
+register stage. The lanes' read registers sit high in column 2, near the read
+data pins (median at x 110, y 96 um in run D2). Measured along x and y from
+that median, bank 2's read data pins are 4 to 25 um away and bank 0's 83 to
+103 um.
 
-============================== =========== ===========
-Class                          Grade (F20) Derivative
-============================== =========== ===========
-SRAM read                      450.6 ps    421.5 ps
-lane to SRAM write             389.1 ps    415.8 ps
-SRAM address and control       319.0 ps    483.1 ps
-============================== =========== ===========
+The placer put 40 of bank 0's 128 write data registers and 9 of bank 1's in
+the next column east, across their macro (run D1). Their wires crossed the
+macro on M6 and came back through repair inverters, and the write class
+depended on where the placer happened to put them. With the SRAMs in
+columns, the flow therefore places every input register of a macro, write
+data included, at its own pin's height beside the pin edge before
+legalization (``flow/sram_guides.tcl``), and the floorplan check requires
+every macro-side register in its own SRAM's column (DR-46). The write data
+registers then lie 18 um (bank 2) to 141 um (bank 0) from the lanes' median,
+a register stage that has the whole period.
 
-The read class gives up 29 ps to the longer read data wires, and the address
-and control class gains 164 ps from the pins at the foot.
+The classes at SS against the 300 ps margin (``make endpoints``):
+
+============================== =========== =========== ===========
+Class                          Grade (F20) D1          D2
+============================== =========== =========== ===========
+SRAM read                      450.6 ps    421.5 ps    394.2 ps
+lane to SRAM write             389.1 ps    415.8 ps    450.3 ps
+SRAM address and control       319.0 ps    483.1 ps    448.2 ps
+============================== =========== =========== ===========
+
+The read class gives up 56 ps to the longer read data wires, and the address
+and control class gains 129 ps from the pins at the foot.
 
 SRAM clock lead and input hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1888,27 +1906,40 @@ Each macro has one clock gate, four in all, each in the first row below its
 macro. The rule of "Clock trees" holds: the gate is fed a level or more above
 the macro-side registers' leaves until the SRAM's early arrival is at least
 25 ps ahead of their mean. The wire from gate to clock pin is now about 3 um
-instead of 44 um, so the lead comes from the feed level alone: 29.0 to 38.0 ps
-at FF and 72.4 to 83.0 ps at SS in run S1. The inputs need 58 ps after the
-macro clock at FF (see "SRAM paths"), and with RVT macro-side registers the
-least lead leaves about 11 ps (see "SRAM clock lead and input hold"). Run S1
-kept 12.8 ps on write data and 25.7 ps on address at FF, with no hold buffer
-on an SRAM input.
+instead of 44 um, so the lead comes from the feed level alone: 32.9 to 34.9 ps
+at FF and 74.8 to 78.5 ps at SS in run D2. The inputs need 58 ps after the
+macro clock at FF (see "SRAM paths"), and with RVT macro-side registers a
+lead of 25 ps leaves about 11 ps (the 1.25 GHz grade's "SRAM clock lead and
+input hold"). Run D2 kept 20.3 ps on write data and 22.8 ps on enable and
+address at FF, with no hold buffer on an SRAM input. That is less than the
+1.125 GHz grade's 28.9 ps, whose longer clock wire adds to the lead.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
-The grid is the grades'. The SRAM grid's M5 straps (3.6 um pitch) cross each
-macro's M4 supply pins over its whole height, four or five straps of each
-net a macro, and the core grid's M6 straps cross the macro every 10.8 um and
-join them. An 84 um macro is crossed by about eight M6 pairs, so the four
-macros have as many M6 crossings in all as the eight 256x64 macros.
+The SRAM grid's M5 straps (3.6 um pitch) cross each macro's M4 supply pins
+over its whole height, five straps of each net a macro, and the core grid's
+M6 straps cross the macro every 10.8 um and join them. An 84 um macro is
+crossed by about eight M6 pairs, so the four macros have as many M6 crossings
+in all as the eight 256x64 macros.
 
 Each active macro draws 6.0 mW / 0.7 V = 8.6 mA, twice a 256x64's, over twice
-its height, so the current per um of macro is unchanged. Four loads of 8.6 mA
-take the place of eight of 4.3 mA at the same places under the north edge,
-and the drop at the macros' pins is expected within the grades' 1.7%. The
-sign-off drop analysis gives the figure.
+its height, so the current per um of macro is unchanged, and the macros' own
+pins drop 5.2 to 6.4 mV on VDD in run D2.
+
+The cells are another matter. At the grades' M5 offset (2 um from the core's
+west edge), each column holds two M5 pairs, 2 and 12.8 um from its west end,
+and the next pair falls into the halo of the macro to the east, where the
+grid cuts it. The last 9.7 um of every row in a column were then fed from
+one side, right where the macro-side registers crowd. Run D1 dropped 2.54%
+(17.8 mV) on VDD and 2.08% on VSS at the east side of column 2, beside bank
+2's pin edge (DR-45). With the SRAMs in columns the grid therefore centres
+the M5 pairs on the first column (offset 5.70 um), and since the macro pitch
+is 4 x 10.8 um every column has the same phase: each row end lies about
+5.7 um from a pair. The floorplan check requires an M5 strap of each net
+within 6.5 um of every row end at an SRAM halo. Run D2 drops 1.83% (12.8 mV)
+on VDD and 1.68% (11.7 mV) on VSS, against the 3% limit and the grades'
+1.7%. The grades' grid is unchanged.
 
 Spare cells and power
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1916,11 +1947,16 @@ Spare cells and power
 The spare plan is unchanged: 20 groups, 420 cells, each region's groups at the
 medians of its registers. The regions' registers lie in other places than in
 the grades (the lanes in columns 2 and 3), so the groups follow them, and the
-spare check holds each group within 8 um of its median.
+spare check holds each group within 8 um of its median (2.0 um in run D1).
 
 The SRAM power rests on the typical-only model, which charges one access the
 same energy for either macro. A 128-bit access is one macro access instead of
 two, so the SRAM share of the workload power reads half that of the grades
-(8.3 against 16.7 mW in run S1's power report). No saving is claimed from
-it: the model does not tell the two macros apart. The standard cells draw
-15.5 mW against the grade's 14.9 mW, for the longer wires.
+(8.3 against 16.7 mW in the power report of run D2). No saving is claimed
+from it: the model does not tell the two macros apart. The same holds for
+the sign-off command's workload power, an estimate that adds the limits'
+6.0 mW for each active macro to the model's SRAM power and the cells' power
+(47.0 mW in run D1, against 54.2 mW for the 1.125 GHz grade). The standard
+cells draw 15.3 mW at TT against the grade's 14.9 mW, for the longer wires.
+The four macros take 2.57 accesses a cycle in all at full load (23,107
+edges in 9,000 cycles), against about 5.1 of the eight 256x64 macros.

@@ -8,7 +8,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+# With the SRAMs in columns, the cell columns between them end at a macro's
+# halo. The M5 pairs are then centred on the first column, so that no rail
+# there runs more than about 6 um past its last strap. At the grades' offset
+# the last 9.7 um of each column was fed from one side (drop 2.54%).
+set m5_offset 2.0
+if {$::env(PBD_SRAM_ARRANGEMENT) eq "columns"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set first_sram [lindex [lsort -integer -index 0 [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        list [[$inst getBBox] xMin] $inst
+    }]] 0 1]
+    set column [expr {double([[$first_sram getBBox] xMin] - [[$block getCoreArea] xMin]) / $dbu - $::env(MACRO_HALO)}]
+    set m5_offset [expr {round(100 * ($column - 10.8 - 0.312) / 2) / 100.0}]
+}
+utl::info FLW 762 [format "M5 pairs from %.2f um into the core" $m5_offset]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 # Sparse M7 straps carry M6 up to the mesh, as M6 and M8 run the same way.
 # The pairs start 8 um into the core, unless the last pair would then end

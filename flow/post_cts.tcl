@@ -12,11 +12,12 @@ set_propagated_clock [all_clocks]
 # its accesses, and a BUFx12f below the macro. The gate is fed from the free
 # part of the tree above the SRAM's macro-side registers, so that the SRAM is
 # clocked ahead of them and their clock to output covers its 50 ps hold
-# (specification, "SRAM paths") in place of hold buffers on its 74 inputs.
-# The clock pin sits at the top of the macro, about 44 um above the nearest
-# row, and that wire costs about 35 ps at FF. So the feed starts at the input
-# of the registers' clock gate and moves a level up while the SRAM's early
-# arrival is less than 25 ps ahead of the mean of its registers.
+# (specification, "SRAM paths") in place of hold buffers on its inputs.
+# The feed starts at the input of the registers' clock gate and moves a level
+# up while the SRAM's early arrival is less than 25 ps ahead of the mean of
+# its registers. With 256x64 SRAMs the clock pin sits at the top of the
+# macro, about 44 um above the nearest row, and that wire gives part of the
+# lead; a 256x128 SRAM has its clock pin at its foot.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]

@@ -4,7 +4,11 @@
 # fell below its margin. Where the outline asks for it, each SRAM's address,
 # enable and write-enable registers, with the inverters between them and its
 # pins, go to the foot of its pin channel before legalization. Their own
-# inputs come from full register stages of the combiner and manager.
+# inputs come from full register stages of the combiner and manager. With
+# the SRAMs in columns, the write data registers go to their pins too, each
+# at its pin's height beside the pin edge, and so do the control registers:
+# the placer had put 40 of bank 0's write data registers on the far side of
+# the macro.
 if {$::env(PBD_SRAM_GUIDES) eq "1"} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -19,8 +23,18 @@ if {$::env(PBD_SRAM_GUIDES) eq "1"} {
         set toward [expr {$east ? 1 : -1}]
         set x [expr {$pin_x + $toward * round(1.0 * $dbu)}]
         set y [expr {[$box yMin] - $halo - round(1.0 * $dbu)}]
+        set columns [expr {$::env(PBD_SRAM_ARRANGEMENT) eq "columns"}]
+        set pins {^(addr_in|ce_in|we_in)}
+        if {$columns} {
+            set pins {^(addr_in|ce_in|we_in|wd_in)}
+            set x [expr {$pin_x + $toward * ($halo + round(2.0 * $dbu))}]
+        }
         foreach iterm [$sram getITerms] {
-            if {![regexp {^(addr_in|ce_in|we_in)} [[$iterm getMTerm] getName]]} continue
+            if {![regexp $pins [[$iterm getMTerm] getName]]} continue
+            if {$columns} {
+                set pin [$iterm getBBox]
+                set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            }
             set net [$iterm getNet]
             set cells {}
             set register ""
@@ -50,5 +64,5 @@ if {$::env(PBD_SRAM_GUIDES) eq "1"} {
             }
         }
     }
-    utl::info FLW 772 "$moved SRAM address and control cells moved to their channels"
+    utl::info FLW 772 "$moved SRAM input registers and their inverters moved to their pins"
 }

@@ -124,7 +124,9 @@ check {[setting MAX_ROUTING_LAYER] eq "M7"} "signals end on M7 (set [setting MAX
 check {[string match {*OUTLINE_ROW*} [setting DIE_AREA]] && [string match {*OUTLINE_ROW*} [setting CORE_AREA]]} \
     "die and core boxes from the outline table"
 check {[setting MACRO_HALO] == 2} "2 um SRAM halo"
-check {abs([setting MACRO_CHANNEL] - 5) <= 1} "SRAM pin channel of about 5 um"
+if {$arrangement eq "pairs"} {
+    check {abs([setting MACRO_CHANNEL] - 5) <= 1} "SRAM pin channel of about 5 um"
+}
 check {[layer_index [setting PIN_LAYER_SOUTH]] <= 6 && [layer_index [setting PIN_LAYER_WEST]] <= 6} "pins on signal layers"
 
 # LAYOUT
@@ -298,6 +300,36 @@ if {$arrangement eq "pairs"} {
     check {[$core xMax] - $west_edge >= 0 && [$core xMax] - $west_edge <= $site_width} \
         [format "last SRAM at the east edge, %.3f um to spare" [um [expr {[$core xMax] - $west_edge}]]]
 }
+if {$arrangement eq "columns"} {
+    # Every macro-side register stands in its own SRAM's column.
+    set strays 0
+    set wrappers 0
+    set west_edge [$core xMin]
+    foreach sram $row {
+        set box [$sram getBBox]
+        regsub {[./]u_macro$} [$sram getName] {} wrapper
+        set inside 0
+        foreach inst [$block getInsts] {
+            if {[$inst findITerm CLK] eq "NULL" || [string first "${wrapper}." [$inst getName]] != 0} continue
+            if {[$inst getMaster] eq "NULL" || [[$inst getMaster] getType] ne "CORE" || [string match ICG* [[$inst getMaster] getName]]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMin] >= $west_edge && [$cell xMax] <= [$box xMin] - $halo} {
+                incr inside
+            } else {
+                incr strays
+                if {$strays <= 5} {
+                    puts "     [$inst getName] lies outside the column of [$sram getName]"
+                }
+            }
+        }
+        if {$inside > 0} {
+            incr wrappers
+        }
+        set west_edge [expr {[$box xMax] + $halo}]
+    }
+    check {$wrappers == $sram_count && $strays == 0} "macro-side registers of $wrappers SRAMs in their columns ($strays outside)"
+}
+
 set first [[lindex $row 0] getBBox]
 set last [[lindex $row end] getBBox]
 check {[$first xMin] - $halo >= [$core xMin] && [$last xMax] + $halo <= [$core xMax]} \
@@ -344,6 +376,61 @@ foreach layer {M5 M6 M7 M8 M9} {
     lassign $counts vdd vss
     check {$vdd > 0 && $vdd == $vss} "$layer stripes, $vdd of VDD and $vss of VSS"
 }
+
+# RAILS BESIDE THE SRAMS
+# A row that ends at an SRAM's halo must have an M5 strap of each net within
+# 6.5 um of its end, since the macro-side registers crowd there and a rail
+# fed from one side drops four times as much over twice the length.
+set reach_limit [expr {round(6.5 * $dbu)}]
+set rail_ends 0
+set far_ends 0
+foreach sram $macros {
+    set box [$sram getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach side {west east} {
+        set end [expr {$side eq "west" ? [$box xMin] - $halo : [$box xMax] + $halo}]
+        set has_row 0
+        foreach db_row [$block getRows] {
+            set row_box [$db_row getBBox]
+            if {[$row_box yMin] <= $y && $y < [$row_box yMax]
+                && (($side eq "west" && abs([$row_box xMax] - $end) <= round(0.3 * $dbu))
+                    || ($side eq "east" && abs([$row_box xMin] - $end) <= round(0.3 * $dbu)))} {
+                set has_row 1
+                break
+            }
+        }
+        if {!$has_row} continue
+        incr rail_ends
+        foreach net_name {VDD VSS} {
+            set nearest ""
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach wire [$swire getWires] {
+                    if {[$wire getTechLayer] eq "NULL" || [[$wire getTechLayer] getName] ne "M5"
+                        || [$wire getWireShapeType] ne "STRIPE" || [$wire yMin] > $y || [$wire yMax] < $y} continue
+                    if {$side eq "west" && [$wire xMax] <= $end} {
+                        set distance [expr {$end - [$wire xMax]}]
+                    } elseif {$side eq "east" && [$wire xMin] >= $end} {
+                        set distance [expr {[$wire xMin] - $end}]
+                    } else {
+                        continue
+                    }
+                    if {$nearest eq "" || $distance < $nearest} {
+                        set nearest $distance
+                    }
+                }
+            }
+            if {$nearest eq "" || $nearest > $reach_limit} {
+                incr far_ends
+                if {$nearest eq ""} {
+                    puts [format "     %s rail at the %s halo of %s has no M5 strap on that side" $net_name $side [$sram getName]]
+                } else {
+                    puts [format "     %s rail at the %s halo of %s ends %.2f um past its last M5 strap" $net_name $side [$sram getName] [um $nearest]]
+                }
+            }
+        }
+    }
+}
+check {$far_ends == 0} "M5 straps of both nets within 6.5 um of each of $rail_ends row ends at an SRAM halo ($far_ends beyond)"
 
 # UTILIZATION
 set area 0

@@ -8,6 +8,10 @@ synth = "build/flow/synth/mieres_pbd.v"
 def = "build/eco/final/mieres_pbd.def"
 gds = "build/eco/final/mieres_pbd.gds"
 
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mieres_pbd.sdc"]
