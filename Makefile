@@ -469,6 +469,57 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	@cat $(VIEWS)/manifest.txt
 	touch $@
 
+# The reference pins of the views' port delays against those that sign-off
+# picks on the routed layout, at each mode and corner in a session of its
+# own. A group whose two pins' clock arrivals differ by more than 5 ps fails.
+# SDC_REFERENCE_SIGNOFF may name the timing folder of a sign-off run, whose
+# constraints as read then give the sign-off pins.
+SDC_REFERENCE := $(VIEWS)/sdc_reference.txt
+SDC_REFERENCE_LIMIT_PS := 5
+SDC_REFERENCE_SIGNOFF ?=
+.PHONY: sdc-reference
+sdc-reference: $(VIEWS_DONE)
+	rm -rf $(VIEWS)/sdc_reference $(SDC_REFERENCE) && mkdir -p $(VIEWS)/sdc_reference
+	for view in func:SS func:FF shift:SS shift:FF; do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  libs="$(TIMING_SLOW_LIBS)"; spef=$(VIEWS)/$(TOP)_slow.spef; \
+	  [ $$corner = SS ] || { libs="$(TIMING_FAST_LIBS)"; spef=$(VIEWS)/$(TOP)_fast.spef; }; \
+	  REFERENCE_LEFS="$(LEFS)" REFERENCE_DEF=$(FINAL_DEF) REFERENCE_LIBS="$$libs" REFERENCE_SPEF=$$spef \
+	    REFERENCE_SDC=$(SDC) REFERENCE_VIEW_SDC=$(VIEWS)/$(TOP)_$$mode.sdc REFERENCE_MODE=$$mode REFERENCE_CORNER=$$corner \
+	    REFERENCE_SIGNOFF_SDC=$(if $(SDC_REFERENCE_SIGNOFF),$(SDC_REFERENCE_SIGNOFF)/$$mode/$$corner/effective.sdc) \
+	    REFERENCE_LIMIT=$(SDC_REFERENCE_LIMIT_PS) REFERENCE_OUT=$(VIEWS)/sdc_reference/$${mode}_$$corner.txt \
+	    openroad -exit -no_splash -no_init -threads 4 scripts/sdc_reference.tcl > $(VIEWS)/sdc_reference/$${mode}_$$corner.log 2>&1 \
+	    || grep -h "^FAIL\|^Error" $(VIEWS)/sdc_reference/$${mode}_$$corner.log; \
+	  cat $(VIEWS)/sdc_reference/$${mode}_$$corner.txt >> $(SDC_REFERENCE) 2>/dev/null || true; \
+	done
+	grep "^GROUP" $(SDC_REFERENCE) | column -t
+	tclsh scripts/sdc_reference_check.tcl $(SDC_REFERENCE) "func shift" "SS FF"
+
+# A copy of the functional constraints view whose clk port delays refer to an
+# SRAM clock pin, which the tree clocks well ahead of the registers, and whose
+# ahb_hclk port delays name a pin that does not exist, must fail on both. So
+# must a report with a section taken out.
+SDC_REFERENCE_TEST := $(VIEWS)/sdc_reference_test
+.PHONY: test-sdc-reference
+test-sdc-reference: $(VIEWS_DONE)
+	rm -rf $(SDC_REFERENCE_TEST) && mkdir -p $(SDC_REFERENCE_TEST)
+	sram=$$(awk '$$1 == "-" && $$3 == "$(PBD_SRAM_MASTER)" { gsub(/\\/, "", $$2); print $$2; exit }' $(FINAL_DEF)); \
+	  [ -n "$$sram" ] || { echo "FAIL no $(PBD_SRAM_MASTER) in $(FINAL_DEF)"; exit 1; }; \
+	  sed -e "/get_clocks {clk}/s|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {$$sram/clk}]|" \
+	  -e '/get_clocks {ahb_hclk}/s|-reference_pin \[get_pins {[^}]*}\]|-reference_pin [get_pins {u_ahb_regs.no_such_register/CLK}]|' \
+	  $(VIEWS)/$(TOP)_func.sdc > $(SDC_REFERENCE_TEST)/far.sdc
+	! REFERENCE_LEFS="$(LEFS)" REFERENCE_DEF=$(FINAL_DEF) REFERENCE_LIBS="$(TIMING_SLOW_LIBS)" REFERENCE_SPEF=$(VIEWS)/$(TOP)_slow.spef \
+	  REFERENCE_SDC=$(SDC) REFERENCE_VIEW_SDC=$(SDC_REFERENCE_TEST)/far.sdc REFERENCE_MODE=func REFERENCE_CORNER=SS \
+	  REFERENCE_LIMIT=$(SDC_REFERENCE_LIMIT_PS) REFERENCE_OUT=$(SDC_REFERENCE_TEST)/far.txt \
+	  openroad -exit -no_splash -no_init -threads 4 scripts/sdc_reference.tcl > $(SDC_REFERENCE_TEST)/far.log 2>&1
+	grep "^FAIL func SS dmrs_in clk: the views' reference pin .*u_macro/clk arrives -[0-9.]* ps from" $(SDC_REFERENCE_TEST)/far.txt
+	grep "^FAIL func SS ahb_in ahb_hclk: the views reference pin u_ahb_regs.no_such_register/CLK is not found" $(SDC_REFERENCE_TEST)/far.txt
+	! tclsh scripts/sdc_reference_check.tcl $(SDC_REFERENCE_TEST)/far.txt func SS > $(SDC_REFERENCE_TEST)/far_check.log
+	grep -q "^RESULT FAIL" $(SDC_REFERENCE_TEST)/far_check.log
+	sed '/^SECTION shift FF$$/,/^END shift FF /d' $(SDC_REFERENCE) > $(SDC_REFERENCE_TEST)/cut.txt
+	! tclsh scripts/sdc_reference_check.tcl $(SDC_REFERENCE_TEST)/cut.txt "func shift" "SS FF" > $(SDC_REFERENCE_TEST)/cut.log
+	grep "^FAIL shift FF: the section is missing" $(SDC_REFERENCE_TEST)/cut.log
+
 # RELEASED FLOOR PLAN
 # A derivative's own views, as the chip team takes them over, are copied into
 # the release that brought it and committed there: the area-reduced
@@ -732,7 +783,7 @@ test-scan-flush: $(PLACE_NETLIST)
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
-	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints
+	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints sdc-reference test-sdc-reference
 ifeq ($(LAYOUT),eco)
 SIGNOFF_CHECKS += test-eco-base masks test-masks
 else
