@@ -47,3 +47,19 @@ mieres_pbd_compact,setup_slack_ns,0.055821
 mieres_pbd_compact,synth_cells,35358
 mieres_pbd_compact,timed_endpoints,38816
 mieres_pbd_compact,wire_length_um,233633
+mieres_pbd_sram128,bench_llr_per_lane_cycle,0.9902
+mieres_pbd_sram128,bench_load_end_ns,12027
+mieres_pbd_sram128,bench_load_start_ns,240
+mieres_pbd_sram128,cell_area_um2,6021.5
+mieres_pbd_sram128,core_area_um2,19940.8
+mieres_pbd_sram128,die_area_um2,21472.8
+mieres_pbd_sram128,excepted_endpoints,1548
+mieres_pbd_sram128,exceptions,13
+mieres_pbd_sram128,hold_slack_ns,0.008461
+mieres_pbd_sram128,max_delays_ns,0.889
+mieres_pbd_sram128,period_ns,0.889
+mieres_pbd_sram128,power_mw,46.8927
+mieres_pbd_sram128,setup_slack_ns,0.062434
+mieres_pbd_sram128,synth_cells,35026
+mieres_pbd_sram128,timed_endpoints,38512
+mieres_pbd_sram128,wire_length_um,283158
