@@ -126,7 +126,7 @@ CI_STEPS := unit four-state test-four-state bench synth place equiv early check-
 	scan-flush test-scan-flush bench@1250 synth@1250 place@1250 equiv@1250 early@1250 check-floorplan@1250 \
 	synth@compact place@compact equiv@compact early@compact check-floorplan@compact \
 	bench@sram128 four-state@sram128 synth@sram128 place@sram128 equiv@sram128 early@sram128 check-floorplan@sram128 \
-	scan-flush@sram128
+	test-check@sram128 scan-flush@sram128
 ci:
 	@rm -rf build/ci && mkdir -p build/ci
 	@$(MAKE) --no-print-directory -k -j2 $(CI_STEPS:%=build/ci/%.done); \
@@ -181,7 +181,8 @@ build/ci/place@sram128.done: build/ci/synth@sram128.done
 build/ci/equiv@sram128.done: build/ci/place@sram128.done
 build/ci/early@sram128.done: build/ci/equiv@sram128.done
 build/ci/check-floorplan@sram128.done: build/ci/early@sram128.done
-build/ci/scan-flush@sram128.done: build/ci/check-floorplan@sram128.done
+build/ci/test-check@sram128.done: build/ci/check-floorplan@sram128.done
+build/ci/scan-flush@sram128.done: build/ci/test-check@sram128.done
 
 layout-checks: equiv early check-floorplan test-check
 

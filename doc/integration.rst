@@ -401,6 +401,71 @@ The derivative's power at TT with routed parasitics (run C2) is 15.034 mW of
 cells at full load, 5.231 mW with one carrier and 1.360 mW at idle, with the
 SRAMs' estimates as in the grade (16.663, 4.950 and 1.031 mW).
 
+Derivative with 256x128 SRAMs
+-----------------------------
+
+The derivative is a fourth macro of the same RTL at 1.125 GHz, for a chip
+whose memory list holds the 256x128 SRAM (``fakeram_256x128``) instead of the
+256x64. It has four 256x128 SRAMs, one a bank, where the other macros have
+eight 256x64. Its function, registers, latencies in cycles, port budgets,
+clocks, scan chains, pins and pin order are those of the 1.125 GHz grade,
+and its LEF equals release 1.0's, so the chip places it in the 1.125 GHz
+grade's slot without a new abstract or floor plan. Its views are in
+``build/flow_sram128/views``, and its floor plan view of release 1.5, with its
+own SRAM places, is kept in ``release/1.5``.
+
+What differs for the chip team between the four macros:
+
+=================================== ============ ============ ============ ============
+Figure                              1.125 GHz    1.25 GHz     area-reduced 256x128
+=================================== ============ ============ ============ ============
+memory list                         8 x 256x64   8 x 256x64   8 x 256x64   4 x 256x128
+outline (um)                        179.465 x    179.465 x    166.505 x    179.465 x
+                                    119.649      119.649      111.009      119.649
+abstract                            release/1.0  release/1.0  release/1.4  release/1.0
+floor plan view                     release/1.0  release/1.0  release/1.4  release/1.5
+``clk`` period, south budgets       889 ps       800 ps       889 ps       889 ps
+``clk`` insertion, SS mean          309.4 ps     335.4 ps     307.3 ps     304.4 ps
+``clk`` insertion, TT, FF mean      225.2, 177.5 242.6, 190.0 225.0, 177.7 220.6, 172.7
+``ahb_hclk`` insertion, SS mean     115.2 ps     116.3 ps     108.9 ps     104.8 ps
+power, workload run (sign-off)      54.2 mW      60.8 mW      54.35 mW     46.9 mW
+SRAM power counted for the drop     3 mW each    3.4 mW each  3 mW each    6 mW each
+static drop at the block's worst    1.7%         1.9%         1.8%         1.8%
+=================================== ============ ============ ============ ============
+
+The sign-off power of every macro is an estimate that rests on the SRAMs'
+typical-only model. That model charges an access of either SRAM the same
+energy, and the derivative makes one 128-bit access where the others make
+two 64-bit ones, so its figure reads 7.3 mW below the 1.125 GHz grade's. The
+chip should not budget that difference until a real view of the 256x128
+SRAM is in hand. The drop that the parent may use is again the chip's
+budget less the block's own, which the derivative puts at 1.8% (12.8 mV on
+VDD, in its cell columns beside bank 2).
+
+The derivative's SRAMs stand in a row under the north edge, each 84 um tall,
+its pins on its west edge, with a 22.5 um column of cells to the west of
+each. As in the other macros the LEF obstructs M1 to M9 over the whole
+outline, so the chip routes nothing through the block and sees no
+difference in routing. The worst port slacks from ``make endpoints`` on its
+layout (run D2), in ps:
+
+============ ========== ========== ========== ==========
+Ports        func setup func hold  shift      shift hold
+             (SS)       (FF)       setup (SS) (FF)
+============ ========== ========== ========== ==========
+``dmrs_`` in 80.9       14.7       5,591.9    14.7
+``llr_`` in  145.4      14.5       5,612.4    14.5
+``dec_`` in  66.7       18.9       5,679.7    18.9
+``dst_`` in  201.8      21.5       5,756.8    21.5
+``ahb_`` in  1,227.6    10.2       5,227.6    10.2
+``scan_`` in 159.8      14.3       5,715.3    14.3
+outputs      187.2      58.6       5,682.2    59.2
+============ ========== ========== ========== ==========
+
+The derivative's power at TT with routed parasitics (run D2) is 15.321 mW of
+cells at full load, 5.349 mW with one carrier and 1.396 mW at idle, with the
+SRAMs' estimates at 8.331, 2.475 and 0.516 mW.
+
 Routing over the block
 ----------------------
 
@@ -533,8 +598,9 @@ Views
 -----
 
 ``make views`` builds the hand-off views from the routed block, into
-``build/flow/views`` (``build/flow_1250/views`` with ``GRADE=1250``, and
-``build/flow_compact/views`` with ``OUTLINE=compact``), and ends with
+``build/flow/views`` (``build/flow_1250/views`` with ``GRADE=1250``,
+``build/flow_compact/views`` with ``OUTLINE=compact`` and
+``build/flow_sram128/views`` with ``MEMORY=256x128``), and ends with
 ``manifest.txt``, which names each file, its contents and the commits of the
 views and of the layout.
 
@@ -691,3 +757,22 @@ derivative") and new timing models for all three macros.
   release 1.3's models only the AHB decode arcs changed, by up to 25 ps of
   setup. The other differences that releases 1.1 to 1.3 listed came from
   the comparison's missing drivers, not from the models.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 adds the derivative with 256x128 SRAMs
+("Derivative with 256x128 SRAMs").
+
+* The derivative is a new hard macro for a chip whose memory list has the
+  256x128 SRAM. Its LEF equals release 1.0's, so it takes the 1.125 GHz
+  grade's place in the chip's floor plan. Its SRAM places differ, and its
+  floor plan view is kept in ``release/1.5``.
+* Its timing models, SPEF, SDC, netlist, GDS, scan chain description and
+  power report are its own. The GDS holds the four SRAMs as empty cells of
+  ``fakeram_256x128``, which the chip's merge must supply.
+* The three released macros' routed layouts and views are unchanged.
+* For every macro, the reference pins that the views' SDC gives its port
+  delays were measured against those that the sign-off command picks: their
+  clock arrivals differ by at most 4.74 ps, within the 5 ps that the check
+  allows, so the views' SDC is unchanged.

@@ -185,6 +185,15 @@ F25   3d4ea83       1.25 GHz --release on the F23    ``release_1_4.rst``
 F26   3d4ea83       derivative --release on the F23  ``release_1_4.rst``
                     build: SIGNOFF PASS, 30 checks,
                     nothing open
+D1    6115868 (w)   256x128 derivative, columns:     ``release_1_5.rst``
+                    every check passes but record
+                    (no row yet); drop 2.54%, write
+                    data registers across bank 0
+D2    a0d5485 (w)   M5 pairs centred on the columns, ``release_1_5.rst``
+                    input registers at their pins:
+                    make signoff-grade --record,
+                    SIGNOFF PASS, 29 checks, 17 own
+                    checks pass, drop 1.83%
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
