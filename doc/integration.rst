@@ -761,7 +761,7 @@ derivative") and new timing models for all three macros.
 Release 1.5
 ~~~~~~~~~~~
 
-Release 1.5 adds the derivative with 256x128 SRAMs
+Release 1.5 (commit 869487a) adds the derivative with 256x128 SRAMs
 ("Derivative with 256x128 SRAMs").
 
 * The derivative is a new hard macro for a chip whose memory list has the

@@ -275,6 +275,52 @@ Lines from the reports of D2::
     idle is 9.1% of full load, within 15%
     one carrier is 34.9% of full load, within 40%
 
+Release runs
+------------
+
+Release 1.5 is commit 869487a. From a clean clone of it beside the locked
+files, with ``build`` linked to an empty folder:
+
+* ``make signoff SIGNOFF_ARGS=--record`` (run F27, 01:42 to 03:02 UTC on
+  2026-12-22, 80 minutes on 15 cores) built the four layouts' views side by
+  side and signed them off one after the other.
+
+  - The 1.125 GHz grade rebuilt release 1.1's layout from its commit and
+    applied the ECO to the same routed DEF as F20 and F23 (SHA-256
+    74cfd0a5...). It passed its 19 own checks and ended in SIGNOFF PASS with
+    30 checks.
+  - The 1.25 GHz grade routed the same layout as G6, F20 and F23 (SHA-256
+    cfff513f...), passed its 17 own checks and ended in SIGNOFF PASS with 29
+    checks.
+  - The area-reduced derivative routed the same layout as C2 and F23
+    (SHA-256 cacffb4d...), passed its 17 own checks and ended in SIGNOFF
+    PASS with 29 checks.
+  - The 256x128 derivative routed the same layout as D2 (SHA-256
+    395353d4...), passed its 17 own checks and ended in SIGNOFF PASS with 29
+    checks.
+  - The figures it wrote equal those in ``runs/signoff.csv`` for all four.
+
+* ``signoff run signoff/mieres_pbd.toml --release`` (run F28, 03:03 to 03:11
+  UTC) applied the release bars on the F27 build and ended in SIGNOFF PASS
+  with 31 checks and nothing open, the record compared.
+* ``signoff run signoff/mieres_pbd_1250.toml --release`` (run F29, 03:11 to
+  03:18 UTC) ended in SIGNOFF PASS with 30 checks and nothing open.
+* ``signoff run signoff/mieres_pbd_compact.toml --release`` (run F30,
+  03:18 to 03:25 UTC) ended in SIGNOFF PASS with 30 checks and nothing open.
+* ``signoff run signoff/mieres_pbd_sram128.toml --release`` (run F31,
+  03:25 to 03:33 UTC) ended in SIGNOFF PASS with 30 checks and nothing open.
+
+Lines from F27 to F31::
+
+    SIGNOFF PASS mieres_pbd: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_sram128: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_sram128: 30 passed; not applicable: frozen, antenna, levels, faults
+
 Not checked or open
 -------------------
 

@@ -194,6 +194,23 @@ D2    a0d5485 (w)   M5 pairs centred on the columns, ``release_1_5.rst``
                     make signoff-grade --record,
                     SIGNOFF PASS, 29 checks, 17 own
                     checks pass, drop 1.83%
+F27   869487a       make signoff --record, clean     ``release_1_5.rst``
+                    clone of the release commit:
+                    SIGNOFF PASS at all four layouts
+                    (30, 29, 29 and 29 checks), 19,
+                    17, 17 and 17 own checks pass
+F28   869487a       1.125 GHz --release on the F27   ``release_1_5.rst``
+                    build: SIGNOFF PASS, 31 checks,
+                    nothing open
+F29   869487a       1.25 GHz --release on the F27    ``release_1_5.rst``
+                    build: SIGNOFF PASS, 30 checks,
+                    nothing open
+F30   869487a       area-reduced --release on the    ``release_1_5.rst``
+                    F27 build: SIGNOFF PASS, 30
+                    checks, nothing open
+F31   869487a       256x128 --release on the F27     ``release_1_5.rst``
+                    build: SIGNOFF PASS, 30 checks,
+                    nothing open
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
