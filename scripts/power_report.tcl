@@ -48,3 +48,9 @@ report_power -format json -digits 6 > [file join $out power.json]
 set srams [get_cells -filter "ref_name == $::env(PBD_SRAM_MASTER)"]
 puts "SRAM instances [llength $srams]"
 report_power -instances $srams -format json -digits 6 > [file join $out sram.json]
+
+# INSTANCE DETAIL
+# For the analysis tables of scripts/power_table.py (full load only).
+if {[info exists ::env(POWER_DETAIL)] && $::env(POWER_DETAIL) == 1} {
+    source [file join [file dirname [info script]] power_detail.tcl]
+}

@@ -21,7 +21,7 @@ POWER_CHECK = python3 tests/power/power_ratios.py --window $(POWER_FROM_NS) $(PO
 	--idle-limit $(POWER_IDLE_LIMIT) --one-carrier-limit $(POWER_ONE_CARRIER_LIMIT) \
 	--min-annotated $(POWER_MIN_ANNOTATED) --memory $(MEMORY)
 
-.PHONY: power test-power test-sram-clocks
+.PHONY: power test-power test-power-table test-sram-clocks power-estimate
 
 # The layout may be rewritten while the runs go on, so its hash is taken
 # again at the end.
@@ -30,6 +30,18 @@ power:
 	@sha256sum --check --quiet $(POWER)/inputs.key || { echo "FAIL the layout changed during the run"; exit 1; }
 	$(POWER_CHECK) --report $(POWER)/report.txt \
 	  --full $(POWER)/workload --one-carrier $(POWER)/one_carrier --idle $(POWER)/idle
+	python3 scripts/power_table.py $(POWER)/workload $(POWER_DEF) --out $(POWER)/table.txt > /dev/null
+	@sed -n 2p $(POWER)/table.txt
+
+# The table must refuse instance detail that does not add up to the report:
+# a copy of the full-load run with one register left out of instances.tsv.
+test-power-table: power
+	rm -rf $(POWER)/table_test && mkdir -p $(POWER)/table_test
+	cp $(POWER)/workload/power.json $(POWER)/workload/nets.tsv $(POWER)/table_test/
+	awk -F'\t' 'done || $$2 !~ /^SDFH/ { print; next } { done = 1 }' $(POWER)/workload/instances.tsv \
+	  > $(POWER)/table_test/instances.tsv
+	! python3 scripts/power_table.py $(POWER)/table_test $(POWER_DEF) > $(POWER)/table_test/result.txt
+	grep "^FAIL instances add up to .* mW, the report's cells to .* mW" $(POWER)/table_test/result.txt
 
 # INPUTS
 # The layout's files are no prerequisites, or make would go on to rebuild
@@ -71,9 +83,9 @@ $(POWER_ACTIVITY): $(POWER)/%/activity.vcd: $(POWER)/cells.v $(BENCH_FILES) $(wi
 	rm $(@D)/dump.vcd
 
 # POWER ANALYSIS
-$(POWER_RESULTS): $(POWER)/%/power.json: $(POWER)/%/activity.vcd scripts/power_report.tcl $(SDC)
-	rm -f $@ $(@D)/sram.json $(@D)/annotation.txt $(@D)/power.rpt
-	POWER_LEFS="$(LEFS)" POWER_LIBS="$(TYPICAL_LIBS)" POWER_DEF=$(POWER_DEF) POWER_SDC=$(SDC) \
+$(POWER_RESULTS): $(POWER)/%/power.json: $(POWER)/%/activity.vcd scripts/power_report.tcl scripts/power_detail.tcl $(SDC)
+	rm -f $@ $(@D)/sram.json $(@D)/annotation.txt $(@D)/power.rpt $(@D)/instances.tsv $(@D)/nets.tsv
+	POWER_DETAIL=$(if $(filter workload,$*),1,0) POWER_LEFS="$(LEFS)" POWER_LIBS="$(TYPICAL_LIBS)" POWER_DEF=$(POWER_DEF) POWER_SDC=$(SDC) \
 	  POWER_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules POWER_VCD=$< POWER_SCOPE=mieres_pbd_tb/dut \
 	  POWER_OUT=$(@D) openroad -exit -no_splash -no_init -threads 1 scripts/power_report.tcl \
 	  > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; rm -f $@; exit 1; }
@@ -115,3 +127,21 @@ test-sram-clocks: $(POWER)/cells.v
 	  > $(SRAM_FORCED)/check.log
 	grep -E '^FAIL workload: SRAM $(SRAM_FORCED_$(MEMORY)) has [0-9]+ clock edges without an access' $(SRAM_FORCED)/check.log
 	[ $$(grep -c '^FAIL' $(SRAM_FORCED)/check.log) -eq 1 ] || { grep '^FAIL' $(SRAM_FORCED)/check.log; exit 1; }
+
+# STAGE ESTIMATE
+# A change is judged at the clock tree or at global route: STAGE=cts or grt
+# gives that stage's cells' power with placement parasitics and the
+# full-load activity of the last power run of this build folder, on which
+# nets that the stage added get the timer's propagated activity.
+STAGE ?= grt
+STAGE_ESTIMATE := $(B)/$(STAGE)/power_estimate
+power-estimate:
+	@[ -s $(POWER)/workload/activity.vcd ] || { echo "FAIL no full-load activity in $(POWER): run make power first"; exit 1; }
+	@[ -s $(B)/$(STAGE)/$(TOP).def ] || { echo "FAIL no layout of the stage $(STAGE)"; exit 1; }
+	rm -rf $(STAGE_ESTIMATE) && mkdir -p $(STAGE_ESTIMATE)
+	POWER_LEFS="$(LEFS)" POWER_LIBS="$(TYPICAL_LIBS)" POWER_DEF=$(B)/$(STAGE)/$(TOP).def POWER_SDC=$(SDC) \
+	  POWER_VCD=$(POWER)/workload/activity.vcd POWER_SCOPE=mieres_pbd_tb/dut POWER_SETRC=$(PLATFORM_DIR)/setRC.tcl \
+	  POWER_OUT=$(STAGE_ESTIMATE) openroad -exit -no_splash -no_init -threads 1 scripts/power_estimate.tcl \
+	  > $(STAGE_ESTIMATE)/power.log 2>&1 || { tail -20 $(STAGE_ESTIMATE)/power.log; exit 1; }
+	python3 scripts/power_table.py $(STAGE_ESTIMATE) $(B)/$(STAGE)/$(TOP).def --out $(STAGE_ESTIMATE)/table.txt > /dev/null
+	@sed -n 2p $(STAGE_ESTIMATE)/table.txt
