@@ -22,10 +22,21 @@ endef
 # needs: every tree net keeps the clock's polarity, so that an SRAM can hang
 # anywhere on it, and the 40 ps bound keeps port registers near the mean.
 PNR_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40
+# With power recovery the leaves aim at a 65 ps slew at the slow corner, in
+# place of the 37.5 ps that laypnr takes from the libraries' pace, so that
+# smaller buffers drive the registers. 65 ps at SS is about 46 ps at TT,
+# within the kit's 60 ps clock-pin limit there.
+ifeq ($(POWER_RECOVERY),1)
+PNR_CTS_ARGS += -max_slew 65
+endif
+# Power recovery's placement hook and its hold repair, in laypnr's own
+# commands (tools/power_placement.tcl, tools/recovery_hold.tcl).
+PNR_RECOVERY_SETTINGS := PNR_POWER_PLACEMENT_TCL=$(abspath tools/power_placement.tcl) \
+	PNR_RECOVERY_HOLD_TCL=$(abspath tools/recovery_hold.tcl)
 # $(1) the flow's work folder
 PNR_FLOW_AT = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PNR_CTS_ARGS="$(PNR_CTS_ARGS)" $(PNR_RECOVERY_SETTINGS)
 PNR_FLOW = $(call PNR_FLOW_AT,$(ORFS_WORK))
 
 # ECO ROUTING
