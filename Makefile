@@ -23,6 +23,9 @@ B := build/flow_1250
 GRADE_NAME := $(TOP)_1250
 LAYOUT ?= respin
 SRAM_MARGIN_PS := 150
+# The grade nearest its power budget takes the power recovery steps
+# (specification, "Power recovery of the 1.25 GHz grade").
+POWER_RECOVERY := 1
 else ifeq ($(GRADE)-$(OUTLINE)-$(MEMORY),1125-compact-256x64)
 B := build/flow_compact
 GRADE_NAME := $(TOP)_compact
@@ -36,7 +39,13 @@ SRAM_MARGIN_PS := 300
 else
 $(error no layout for GRADE=$(GRADE), OUTLINE=$(OUTLINE) and MEMORY=$(MEMORY))
 endif
+POWER_RECOVERY ?= 0
 export PBD_GRADE := $(GRADE)
+export PBD_POWER_RECOVERY := $(POWER_RECOVERY)
+export PBD_SRAM_MARGIN_PS := $(SRAM_MARGIN_PS)
+# The ports' activity that power-driven placement weighs (rule below).
+POWER_TEST_VCD := $(if $(filter 1,$(POWER_RECOVERY)),$(B)/power_test/ports.vcd)
+export PBD_POWER_VCD := $(abspath $(POWER_TEST_VCD))
 export PBD_OUTLINE := $(OUTLINE)
 export PBD_MEMORY := $(MEMORY)
 OUTLINE_ROW := $(shell awk '$$1 == "$(OUTLINE)"' flow/outlines.txt)
@@ -198,15 +207,17 @@ $(KEYS)/$(1).key: FORCE $(2)
 endef
 
 FLOW_COMMON := $(CONFIG) flow/outlines.txt flow/memories.txt $(SDC) tools/tools.mk
+RECOVERY_KEY := $(if $(filter 1,$(POWER_RECOVERY)),power recovery)
 $(eval $(call stage_key,synth,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,$(GRADE) $(LANES) $(DONT_USE) $(SLOW_LIBS) $(RTL_DEFINES)))
 $(eval $(call stage_key,floorplan,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/pins.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/export.tcl,))
 $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
 	flow/scan_enable.tcl flow/global_place_post.tcl flow/sram_guides.tcl flow/spares.tcl flow/spare_plan.tcl flow/export.tcl \
-	flow/report_place.tcl,))
+	flow/report_place.tcl $(POWER_TEST_VCD),$(RECOVERY_KEY)))
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl flow/vt_classes.tcl \
-	flow/export.tcl flow/report_clocks.tcl,))
-$(eval $(call stage_key,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_post.tcl flow/vt_classes.tcl,))
+	flow/export.tcl flow/report_clocks.tcl,$(RECOVERY_KEY)))
+$(eval $(call stage_key,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_post.tcl flow/vt_classes.tcl \
+	flow/power_recovery.tcl,$(RECOVERY_KEY)))
 $(eval $(call stage_key,route,$(RESULTS)/5_1_grt.odb $(FLOW_COMMON) flow/export.tcl,))
 $(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl tools/views_timer.tcl \
 	scripts/floorplan_view.tcl scripts/views_manifest.py,$(PERIOD_PS)))
@@ -605,6 +616,27 @@ test-endpoints: $(ENDPOINTS_DONE)
 CELL_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv
 SRAM_MODEL := tb/models/$(PBD_SRAM_MASTER).sv
 SIM_DEFINES := $(addprefix -D,$(RTL_DEFINES))
+
+# POWER TEST
+# Power-driven placement of the recovered grade weighs the power of a test of
+# the ports: 2,048 compute cycles of full load (+test=workload) from 2 us, the
+# most that placement plays. Only the ports are read, so the RTL serves.
+POWER_TEST := $(B)/power_test
+POWER_TEST_TO_NS := $(shell python3 -c 'print(2000 + 2048 * $(PERIOD_NS))')
+POWER_TEST_END := $(shell python3 -c 'print("%.0f" % (2000 + 2048 * $(PERIOD_NS)))')
+$(eval $(call stage_key,power_test,$(RTL_FILES) $(BENCH_FILES) $(wildcard tb/*.svh) $(CELL_MODELS) $(SRAM_MODEL) \
+	tests/power/power_dump.sv,$(PERIOD_NS) $(POWER_TEST_TO_NS) $(RTL_DEFINES)))
+$(POWER_TEST)/ports.vcd: $(KEYS)/power_test.key
+	rm -f $@ $(@D)/dump.vcd
+	$(call simulate_activity,$(@D)/sim.log,mieres_pbd_tb power_dump,$(BENCH_INCLUDES),$(CELL_MODELS) $(SRAM_MODEL) \
+	  $(RTL_FILES) $(BENCH_FILES) tests/power/power_dump.sv,$(SIM_DEFINES) +test=workload +period_ns=$(PERIOD_NS) \
+	  +power_vcd=$(@D)/dump.vcd +power_from_ns=2000 +power_to_ns=$(POWER_TEST_TO_NS))
+	@grep -q "^POWER WINDOW 2000 ns to $(POWER_TEST_END) ns" $(@D)/sim.log \
+	  || { echo "FAIL the power test ended inside its window"; exit 1; }
+	@grep -q '^\$$dumpoff' $(@D)/dump.vcd || { echo "FAIL the power test's dump was not closed"; exit 1; }
+	sed '/^\$$dumpoff/,$$d' $(@D)/dump.vcd > $@.new
+	mv $@.new $@
+	rm $(@D)/dump.vcd
 UNIT := build/unit
 UNIT_DATAPATH := $(CELL_MODELS) rtl/pbd_icg.sv tb/models/fakeram_256x64.sv rtl/pbd_sram_256x64.sv \
 	rtl/pbd_slot_mem.sv rtl/pbd_lane.sv rtl/pbd_combiner.sv rtl/pbd_addr_gen.sv

@@ -29,6 +29,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # DFFHQx4 has no scan twin. The platform sets this list after us, hence override.
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# With power recovery, hold repair may take the delay cells HB1xp67 to
+# HB4xp67, which give a hold path more delay for less energy than a chain of
+# buffers. The platform's list bars every xp cell, so the list names the
+# others by their first letters (and the half adder, HAxp5).
+ifeq ($(PBD_POWER_RECOVERY),1)
+override DONT_USE_CELLS = *x1p*_ASAP7* $(foreach letter,A B C D E F G I J K L M N O P Q R S T U V W X Y Z,$(letter)*xp*_ASAP7*) \
+	HA*xp*_ASAP7* SDF* ICG* DFFHQx4*
+endif
 export DONT_USE_CELLS
 
 # FLOORPLAN
@@ -70,6 +78,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+# With power recovery, global placement weighs the power of the ports'
+# activity in the workload run (the router's hook, in its own folder).
+ifeq ($(PBD_POWER_RECOVERY),1)
+export PRE_GLOBAL_PLACE_TCL = $(PNR_POWER_PLACEMENT_TCL)
+endif
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -84,6 +97,11 @@ export HOLD_SLACK_MARGIN = 10
 # moves the worst path freely. A layout with spare cells and gated SRAM clocks
 # came out 20 ps below release 1.0 that way.
 export SETUP_SLACK_MARGIN = 40
+# Power recovery spends the setup slack beyond 20 ps, which stays as room for
+# a later metal ECO (specification, "Power recovery of the 1.25 GHz grade").
+ifeq ($(PBD_POWER_RECOVERY),1)
+export SETUP_SLACK_MARGIN = 20
+endif
 
 # GLOBAL ROUTE
 # The threshold-voltage rule by class is applied after the last repair.
