@@ -702,6 +702,10 @@ test-check: $(PLACE_DEF)
 	grep -q "^FAIL signals end on M7" $(B)/test_layers.log
 	! CHECK_CONFIG=tests/cases/setting_without_value.mk CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/test_setting.log 2>&1
 	grep -q "^FAIL .*cannot read 'export MAX_ROUTING_LAYER M7'" $(B)/test_setting.log
+	sed 's/^ifeq (\$$(PBD_POWER_RECOVERY),1)$$/ifeq ($$(PBD_NO_SUCH_SETTING),1)/' $(CONFIG) > $(B)/condition.mk
+	! cmp -s $(CONFIG) $(B)/condition.mk
+	! CHECK_CONFIG=$(B)/condition.mk CHECK_DEF=$(PLACE_DEF) $(CHECK) > $(B)/test_condition.log 2>&1
+	grep -q "^FAIL .*PBD_NO_SUCH_SETTING is not set, so 'ifeq (\$$(PBD_NO_SUCH_SETTING),1)' cannot be decided" $(B)/test_condition.log
 	! CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(B)/missing.def $(CHECK) > $(B)/test_missing.log 2>&1
 	grep -q "^FAIL cannot read $(B)/missing.def" $(B)/test_missing.log
 	sed 's/_ASAP7_75t_R + /_ASAP7_75t_SL + /' $(PLACE_DEF) > $(B)/slvt.def

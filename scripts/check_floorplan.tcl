@@ -82,17 +82,44 @@ lassign [dict get $memories $::env(CHECK_MEMORY)] sram_master sram_count arrange
 set orientations [split $orientations ,]
 
 # SETTINGS
-# Every line of the flow settings must be a comment, a blank line or an
-# assignment, so that a setting this check cannot read is never passed over.
+# Every line of the flow settings must be a comment, a blank line, an
+# assignment or a condition on a setting that the make call passes in, so
+# that a setting this check cannot read is never passed over. A condition's
+# assignments count only where it holds.
 set settings {}
 set config [open $::env(CHECK_CONFIG)]
 set number 0
+set conditions {}
+set pending ""
 while {[gets $config line] >= 0} {
     incr number
     set line [string trim $line]
+    if {[string index $line end] eq "\\"} {
+        append pending "[string range $line 0 end-1] "
+        continue
+    }
+    set line [string trim "$pending$line"]
+    set pending ""
     if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[regexp {^ifeq \(\$\(([A-Z0-9_]+)\),([^)]*)\)$} $line -> name value]} {
+        if {![info exists ::env($name)]} {
+            stop "$::env(CHECK_CONFIG):$number: $name is not set, so '$line' cannot be decided"
+        }
+        lappend conditions [expr {$::env($name) eq $value}]
+        continue
+    }
+    if {$line eq "endif"} {
+        if {[llength $conditions] == 0} {
+            stop "$::env(CHECK_CONFIG):$number: endif without ifeq"
+        }
+        set conditions [lrange $conditions 0 end-1]
+        continue
+    }
+    set active [expr {[lsearch -exact $conditions 0] < 0}]
     if {[regexp {^(?:export\s+|override\s+)*([A-Z0-9_]+)\s*(?::=|\+=|\?=|=)\s*(.*)$} $line -> name value]} {
-        dict set settings $name $value
+        if {$active} {
+            dict set settings $name $value
+        }
     } elseif {[regexp {^(?:export|override)\s+[A-Z0-9_]+$} $line]} {
         continue
     } else {
@@ -100,6 +127,9 @@ while {[gets $config line] >= 0} {
     }
 }
 close $config
+if {[llength $conditions] > 0} {
+    stop "$::env(CHECK_CONFIG): ifeq without endif"
+}
 
 proc setting {name} {
     global settings
