@@ -461,10 +461,11 @@ $(TIMING_LIBS)/%.lib: $(LIB_DIR)/%.lib
 views: $(VIEWS_DONE)
 $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $(TIMING_FAST_LIBS))
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for view in func:slow func:fast shift:slow shift:fast; do \
+	for view in func:slow func:fast shift:slow shift:fast func:both shift:both; do \
 	  mode=$${view%:*}; corner=$${view#*:}; \
 	  libs="$(TIMING_SLOW_LIBS)"; [ $$corner = slow ] || libs="$(TIMING_FAST_LIBS)"; \
 	  $(call PNR_FLOW_AT,$(LAYOUT_WORK)) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs | xargs realpath)" \
+	    VIEW_LIBS_SLOW="$$(echo $(TIMING_SLOW_LIBS) | xargs realpath)" VIEW_LIBS_FAST="$$(echo $(TIMING_FAST_LIBS) | xargs realpath)" \
 	    PNR_VIEWS_TCL=$(abspath tools/views_timer.tcl) VIEWS_OUT=$(abspath $(VIEWS)) > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
 	done
