@@ -216,8 +216,8 @@ $(eval $(call stage_key,place,$(RESULTS)/2_floorplan.odb $(FLOW_COMMON) flow/sca
 	flow/report_place.tcl $(POWER_TEST_VCD),$(RECOVERY_KEY)))
 $(eval $(call stage_key,cts,$(RESULTS)/3_place.odb $(FLOW_COMMON) flow/cts_pre.tcl flow/post_cts.tcl flow/vt_classes.tcl \
 	flow/export.tcl flow/report_clocks.tcl,$(RECOVERY_KEY)))
-$(eval $(call stage_key,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_post.tcl flow/vt_classes.tcl \
-	flow/power_recovery.tcl,$(RECOVERY_KEY)))
+$(eval $(call stage_key,grt,$(RESULTS)/4_cts.odb $(FLOW_COMMON) flow/export.tcl flow/global_route_pre.tcl \
+	flow/global_route_post.tcl flow/vt_classes.tcl flow/power_recovery.tcl,$(RECOVERY_KEY)))
 $(eval $(call stage_key,route,$(RESULTS)/5_1_grt.odb $(FLOW_COMMON) flow/export.tcl,))
 $(eval $(call stage_key,views,$(FINAL)/$(TOP).gds $(FLOW_COMMON) flow/views.tcl tools/views_timer.tcl \
 	scripts/floorplan_view.tcl scripts/views_manifest.py,$(PERIOD_PS)))

@@ -29,14 +29,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # DFFHQx4 has no scan twin. The platform sets this list after us, hence override.
 override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-# With power recovery, hold repair may take the delay cells HB1xp67 to
-# HB4xp67, which give a hold path more delay for less energy than a chain of
-# buffers. The platform's list bars every xp cell, so the list names the
-# others by their first letters (and the half adder, HAxp5).
-ifeq ($(PBD_POWER_RECOVERY),1)
-override DONT_USE_CELLS = *x1p*_ASAP7* $(foreach letter,A B C D E F G I J K L M N O P Q R S T U V W X Y Z,$(letter)*xp*_ASAP7*) \
-	HA*xp*_ASAP7* SDF* ICG* DFFHQx4*
-endif
 export DONT_USE_CELLS
 
 # FLOORPLAN
@@ -97,10 +89,15 @@ export HOLD_SLACK_MARGIN = 10
 # moves the worst path freely. A layout with spare cells and gated SRAM clocks
 # came out 20 ps below release 1.0 that way.
 export SETUP_SLACK_MARGIN = 40
-# Power recovery spends the setup slack beyond 20 ps, which stays as room for
-# a later metal ECO (specification, "Power recovery of the 1.25 GHz grade").
+# Power recovery spends the setup slack beyond 25 ps from the clock tree on:
+# sign-off must leave 20 ps as room for a later metal ECO (specification,
+# "Power recovery of the 1.25 GHz grade"), and read about what global route
+# read on the first attempts. The repair at the floorplan keeps 40 ps: short of
+# it, the router sizes every cell for slack and area, which gives 4,200 of
+# synthesis's inverters the smallest size.
 ifeq ($(PBD_POWER_RECOVERY),1)
-export SETUP_SLACK_MARGIN = 20
+export PBD_RECOVERY_SETUP_MARGIN = 25
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 endif
 
 # GLOBAL ROUTE

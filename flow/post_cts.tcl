@@ -247,7 +247,22 @@ source $::env(FLOW_SCRIPTS)/vt_classes.tcl
 pbd_apply_vt_rule $block
 
 estimate_parasitics -placement
-repair_timing_helper
+
+# REPAIR
+# With power recovery the repair keeps the recovery's setup margin, and hold
+# repair, after setup, may take the delay cells HB1xp67 to HB4xp67, which
+# give a hold path more delay for less energy than a chain of buffers. The
+# flow's list bars every xp cell, and lifting that for the whole flow had the
+# repair at the floorplan resize 9,019 cells.
+if {$::env(PBD_POWER_RECOVERY) == 1} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(PBD_RECOVERY_SETUP_MARGIN)
+    repair_timing_helper -setup
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    repair_timing_helper -hold
+    set_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+} else {
+    repair_timing_helper
+}
 
 # UNLOADED BUFFERS
 # Repair in placement leaves some buffer chains whose last output drives

@@ -3,9 +3,9 @@
 # smaller size, one cell at a time, and keep it only where setup through the
 # cell stays at the margin (the SRAM margin on SRAM paths) and hold around it
 # stays as it was or at the hold margin. Registers only change flavour.
-# Clock tree cells, clock gates, spare cells, the SRAMs, cells on the SRAM
-# clock and input nets that post_cts.tcl holds, and cells under dont_touch
-# keep their masters. So do cells at an input port, whose driver speeds up
+# Clock tree cells, clock gates, spare cells, the SRAMs and the SRAM
+# interface, the resets and synchronizers, the scan links and enable tree,
+# and cells under dont_touch keep their masters. So do cells at an input port, whose driver speeds up
 # with a smaller load where no pin of the layout shows it, and cells within
 # twice the hold margin of a hold miss, since the flow's port timing counts
 # from another reference register than sign-off's.
@@ -190,10 +190,16 @@ proc pbd_recover_power {block margin hold_margin} {
             }
         }
     }
+    # The threshold-voltage rule's classes that keep their cells: the SRAM
+    # interface, whose input hold the flow leaves to sign-off, the resets and
+    # synchronizers, and the scan links and enable tree, timed in shift mode.
+    set classes [pbd_vt_classes $block]
     set candidates {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         set master [[$inst getMaster] getName]
+        if {[dict exists $classes $name]
+                && [dict get $classes $name] in {"SRAM interface" "resets and synchronizers" "scan"}} continue
         if {[$inst isDoNotTouch] || [string match spare_* $name] || [[$inst getMaster] isBlock]
                 || [string match ICG* $master] || [string match TAPCELL* $master]
                 || [string match FILLER* $master] || [string match DECAP* $master]} continue
@@ -265,6 +271,7 @@ proc pbd_recovery_stage {block} {
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
         source $::env(PNR_RECOVERY_HOLD_TCL)
         pbd_repair_missed_hold $hold_margin
+        pbd_apply_vt_rule $block
     }
     detailed_placement
     global_route -end_incremental
