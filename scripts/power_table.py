@@ -269,10 +269,10 @@ def analyse(folder, def_path, signoff=None):
                 loads_of[net].append(inst)
     unit = {}
     for name, cell in cells.items():
-        if is_register(cell["master"]) or cell["master"].startswith("ICG") or cell["master"] in SRAM_MASTERS:
-            unit[name] = register_unit(name)
-        elif name.startswith("spare_"):
+        if name.startswith("spare_"):
             unit[name] = "spare cells"
+        elif is_register(cell["master"]) or cell["master"].startswith("ICG") or cell["master"] in SRAM_MASTERS:
+            unit[name] = register_unit(name)
     for net, pins in connectivity.items():
         if any(inst == "PIN" for inst, _ in pins):
             info = nets.get(net)
@@ -374,14 +374,37 @@ def write_tables(out, folder, groups, cells, nets, table, clock_split, idle, cel
     if signoff:
         return
 
-    print(f"The {top} nets with the most switching power", file=out)
-    print(f"{'net':40s} {'driver master':24s} {'MHz':>7s} {'pin fF':>7s} {'wire fF':>7s} {'loads':>5s} {'uW':>7s}", file=out)
-    ranked = sorted(nets.items(), key=lambda item: -item[1]["power"])[:top]
-    for net, info in ranked:
-        master = cells.get(info["driver"], {}).get("master", "?")
-        print(f"{net[:40]:40s} {master[:24]:24s} {info['toggle'] / 1e6:7.1f} {info['pin_cap'] * 1e15:7.2f} "
-              f"{info['wire_cap'] * 1e15:7.2f} {info['loads']:5d} {info['power'] * 1e6:7.2f}", file=out)
+    def switching_split(selected):
+        wire = sum(n["power"] * n["wire_cap"] / (n["pin_cap"] + n["wire_cap"]) for n in selected
+                   if n["pin_cap"] + n["wire_cap"] > 0)
+        return wire, sum(n["power"] for n in selected) - wire
+
+    cell_nets = [n for n in nets.values() if n["driver"] in cells and cells[n["driver"]]["master"] not in SRAM_MASTERS]
+    wire, pins = switching_split([n for n in cell_nets if not n["clock"]])
+    print(f"Data nets' switching power split by capacitance (mW): wire {wire * 1e3:.3f}, pins {pins * 1e3:.3f}", file=out)
     print("", file=out)
+
+    for title, selected in ((f"The {top} nets with the most switching power", nets.items()),
+                            (f"The {top} data nets with the most switching power",
+                             [(net, info) for net, info in nets.items() if not info["clock"]])):
+        print(title, file=out)
+        print(f"{'net':40s} {'driver master':24s} {'MHz':>7s} {'pin fF':>7s} {'wire fF':>7s} {'loads':>5s} {'uW':>7s}", file=out)
+        ranked = sorted(selected, key=lambda item: -item[1]["power"])[:top]
+        for net, info in ranked:
+            master = cells.get(info["driver"], {}).get("master", "?")
+            print(f"{net[:40]:40s} {master[:24]:24s} {info['toggle'] / 1e6:7.1f} {info['pin_cap'] * 1e15:7.2f} "
+                  f"{info['wire_cap'] * 1e15:7.2f} {info['loads']:5d} {info['power'] * 1e6:7.2f}", file=out)
+        print("", file=out)
+
+    # Each clock gate's output against the rate of its clock's edges
+    gates = [(info["driver"], info) for info in nets.values()
+             if info["driver"] in cells and cells[info["driver"]]["master"].startswith("ICG") and info["pin"] == "GCLK"]
+    if gates:
+        print("Clock gates: edges passed at full load (toggle rate of the gated clock net, MHz)", file=out)
+        print(f"{'gate':60s} {'MHz':>8s}", file=out)
+        for name, info in sorted(gates):
+            print(f"{name[:60]:60s} {info['toggle'] / 1e6:8.1f}", file=out)
+        print("", file=out)
 
     print("Registers whose output never toggles in the window while their clock pin does (mW)", file=out)
     print(f"{'unit':30s} {'registers':>9s} {'power':>8s}", file=out)
