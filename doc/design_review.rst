@@ -90,6 +90,19 @@ its median; the SRAM clock edges against accesses; the SDC's derate on both
 masters; and the design description's define. The review's scratch files
 are not part of the project.
 
+Rows DR-53 to DR-68 came from a review of the power recovery plan of the
+1.25 GHz grade, with only the requirements, the specification and the plan
+in hand, and the power tables of the released layout and of the third
+attempt's (run V4). These cases were worked through and hold: the kind and
+unit figures against the tables (registers 7.092 + 0.623 mW, 5,017 repair
+cells at 1.73 mW, the 3.1 mW clock network, 4.13 mW of data switching,
+0.034 mW of leakage); 15.07 mW as 10% below 16.749 mW; the hold rule at the
+cell's and its drivers' outputs for a smaller input; the input capacitance
+rule for BUFx6f; raising a flavour never taking a cell out of its class;
+cells at input ports keeping their masters; and V4 keeping the 7,437
+registers, all 500 spare cells and ties with their flavours, 41,217 cells
+and 1.8% SLVT. The review's scratch files are not part of the project.
+
 Bench runs are named by their plusarg, and ``CHECK ...`` is the line that the
 run prints when the case holds. Flow checks are make targets.
 
@@ -613,3 +626,135 @@ run prints when the case holds. Flow checks are make targets.
        the mutant (``macro 3: 1 clock edges, expected 0``).
      - ``make unit`` (slot memory bench at 128 bits), run once on the
        mutated copy by hand
+   * - DR-53
+     - The step's hold check named no corner, hold was not judged again
+       after the new routes, and the hold repair after the step could add
+       cells outside their class's flavours after the rule.
+     - medium
+     - The specification names the corners (setup at SS, hold at FF, in
+       the flow's constraints with ``scan_en`` free). The rule is applied
+       again after the step's hold repair. Hold after detailed routing is
+       judged by sign-off.
+     - sign-off ``slack`` (hold at FF in both modes, +8.7 ps, V6);
+       ``make check-layout`` (the rule on the routed layout)
+   * - DR-54
+     - Run V4 showed master changes that the step cannot make: about 3,900
+       of synthesis's INVxp33 became INVx1, delay cells served setup and
+       slew repair, and delay cells stood on clock nets.
+     - medium
+     - The INVxp33 came from the repair at the floorplan, which at a
+       20 ps margin left out the router's sizing of every cell; it keeps
+       40 ps and the recovery's margin starts at the tree (V5: 3,756 INVxp33
+       against the release's 3,944). The delay cells are allowed only in
+       the hold pass after the tree.
+     - the power table by drive (V6); INVxp33 counts at each stage's DEF
+   * - DR-55
+     - The step tries cells in layout order and flavour first, though
+       leakage is 0.034 mW, and it tried the scan enable tree and the
+       synchronizers.
+     - low
+     - The scan links and enable tree and the resets and synchronizers
+       are left out by the rule's classes. Ordering by gain was not done:
+       the step takes 40 s, and the flavour change also lowers the inputs'
+       capacitance by about 4%.
+     - the step's record ``power_recovery.txt`` (V6); sign-off ``slack``
+       in shift mode
+   * - DR-56
+     - The step left out the SRAM nets that the clock step holds, which is
+       not the rule's SRAM interface class, and the SRAM lead had no upper
+       bound.
+     - medium
+     - The SRAM interface class is left out by the rule's query. The SRAM
+       classes keep 175 ps in the step, and the lead is reported.
+     - endpoint report (V6: 369.0, 292.3, 222.2 ps at SS; write and
+       address hold 39.9 and 48.6 ps at FF); clock report (leads 47.0 to
+       97.6 ps at FF)
+   * - DR-57
+     - The step kept the SRAM classes at 170 ps and sign-off asks 150 ps,
+       so an ECO on an SRAM path could find no room.
+     - low
+     - The step keeps the class margin plus the setup margin (175 ps); the
+       routed classes are 222.2 ps and more.
+     - endpoint report (V6)
+   * - DR-58
+     - The power table put the 40 spare flops under the top unit, and the
+       spares were found by name.
+     - low
+     - The table counts every ``spare_*`` cell as spare first. All 500
+       spare cells and ties carry that prefix, which the step skips.
+     - ``make check-spares``; the power table (V6: 500 spare cells)
+   * - DR-59
+     - The plan gave 40 ps for the port registers where the clock report
+       holds 30 ps, and gave the port paths no allowance for the flow's
+       other reference register.
+     - medium
+     - Both limits are named. The views' constraints now count from the
+       register nearest the mean at both corners, within 0.5 ps of sign-off's
+       pick; setup at sign-off covers the ports.
+     - ``make check-clocks`` (V6: 10.0 ps); ``make sdc-reference``;
+       sign-off ``slack`` and port budgets
+   * - DR-60
+     - The plan estimated 46 ps of clock slew at TT for the 65 ps aim, but
+       the released tree's ratio of TT to the aim (0.87) gives 57 ps, 3 ps
+       under the kit's limit.
+     - high
+     - Measured: 43.8 ps at TT on the recovered layout. The limit is listed
+       among what the recovery keeps.
+     - sign-off ``clocks`` (clock_slew_ps 43.752, V6)
+   * - DR-61
+     - The plan did not show that the other three layouts stay unchanged,
+       and most levers sat in shared scripts.
+     - medium
+     - Every lever sits under the grade's setting; the other layouts'
+       routed DEFs were rebuilt and compared.
+     - scratch rebuilds of the area-reduced and 256x128 layouts (digests
+       cacffb4d... and 395353d4...); the release run's DEF digests
+   * - DR-62
+     - The step kept 20 ps at global route, exactly the 20 ps that sign-off
+       needs (V4: +20.4 ps).
+     - high
+     - The recovery's margin is 25 ps from the tree on.
+     - sign-off ``slack`` (V6: +29.1 ps)
+   * - DR-63
+     - The levers add up to about 1.1 mW, so the 10% target cannot be met,
+       and the plan did not say what follows.
+     - high
+     - The specification states the expected miss. After three attempts
+       the targets stay open with the best figures and their cause; the
+       1.68 mW of registers that never toggle needs RTL.
+     - ``make power`` and sign-off ``power`` (V6: 15.978 and 15.238 mW)
+   * - DR-64
+     - The 15.95 mW baseline and the release 1.3 ratios were not traced.
+     - low
+     - The specification cites run F29 for 15.948 mW and gives the ratios
+       (9.5% and 35.8%).
+     - the release record's comparison table
+   * - DR-65
+     - V4's unit table left 353 cells without a unit, at 0.000 mW.
+     - medium
+     - Every pin of the power runs is annotated (167,882 of 167,882 in V6)
+       and the instances add up to the report, so no power was missing;
+       V5 and V6 attribute every cell. V4's cells were not traced before
+       its layout was rebuilt.
+     - ``make power`` and ``make test-power-table``
+   * - DR-66
+     - Claims of the analysis had no table behind them: every register
+       the smallest size (36 are x2 or x3), the top data nets and their
+       wire share, the hold buffers' paths and the gates' shares.
+     - low
+     - The table gives the data nets' split and top nets and each gate's
+       edges; the register and percentage claims are corrected and the
+       hold-path claim dropped.
+     - ``scripts/power_table.py`` on the released layout and V6
+   * - DR-67
+     - The step could resize output drivers, and the tree's new insertion
+       delay changes what the chip sees.
+     - low
+     - The views are rebuilt and compared with the block; the LEF is
+       release 1.0's; the integration notes give the new insertion delay.
+     - ``make endpoints`` (models within 3.9 ps); sign-off ``rebuilt``
+   * - DR-68
+     - The plan claimed that the drop can only fall with the power.
+     - low
+     - Claim dropped; the drop is measured.
+     - sign-off ``ir`` (V6: 1.89%)

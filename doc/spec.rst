@@ -1960,3 +1960,192 @@ the sign-off command's workload power, an estimate that adds the limits'
 cells draw 15.3 mW at TT against the grade's 14.9 mW, for the longer wires.
 The four macros take 2.57 accesses a cycle in all at full load (23,107
 edges in 9,000 cycles), against about 5.1 of the eight 256x64 macros.
+
+Power recovery of the 1.25 GHz grade
+------------------------------------
+
+The 1.25 GHz grade draws 60.77 mW on the sign-off command's workload run
+against its 64 mW budget, the least margin of the four layouts. Its recovery
+is physical, with the same RTL, outline, pins and abstract: placement,
+sizing, buffering, threshold voltage and the clock tree. It is a setting of
+the grade table in the ``Makefile`` (``POWER_RECOVERY``), which only the
+1.25 GHz grade takes. The other three layouts do not see it and rebuild
+their released routed layouts (the 1.125 GHz grade by release 1.2's ECO on
+release 1.1's layout).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_table.py`` makes the tables from the full-load run of the
+power report with its instance detail (``scripts/power_detail.tcl``: each
+instance's internal, switching and leakage power, and each net's toggle
+rate and routed pin and wire capacitance). On the released 1.25 GHz layout
+(release 1.3's, rebuilt by run F27) the standard cells draw 16.749 mW at full
+load; the sign-off command's workload run reads 15.948 mW for them (60.768
+mW less 44.820 mW of SRAMs, run F29). The two differ in workload and
+window, and the tables of both are in the release record.
+
+==================================== ======= ========= ========= ======
+Kind (project's report)              Cells   Internal  Switching Share
+==================================== ======= ========= ========= ======
+registers                            7,437   7.092 mW  0.623 mW  46.1%
+clock tree buffers                   341     1.093 mW  2.015 mW  18.6%
+logic of synthesis                   20,112  1.595 mW  1.447 mW  18.3%
+buffers and inverters of synthesis   7,545   0.118 mW  0.885 mW  6.0%
+repair buffers, setup and slew       1,725   0.108 mW  0.840 mW  5.7%
+repair buffers, hold                 2,789   0.364 mW  0.094 mW  2.7%
+port buffers                         503     0.076 mW  0.237 mW  1.9%
+clock gates, spares and ties         548     0.106 mW  0.023 mW  0.8%
+==================================== ======= ========= ========= ======
+
+Leakage is 0.034 mW in all. By unit, the lanes and combiner draw 47%, the
+address generator 17%, the slot memory's interface 10%, the read-out 10%,
+the detector 8% and the manager 5%.
+
+* The registers' internal power (7.1 mW) is set by their count and their
+  clock: SDFHx1's clock-pin energy is flat in slew from 5 to 80 ps, and
+  7,401 of the 7,437 registers are x1 (36 are x2 or x3, 0.05 mW).
+* The clock network draws 3.1 mW: 1.09 mW inside the tree buffers, 1.44 mW
+  charging pins (the registers' clock pins, 0.48 fF each, most of it) and
+  0.59 mW charging wire. The leaves are mostly BUFx12, BUFx16f, BUFx10 and
+  BUFx24, sized for the 37.5 ps slew at SS that the tree builder takes from
+  the libraries; the released tree reaches 32.8 ps at TT against the kit's
+  60 ps.
+* The data nets' switching power is 4.13 mW, 1.38 mW of it charging wire
+  and 2.75 mW charging pins. The data nets with the most are fanouts of 28
+  to 64 pins toggling at 0.6 to 1.2 GHz behind repair buffers and large
+  inverters (7 to 9 uW each).
+* Repair added 5,017 buffers and inverters (1.73 mW with the port buffers),
+  2,789 of them for hold (0.46 mW).
+
+What only RTL could recover, listed for a later job and not changed here:
+
+* 2,684 registers whose outputs never toggle in the power window while
+  their clock pin does: 1.68 mW. By unit: read-out 533 (0.66 mW), manager
+  574 (0.34 mW), lanes and combiner 575 (0.24 mW), detector 370 (0.20 mW),
+  AHB registers 586 (0.18 mW), address generator 39 (0.06 mW), slot memory
+  4, synchronizers 3. What each of them holds was not traced.
+* Gates that open wider than their use, by the edges they pass at full
+  load against 2,500 MHz: the read-out's main gate 2,482 MHz, the manager's
+  four slot gates 2,405 to 2,449 MHz, the address generator's gate and the
+  two lane halves' gates every edge. The read-out's registers above sit
+  behind the first. The table gives every gate; which registers each gate
+  feeds, and their power, was not counted.
+
+Levers
+~~~~~~
+
+Each lever was judged first at the clock tree or at global route, on the
+same placement, by the stage estimate of the cells' power (``make
+power-estimate STAGE=cts`` or ``grt``: the stage's DEF with placement
+parasitics and the activity of an earlier full-load run; nets that the
+stage added get propagated activity) and by the timing there. The trials
+are runs Q1 to Q13 of the release record.
+
+================================== =============== =============================
+Lever                              Estimated gain  What it may cost
+================================== =============== =============================
+leaf slew aim 65 ps at SS in       0.48 mW at the  clock slew at TT (44 ps on
+place of the libraries' 37.5 ps    tree            the recovered layout, against
+                                                   60 ps); port registers move
+                                                   against the mean; hold at
+                                                   the port inputs
+setup repair margin 25 ps from     0.18 mW at      sign-off setup from +52 to
+the tree on, in place of 40 ps     global route    about +29 ps, which is the
+(at 20 ps)                         (20 ps)         room left for a metal ECO
+recovery step: higher flavour and  0.1 mW net at   setup to the margin on paths
+smaller size by slack, after the   global route    with slack; hold (checked);
+repair at global route                             SRAM classes (kept at 175 ps)
+power-driven placement on the      0.15 mW at      timing at placement (the
+ports' activity of the workload    global route    repairs after it go by slack)
+delay cells for the hold pass      0.21 mW at      weaker cells on hold paths;
+after the tree (HB1xp67 to         global route    routing access
+HB4xp67)
+================================== =============== =============================
+
+Tried and not taken: a buffer list without the large buffers (BUFx4f to
+BUFx12f only) gave more, smaller leaves and 0.42 mW more power; sink
+clusters of at most 30 um or 40 sinks gained less than the slew aim alone;
+a slew aim of 75 ps gained no more than 65 ps; the router's own power
+recovery changed no cell, and its option to spend slack on area and power
+drew 0.01 mW more; weighing the power test in the repairs after the tree
+drew 0.1 mW more; a hold margin of 5 ps saved 0.08 mW but leaves the port
+inputs too little. A 20 ps setup margin at the floorplan's repair, as first
+tried, left the router's sizing of every cell out, and with it the smallest
+size for about 4,200 of synthesis's inverters; that repair keeps 40 ps.
+
+The recovery step
+~~~~~~~~~~~~~~~~~
+
+``flow/power_recovery.tcl`` runs after the repair at global route and the
+threshold-voltage rule, on global-route parasitics and the flow's two
+corners (setup at SS, hold at FF, in the flow's constraints, which leave
+``scan_en`` free so that shift paths are timed too). Every standard cell is
+tried once, in the layout's order: first a higher flavour (RVT above LVT
+above SLVT), then the smaller sizes with the same pins, the nearest first;
+the first that passes stays. A register only changes flavour. A change
+stays only where
+
+* setup through the cell stays at the 25 ps margin, or at the SRAM margin
+  plus 25 ps (175 ps) for the 2,400 or so cells in the cones behind the
+  SRAM outputs and in front of their inputs;
+* the loads' outputs keep their setup slack or the margin (a slower edge at
+  one input can set the slew, and the delay, at a load's output);
+* hold at the cell's outputs, its drivers' outputs and a register's data
+  inputs stays as it was or at least at the 10 ps margin (a smaller input
+  speeds up the other branches of its net, and a smaller buffer into a
+  small load can be the faster one);
+* no input pin gets more capacitance (BUFx6f is smaller than BUFx8 but has
+  a larger input).
+
+These keep their masters: the clock tree and clock gates; the spare cells
+and their ties (``spare_*``, 500 cells); the SRAM interface, the resets and
+synchronizers, and the scan links and enable tree, by the threshold-voltage
+rule's classes; cells under ``dont_touch``; cells at an input port, whose
+outside driver speeds up with a smaller load; and cells within twice the
+hold margin of a hold miss, since the flow's port timing counts from
+another reference register than sign-off's. Ends that then miss the hold
+margin are repaired without padding ends that meet it, the rule is applied
+again after such a repair, and the changed cells are legalized and routed
+again. The stage stops on negative setup slack, as before. Hold after
+detailed routing is judged by sign-off.
+
+What the recovery must keep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup at SS at least +20 ps at sign-off in every class, as room for a
+  later metal ECO; hold at FF not negative in both modes; the SRAM classes
+  at least 150 ps (the step keeps 175 ps); port registers within 5% of the
+  period (40 ps) of their clock's mean arrival, which the clock report holds
+  at 30 ps; the port budgets; the clock slew at register pins under 60 ps
+  at TT.
+* The SRAM clock lead at FF of at least 25 ps, and no hold buffer on an
+  SRAM input (the clock report gives both).
+* SLVT at most 28%, static drop at most 3%, 420 spare cells in place, never
+  removed, resized or reconnected, at most 100,000 cells, the same outline,
+  pins and abstract (the LEF equal to release 1.0's), timing models within
+  5 ps of the block and the SDC reference pins within 5 ps.
+* The other three layouts route to their released DEFs.
+
+The slower leaves move the views' reference register: written from the SS
+corner alone, the constraints view's port delays counted from a register
+5.40 ps from the sign-off command's pick at FF in shift mode. The views'
+constraints are therefore written from a session with both corners and
+extracted wires, where the helper picks the register nearest the mean at
+both corners, as sign-off does at each. This holds for all four layouts.
+
+Targets
+~~~~~~~
+
+Standard-cell power at full load (TT, routed parasitics, the workloads and
+window of release 1.3) at most 15.07 mW, 10% below 16.749 mW; on the
+sign-off command's workload run, the standard cells (power_mw less
+macro_power_mw) at most 14.35 mW, 10% below 15.95 mW; idle at most 15% and
+one carrier at most 40% of full load (release 1.3: 9.5% and 35.8%).
+
+The levers add up to about 1.1 mW at the stages where they were judged, 7%
+of the cells' power, before they overlap, so the target was expected to be
+missed: 46% of the cells' power is in the registers, and 9% more in their
+clock pins (1.44 mW), which no physical step changes. The recovered layout
+reaches 15.978 mW (4.6% below) and 15.238 mW on the sign-off run (4.5%
+below). Both targets stay open, with the release record's figures.

@@ -211,6 +211,12 @@ F30   869487a       area-reduced --release on the    ``release_1_5.rst``
 F31   869487a       256x128 --release on the F27     ``release_1_5.rst``
                     build: SIGNOFF PASS, 30 checks,
                     nothing open
+Q1-13 (w)           1.25 GHz recovery trials at the  ``release_1_6.rst``
+                    tree and global route
+V1-V6 (w)           1.25 GHz recovery attempts; V6:  ``release_1_6.rst``
+                    make signoff SIGNOFF_LAYOUTS=
+                    1250 --record, SIGNOFF PASS, 28
+                    checks, 15.238 mW cells
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the

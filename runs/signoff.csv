@@ -18,19 +18,19 @@ mieres_pbd,wire_length_um,230982
 mieres_pbd_1250,bench_llr_per_lane_cycle,0.9902
 mieres_pbd_1250,bench_load_end_ns,10848
 mieres_pbd_1250,bench_load_start_ns,240
-mieres_pbd_1250,cell_area_um2,6105.8
+mieres_pbd_1250,cell_area_um2,6011.23
 mieres_pbd_1250,core_area_um2,12282
 mieres_pbd_1250,die_area_um2,21472.8
 mieres_pbd_1250,excepted_endpoints,1548
 mieres_pbd_1250,exceptions,13
-mieres_pbd_1250,hold_slack_ns,0.00921
+mieres_pbd_1250,hold_slack_ns,0.008717
 mieres_pbd_1250,max_delays_ns,0.8
 mieres_pbd_1250,period_ns,0.8
-mieres_pbd_1250,power_mw,60.7679
-mieres_pbd_1250,setup_slack_ns,0.052186
+mieres_pbd_1250,power_mw,60.0366
+mieres_pbd_1250,setup_slack_ns,0.029125
 mieres_pbd_1250,synth_cells,35306
 mieres_pbd_1250,timed_endpoints,38816
-mieres_pbd_1250,wire_length_um,233026
+mieres_pbd_1250,wire_length_um,242957
 mieres_pbd_compact,bench_llr_per_lane_cycle,0.9902
 mieres_pbd_compact,bench_load_end_ns,12027
 mieres_pbd_compact,bench_load_start_ns,240
