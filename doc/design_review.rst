@@ -752,7 +752,7 @@ run prints when the case holds. Flow checks are make targets.
      - low
      - The views are rebuilt and compared with the block; the LEF is
        release 1.0's; the integration notes give the new insertion delay.
-     - ``make endpoints`` (models within 3.9 ps); sign-off ``rebuilt``
+     - ``make endpoints`` (models within 4.4 ps); sign-off ``rebuilt``
    * - DR-68
      - The plan claimed that the drop can only fall with the power.
      - low

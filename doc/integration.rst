@@ -221,15 +221,16 @@ loads, input driving cells and 5% OCV as the block (``make endpoints``). The
 comparison fails on any port whose model reads more than 5 ps more slack than
 the block, and lists any port whose model reads more than 10 ps less. On the
 three layouts no port does either, in both modes. The largest differences,
-model less block, in ps (func; the shift models agree with func to 1.4 ps):
+model less block, in ps (func; the shift models agree with func to 1.4 ps;
+the 1.25 GHz rows are those of release 1.6's layout):
 
 =========== ========== =============================== ===============================
 Layout      Check      Most optimistic port            Most pessimistic port
 =========== ========== =============================== ===============================
 1.125 GHz   setup, SS  +2.8 ``ahb_hready``             -1.4 ``ahb_hreadyout``
 1.125 GHz   hold, FF   +2.6 ``dst_slot[1]``            -1.8 ``ahb_haddr[7]``
-1.25 GHz    setup, SS  +2.9 ``ahb_hwdata[4]``          -1.9 ``dst_crc_pass``
-1.25 GHz    hold, FF   +3.7 ``dst_crc_pass``           -2.2 ``ahb_hwdata[0]``
+1.25 GHz    setup, SS  +1.9 ``ahb_hwrite``             -2.8 ``dst_crc_pass``
+1.25 GHz    hold, FF   +4.4 ``dst_valid``              -0.7 ``ahb_haddr[0]``
 derivative  setup, SS  +2.3 ``ahb_hwdata[5]``          -1.4 ``ahb_hreadyout``
 derivative  hold, FF   +2.4 ``dst_slot[1]``            -1.6 ``ahb_haddr[2]``
 =========== ========== =============================== ===============================
@@ -301,36 +302,43 @@ Figure                              1.125 GHz              1.25 GHz
 ``dec_ready``, ``dst_`` inputs      444 ps                 400 ps
 south outputs                       400 ps                 360 ps
 resets and crossings, bound         889 ps                 800 ps
-``clk`` insertion, SS, TT, FF mean  309.4, 225.2, 177.5 ps 335.4, 242.6, 190.0 ps
-``ahb_hclk`` insertion, same        115.2, 81.4, 62.7 ps   116.3, 82.2, 63.4 ps
-power, workload run (sign-off)      54.2 mW                60.8 mW
-cells, full load (TT, routed)       14.9 mW                16.7 mW
-cells, one carrier, idle            5.2, 1.4 mW            6.0, 1.6 mW
+``clk`` insertion, SS, TT, FF mean  309.4, 225.2, 177.5 ps 329.3, 237.7, 185.9 ps
+``ahb_hclk`` insertion, same        115.2, 81.4, 62.7 ps   115.1, 81.8, 63.8 ps
+power, workload run (sign-off)      54.2 mW                60.0 mW
+cells, full load (TT, routed)       14.9 mW                16.0 mW
+cells, one carrier, idle            5.2, 1.4 mW            5.7, 1.5 mW
 static drop at the block's worst    1.7% (11.8 mV)         1.9% (13.2 mV)
 SRAM power counted for the drop     3 mW each              3.4 mW each
 =================================== ====================== ======================
 
 The insertion delays are the sign-off command's mean clock arrivals (run F11
-for 1.125 GHz and run G6 for 1.25 GHz), and the parent balances the
-neighbours' clocks against those of the grade it places. The drop that the
+for 1.125 GHz, and for 1.25 GHz the recovered layout of release 1.6, run
+V6), and the parent balances the neighbours' clocks against those of the
+grade it places. Release 1.3's layout of the 1.25 GHz grade had 335.4, 242.6
+and 190.0 ps for ``clk`` and drew 60.8 mW on the workload run and 16.7 mW in
+the cells at full load ("Release 1.6"). The drop that the
 parent may use is the chip's budget less the block's own, which is larger at
 1.25 GHz.
 
 The worst port slacks of the 1.25 GHz grade, from ``make endpoints`` on the
-layout of run G5, in ps:
+recovered layout of release 1.6 (run V6), in ps:
 
 ============ ========== ========== ========== ==========
 Ports        func setup func hold  shift      shift hold
              (SS)       (FF)       setup (SS) (FF)
 ============ ========== ========== ========== ==========
-``dmrs_`` in 51.6       21.3       5,611.6    21.3
-``llr_`` in  67.5       20.8       5,587.5    20.8
-``dec_`` in  57.6       23.7       5,675.8    23.7
-``dst_`` in  127.2      15.5       5,727.2    15.5
-``ahb_`` in  1,138.9    13.4       5,138.9    13.4
-``scan_`` in 100.3      14.6       5,700.4    14.6
-outputs      168.8      58.1       5,722.7    58.1
+``dmrs_`` in 28.4       16.3       5,588.4    16.3
+``llr_`` in  84.5       12.4       5,604.5    12.4
+``dec_`` in  55.8       15.9       5,669.1    15.9
+``dst_`` in  143.2      13.9       5,743.2    13.9
+``ahb_`` in  1,082.0    12.4       5,082.0    12.4
+``scan_`` in 113.4      9.5        5,713.4    9.5
+outputs      150.5      52.9       5,691.6    52.9
 ============ ========== ========== ========== ==========
+
+The ``dmrs_`` inputs lost 23.2 ps of setup against release 1.3's layout
+(51.6 ps), and every input's hold at FF is between 9.5 and 16.3 ps, above
+zero as before.
 
 Its timing models agree with the block as the other grade's do ("Port
 timing").
@@ -374,10 +382,10 @@ outline (um)                        179.465 x    179.465 x    166.505 x
                                     119.649      119.649      111.009
 abstract                            release/1.0  release/1.0  release/1.4
 ``clk`` period, south budgets       889 ps       800 ps       889 ps
-``clk`` insertion, SS mean          309.4 ps     335.4 ps     307.3 ps
-``clk`` insertion, TT, FF mean      225.2, 177.5 242.6, 190.0 225.0, 177.7
-``ahb_hclk`` insertion, SS mean     115.2 ps     116.3 ps     108.9 ps
-power, workload run (sign-off)      54.2 mW      60.8 mW      54.35 mW
+``clk`` insertion, SS mean          309.4 ps     329.3 ps     307.3 ps
+``clk`` insertion, TT, FF mean      225.2, 177.5 237.7, 185.9 225.0, 177.7
+``ahb_hclk`` insertion, SS mean     115.2 ps     115.1 ps     108.9 ps
+power, workload run (sign-off)      54.2 mW      60.0 mW      54.35 mW
 static drop at the block's worst    1.7%         1.9%         1.8%
 =================================== ============ ============ ============
 
@@ -425,10 +433,10 @@ outline (um)                        179.465 x    179.465 x    166.505 x    179.4
 abstract                            release/1.0  release/1.0  release/1.4  release/1.0
 floor plan view                     release/1.0  release/1.0  release/1.4  release/1.5
 ``clk`` period, south budgets       889 ps       800 ps       889 ps       889 ps
-``clk`` insertion, SS mean          309.4 ps     335.4 ps     307.3 ps     304.4 ps
-``clk`` insertion, TT, FF mean      225.2, 177.5 242.6, 190.0 225.0, 177.7 220.6, 172.7
-``ahb_hclk`` insertion, SS mean     115.2 ps     116.3 ps     108.9 ps     104.8 ps
-power, workload run (sign-off)      54.2 mW      60.8 mW      54.35 mW     46.9 mW
+``clk`` insertion, SS mean          309.4 ps     329.3 ps     307.3 ps     304.4 ps
+``clk`` insertion, TT, FF mean      225.2, 177.5 237.7, 185.9 225.0, 177.7 220.6, 172.7
+``ahb_hclk`` insertion, SS mean     115.2 ps     115.1 ps     108.9 ps     104.8 ps
+power, workload run (sign-off)      54.2 mW      60.0 mW      54.35 mW     46.9 mW
 SRAM power counted for the drop     3 mW each    3.4 mW each  3 mW each    6 mW each
 static drop at the block's worst    1.7%         1.9%         1.8%         1.8%
 =================================== ============ ============ ============ ============
@@ -776,3 +784,40 @@ Release 1.5 (commit 869487a) adds the derivative with 256x128 SRAMs
   delays were measured against those that the sign-off command picks: their
   clock arrivals differ by at most 4.74 ps, within the 5 ps that the check
   allows, so the views' SDC is unchanged.
+
+Release 1.6
+~~~~~~~~~~~
+
+Release 1.6 recovers power on the 1.25 GHz grade ("Speed grades") with the
+same RTL, outline, pins, LEF and SRAM places, so the chip keeps its floor
+plan. Its record is ``runs/release_1_6.rst``.
+
+* The grade is a new base-layer layout: its GDS, netlist, SPEF, timing
+  models, SDC, scan chain description and power report are new, and the
+  parent must take them again. The scan chains keep their lengths, clocks
+  and polarities; their first and last flops are in the new description.
+* Power, release 1.3's layout against 1.6's: the cells draw 15.978 mW at
+  full load (16.749), 5.687 mW with one carrier (5.989) and 1.478 mW at idle
+  (1.598), at TT with routed parasitics; the sign-off command's workload run
+  reads 60.0 mW (60.8), of which the cells 15.2 mW (15.9). The SRAM figures
+  are the same estimates as before, so the chip may lower the macro's budget
+  by the cells' 0.7 to 0.8 mW and no more.
+* The ``clk`` insertion fell to 329.3, 237.7 and 185.9 ps at SS, TT and FF
+  (335.4, 242.6 and 190.0), and ``ahb_hclk``'s moved by at most 1.2 ps
+  (115.1, 81.8 and 63.8). The parent balances the neighbours of the
+  1.25 GHz macro against the new means.
+* Setup at SS is +29.1 ps where release 1.3 had +52.2 ps: the recovery spent
+  23.1 ps, and the rest stays as room for a metal ECO. The port slacks fell
+  with it (``dmrs_`` inputs 28.4 ps, from 51.6), and hold at FF stays above
+  zero (+8.7 ps in the block, 9.5 ps or more at the inputs). The static drop
+  is 1.9% as before.
+* The timing models agree with the block within 4.4 ps (``dst_valid``, hold
+  at FF), inside the 5 ps allowed ("Port timing").
+* The other three macros' routed layouts are unchanged. For all four, the
+  views' SDC is now written with both corners and the extracted wires
+  loaded, so that the register from which each clock's port delays count is
+  the sign-off command's pick at both corners, within 0.20 ps (release 1.5:
+  within 4.74 ps). Only the ``-reference_pin`` of some port delays changes;
+  the budgets are the same.
+* Release 1.3's layout of the 1.25 GHz grade still builds from release
+  1.5's commit (869487a), whose flow has no recovery setting.

@@ -184,8 +184,8 @@ Of release 1.3's +52.2 ps of setup, the recovery spent 23.1 ps and left
 +29.1 ps as room for a later metal ECO. The wire is 4.3% longer, most of it
 on M6 and M7 (+3,470 and +3,289 um), from the power-driven placement; its
 power is in the figures above. The SRAM classes stay above 150 ps, hold at
-FF above zero in both modes, and the timing models within 3.9 ps of the
-block.
+FF above zero in both modes, and the timing models within 4.4 ps of the
+block (``dst_valid``, hold at FF; ``make endpoints``).
 
 Pictures: ``runs/routed_1250_recovered.png`` (the routed layout of V6) and
 ``runs/congestion_1250_recovered.png`` (its global route). Release 1.3's
@@ -213,10 +213,17 @@ area-reduced -0.19 to +0.02, 256x128 -0.10 to +0.05 ps), where release
 Release runs
 ------------
 
-None yet. The clean-checkout ``make signoff SIGNOFF_ARGS=--record`` and the
-four ``--release`` runs of release 1.6 have not been made, so no layout of
-this record is released. The V6 figures are from a working copy's build,
-whose flow is the one on main.
+Before the release commit, V6 was rebuilt from a clean clone of 92034d9
+beside the lock, with an empty HOME and ``build`` linked to an empty folder:
+``make signoff SIGNOFF_LAYOUTS=1250 SIGNOFF_ARGS=--record`` took 24 minutes
+and ended in ``SIGNOFF PASS mieres_pbd_1250: 29 passed; not applicable:
+frozen, antenna, levels, faults, record`` with every own check passing. The
+figures it wrote equal those in ``runs/signoff.csv``, and its routed DEF has
+SHA-256 5cd0769f34f80e16e0afa0f7ed36a84539bfb928a4369d084248afedc6155654.
+The port slacks, the model comparison and the clock means that the
+integration notes give come from that build.
+
+The release runs from a clean checkout of the release commit follow.
 
 Not checked or open
 -------------------
