@@ -313,7 +313,7 @@ SRAM power counted for the drop     3 mW each              3.4 mW each
 
 The insertion delays are the sign-off command's mean clock arrivals (run F11
 for 1.125 GHz, and for 1.25 GHz the recovered layout of release 1.6, run
-V6), and the parent balances the neighbours' clocks against those of the
+F32), and the parent balances the neighbours' clocks against those of the
 grade it places. Release 1.3's layout of the 1.25 GHz grade had 335.4, 242.6
 and 190.0 ps for ``clk`` and drew 60.8 mW on the workload run and 16.7 mW in
 the cells at full load ("Release 1.6"). The drop that the
@@ -321,7 +321,7 @@ parent may use is the chip's budget less the block's own, which is larger at
 1.25 GHz.
 
 The worst port slacks of the 1.25 GHz grade, from ``make endpoints`` on the
-recovered layout of release 1.6 (run V6), in ps:
+recovered layout of release 1.6 (run F32), in ps:
 
 ============ ========== ========== ========== ==========
 Ports        func setup func hold  shift      shift hold
@@ -788,8 +788,8 @@ Release 1.5 (commit 869487a) adds the derivative with 256x128 SRAMs
 Release 1.6
 ~~~~~~~~~~~
 
-Release 1.6 recovers power on the 1.25 GHz grade ("Speed grades") with the
-same RTL, outline, pins, LEF and SRAM places, so the chip keeps its floor
+Release 1.6 (commit aa5277e) recovers power on the 1.25 GHz grade ("Speed
+grades") with the same RTL, outline, pins, LEF and SRAM places, so the chip keeps its floor
 plan. Its record is ``runs/release_1_6.rst``.
 
 * The grade is a new base-layer layout: its GDS, netlist, SPEF, timing
@@ -821,3 +821,6 @@ plan. Its record is ``runs/release_1_6.rst``.
   the budgets are the same.
 * Release 1.3's layout of the 1.25 GHz grade still builds from release
   1.5's commit (869487a), whose flow has no recovery setting.
+* From a clean clone of aa5277e, ``make signoff SIGNOFF_ARGS=--record``
+  (run F32) ended in SIGNOFF PASS for all four macros, and the four
+  ``--release`` runs (F33 to F36) in SIGNOFF PASS with nothing open.

@@ -213,7 +213,7 @@ area-reduced -0.19 to +0.02, 256x128 -0.10 to +0.05 ps), where release
 Release runs
 ------------
 
-Before the release commit, V6 was rebuilt from a clean clone of 92034d9
+Before the release commit, V6 was rebuilt (run V6r) from a clean clone of 92034d9
 beside the lock, with an empty HOME and ``build`` linked to an empty folder:
 ``make signoff SIGNOFF_LAYOUTS=1250 SIGNOFF_ARGS=--record`` took 24 minutes
 and ended in ``SIGNOFF PASS mieres_pbd_1250: 29 passed; not applicable:
@@ -223,7 +223,53 @@ SHA-256 5cd0769f34f80e16e0afa0f7ed36a84539bfb928a4369d084248afedc6155654.
 The port slacks, the model comparison and the clock means that the
 integration notes give come from that build.
 
-The release runs from a clean checkout of the release commit follow.
+Release 1.6 is commit aa5277e. From a clean clone of it beside the locked
+files, with an empty HOME and ``build`` linked to an empty folder:
+
+* ``make signoff SIGNOFF_ARGS=--record`` (run F32, 16:20 to 17:46 UTC on
+  2026-12-22, 86 minutes on 15 cores) built the four layouts' views side by
+  side and signed them off one after the other.
+
+  - The 1.125 GHz grade rebuilt release 1.1's layout from its commit and
+    applied the ECO to the same routed DEF as F20, F23 and F27 (SHA-256
+    74cfd0a5...). It passed its 19 own checks and ended in SIGNOFF PASS with
+    30 checks.
+  - The 1.25 GHz grade routed the recovered layout of V6 (SHA-256
+    5cd0769f...), passed its 17 own checks and ended in SIGNOFF PASS with 29
+    checks.
+  - The area-reduced derivative routed the same layout as C2, F23 and F27
+    (SHA-256 cacffb4d...), passed its 17 own checks and ended in SIGNOFF
+    PASS with 29 checks.
+  - The 256x128 derivative routed the same layout as D2 and F27 (SHA-256
+    395353d4...), passed its 17 own checks and ended in SIGNOFF PASS with 29
+    checks.
+  - The figures it wrote equal those in ``runs/signoff.csv`` for all four.
+  - The views' SDC reference registers lie within 0.20 ps of the sign-off
+    command's picks (1.125 GHz -0.20 to +0.01, 1.25 GHz -0.17 to 0.00,
+    area-reduced -0.19 to +0.02, 256x128 -0.10 to +0.05 ps), and the timing
+    models within 2.8, 4.4, 2.4 and 1.6 ps of the block.
+
+* ``signoff run signoff/mieres_pbd.toml --release`` (run F33, 17:47 to 17:54
+  UTC) applied the release bars on the F32 build and ended in SIGNOFF PASS
+  with 31 checks and nothing open, the record compared (18 items).
+* ``signoff run signoff/mieres_pbd_1250.toml --release`` (run F34, 17:54 to
+  18:01 UTC) ended in SIGNOFF PASS with 30 checks and nothing open, the
+  record of V6's figures compared.
+* ``signoff run signoff/mieres_pbd_compact.toml --release`` (run F35,
+  18:01 to 18:08 UTC) ended in SIGNOFF PASS with 30 checks and nothing open.
+* ``signoff run signoff/mieres_pbd_sram128.toml --release`` (run F36,
+  18:08 to 18:16 UTC) ended in SIGNOFF PASS with 30 checks and nothing open.
+
+Each ``--release`` run wrote to a folder of its own. Lines from F32 to F36::
+
+    SIGNOFF PASS mieres_pbd: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_sram128: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_sram128: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Not checked or open
 -------------------

@@ -217,6 +217,27 @@ V1-V6 (w)           1.25 GHz recovery attempts; V6:  ``release_1_6.rst``
                     make signoff SIGNOFF_LAYOUTS=
                     1250 --record, SIGNOFF PASS, 28
                     checks, 15.238 mW cells
+V6r   92034d9       V6 from a clean clone: make      ``release_1_6.rst``
+                    signoff SIGNOFF_LAYOUTS=1250
+                    --record, SIGNOFF PASS, 29
+                    checks, same figures as V6
+F32   aa5277e       make signoff --record, clean     ``release_1_6.rst``
+                    clone of the release commit:
+                    SIGNOFF PASS at all four layouts
+                    (30, 29, 29 and 29 checks), 19,
+                    17, 17 and 17 own checks pass
+F33   aa5277e       1.125 GHz --release on the F32   ``release_1_6.rst``
+                    build: SIGNOFF PASS, 31 checks,
+                    nothing open
+F34   aa5277e       1.25 GHz --release on the F32    ``release_1_6.rst``
+                    build: SIGNOFF PASS, 30 checks,
+                    nothing open
+F35   aa5277e       area-reduced --release on the    ``release_1_6.rst``
+                    F32 build: SIGNOFF PASS, 30
+                    checks, nothing open
+F36   aa5277e       256x128 --release on the F32     ``release_1_6.rst``
+                    build: SIGNOFF PASS, 30 checks,
+                    nothing open
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
