@@ -154,7 +154,7 @@ set_false_path -hold -from [get_ports {rst_n ahb_hresetn}]
 # compute period keeps the crossing well inside the synchronizer's settling
 # time, and hold has no meaning between asynchronous clocks.
 set from_fabric [get_pins {u_hyp_mgr.u_sync_cfg_ack.meta*/D u_hyp_mgr.u_sync_snap_req.meta*/D}]
-set from_compute [get_pins {u_ahb_regs.u_sync_cfg_req.meta*/D u_ahb_regs.u_sync_snap_ack.meta*/D}]
+set from_compute [get_pins {u_ahb_regs.u_sync_cfg_req.meta*/D u_ahb_regs.u_sync_cfg_held.meta*/D u_ahb_regs.u_sync_snap_ack.meta*/D}]
 set_max_delay $grade_period -ignore_clock_latency -from [get_clocks ahb_hclk] -to $from_fabric
 set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to $from_compute
 # Synchronizer input, no hold check between asynchronous clocks.

@@ -323,6 +323,7 @@ module mieres_pbd #(
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .cfg_req       (cfg_req),
+    .cfg_held      (accept),
     .cfg_ack       (cfg_ack),
     .cfg_hold      (cfg_hold),
     .snap_req      (snap_req),

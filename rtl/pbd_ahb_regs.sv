@@ -19,6 +19,7 @@ module pbd_ahb_regs #(
   output logic         ahb_hresp,
 
   input  logic         cfg_req,
+  input  logic         cfg_held,      // compute side holds a copy since its reset
   output logic         cfg_ack,
   output logic [155:0] cfg_hold,
 
@@ -36,12 +37,19 @@ module pbd_ahb_regs #(
 
   // CROSSING SYNCHRONIZERS
   logic cfg_req_sync;
+  logic cfg_held_sync;
   logic snap_ack_sync;
 
   pbd_sync #(.WIDTH(1)) u_sync_cfg_req (
     .clk (clk),
     .d   (cfg_req),
     .q   (cfg_req_sync)
+  );
+
+  pbd_sync #(.WIDTH(1)) u_sync_cfg_held (
+    .clk (clk),
+    .d   (cfg_held),
+    .q   (cfg_held_sync)
   );
 
   pbd_sync #(.WIDTH(1)) u_sync_snap_ack (
@@ -166,21 +174,44 @@ module pbd_ahb_regs #(
   end
 
   // CONFIGURATION CROSSING
-  logic hold_loaded;
+  logic       hold_loaded;
+  logic       request_fell;
+  logic       copy_taken;
+  logic [3:0] copying;
+  logic [3:0] copying_next;
 
   assign hold_load = cfg_req_sync & ~cfg_ack & ~hold_loaded;
+
+  // The request falls after the acknowledge both when the manager takes the
+  // copy and when a compute reset cuts the handshake short. The held level
+  // tells the two apart. It is read one edge after the fall, because its
+  // synchronizer can resolve an edge later than the request's.
+  assign copy_taken = request_fell & cfg_held_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_loaded <= 1'b0;
       cfg_ack <= 1'b0;
+      request_fell <= 1'b0;
     end else begin
       hold_loaded <= hold_load;
       if (hold_loaded)
         cfg_ack <= 1'b1;
       else if (!cfg_req_sync)
         cfg_ack <= 1'b0;
+      request_fell <= cfg_ack & ~cfg_req_sync;
     end
+  end
+
+  // Changes in flight stay marked until a copy that carries them is taken.
+  // A copy cut short leaves them marked, and the next copy carries them too.
+  assign copying_next = (copy_taken ? 4'b0000 : copying) | (hold_load ? changed : 4'b0000);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      copying <= 4'b0000;
+    else
+      copying <= copying_next;
   end
 
   // The holding register has no reset, so a fabric reset never changes data that
@@ -263,7 +294,7 @@ module pbd_ahb_regs #(
       read_value[1] = snap_done_next;
     end
     if (address_index == INDEX_CFGST)
-      read_value[3:0] = changed_next;
+      read_value[3:0] = changed_next | copying_next;
     for (int i = 0; i < 7; i++) begin
       if (address_index == INDEX_OCC + 10'(i))
         read_value = counters[32*i +: 32];

@@ -12,8 +12,8 @@ reason = "request and acknowledge levels of the configuration and snapshot hands
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_hyp_mgr.cfg_req", "u_hyp_mgr.snap_ack"]
-reason = "request and acknowledge levels of the configuration and snapshot handshakes, into pbd_sync in the AHB registers"
+from = ["u_hyp_mgr.cfg_req", "u_hyp_mgr.snap_ack", "u_hyp_mgr.accept"]
+reason = "request and acknowledge levels of the configuration and snapshot handshakes, and the level that the compute side holds a configuration copy, into pbd_sync in the AHB registers"
 
 [[crossing]]
 scheme = "qualified"

@@ -6,9 +6,18 @@ module pbd_ahb_regs_tb;
   logic hclk = 1'b0;
   logic clk = 1'b0;
   logic hresetn = 1'b0;
+  bit   clk_stretch = 1'b0;   // adds 37 ps once to a low phase of clk
 
   always #2.0 hclk = ~hclk;
-  always #0.4445 clk = ~clk;
+
+  always begin
+    #0.4445 clk = 1'b1;
+    #0.4445 clk = 1'b0;
+    if (clk_stretch) begin
+      #0.037;
+      clk_stretch = 1'b0;
+    end
+  end
 
   int errors = 0;
 
@@ -24,6 +33,7 @@ module pbd_ahb_regs_tb;
   logic [31:0]  hrdata;
   logic         hresp;
   logic         cfg_req = 1'b0;
+  logic         cfg_held = 1'b0;
   logic         cfg_ack;
   logic [155:0] cfg_hold;
   logic         snap_req;
@@ -51,6 +61,7 @@ module pbd_ahb_regs_tb;
     .ahb_hrdata    (hrdata),
     .ahb_hresp     (hresp),
     .cfg_req       (cfg_req),
+    .cfg_held      (cfg_held),
     .cfg_ack       (cfg_ack),
     .cfg_hold      (cfg_hold),
     .snap_req      (snap_req),
@@ -188,7 +199,16 @@ module pbd_ahb_regs_tb;
   endtask
 
   // COMPUTE SIDE MODEL
+  // In reset the model drops cfg_req, cfg_held and snap_ack at its next edge.
+  // Its synchronizers keep running, as pbd_sync has no reset.
+  typedef struct {
+    realtime      at;
+    logic [155:0] hold;
+  } take_t;
+
   bit           copy_enable = 1'b0;
+  bit           compute_reset = 1'b0;
+  take_t        takes[$];
   logic [1:0]   cfg_ack_meta = 2'b00;
   logic [1:0]   snap_req_meta = 2'b00;
   logic [155:0] last_copy;
@@ -203,17 +223,25 @@ module pbd_ahb_regs_tb;
   always @(negedge clk) begin
     cfg_ack_meta = {cfg_ack_meta[0], cfg_ack};
     snap_req_meta = {snap_req_meta[0], snap_req};
-    if (cfg_req && cfg_ack_meta[1]) begin
+    if (compute_reset) begin
+      cfg_req = 1'b0;
+      cfg_held = 1'b0;
+    end else if (cfg_req && cfg_ack_meta[1]) begin
       last_copy = cfg_hold;
       if (copies == 0)
         first_copy = cfg_hold;
       copies++;
+      takes.push_back(take_t'{$realtime, cfg_hold});
       cfg_req = 1'b0;
+      cfg_held = 1'b1;
     end else if (!cfg_req && !cfg_ack_meta[1] && copy_enable) begin
       cfg_req = 1'b1;
     end
     req_high_count = snap_req_meta[1] ? req_high_count + 1 : 0;
-    if (snap_req_meta[1] && !snap_ack && req_high_count > ack_delay) begin
+    if (compute_reset) begin
+      req_high_count = 0;
+      snap_ack = 1'b0;
+    end else if (snap_req_meta[1] && !snap_ack && req_high_count > ack_delay) begin
       snapshots++;
       for (int i = 0; i < 7; i++)
         snap_hold[32*i +: 32] = 32'(snapshots * 256 + i);
@@ -225,6 +253,15 @@ module pbd_ahb_regs_tb;
         snap_ack = 1'b0;
     end
   end
+
+  // CFGST SAMPLING
+  // The edge that samples each CFGST address phase is recorded, so that every
+  // read can be set against the time of the model's takes.
+  realtime cfgst_sampled[$];
+
+  always @(posedge hclk)
+    if (hsel && hreadyout && htrans[1] && !hwrite && haddr == 12'h00C)
+      cfgst_sampled.push_back($realtime);
 
   task automatic wait_copy();
     int target;
@@ -537,6 +574,169 @@ module pbd_ahb_regs_tb;
     expect_read(12'h010, 32'(snapshots * 256));
   endtask
 
+  // Writable bits of CFG, LIFT and THR
+  bit [31:0] carrier_mask[3] = '{32'h0000_0037, 32'h03FF_007F, 32'h0000_FFFF};
+
+  task automatic settle_copy_status();
+    bit [31:0] data;
+    int        reads;
+    reads = 0;
+    do begin
+      read32(12'h00C, data);
+      reads++;
+    end while (data != 0 && reads < 50);
+    check(data == 0, $sformatf("read 00c gave %08h, copies did not settle before the write", data));
+  endtask
+
+  // Flips every writable bit of one register of carrier c, so that no earlier
+  // hold can match the configuration after the write.
+  task automatic next_config(input int c, input int index, output int addr, output bit [31:0] value, output bit [37:0] expected);
+    bit [31:0] registers[3];
+    for (int k = 0; k < 3; k++)
+      read32(12'h100 + 16*c + 4*k, registers[k]);
+    registers[index] ^= carrier_mask[index];
+    addr = 12'h100 + 16*c + 4*index;
+    value = registers[index];
+    expected = {registers[2][15:0], registers[1][25:16], registers[1][6:0], registers[0][5:4], registers[0][2:1], registers[0][0]};
+  endtask
+
+  function automatic int first_carrying_take(input int c, input bit [37:0] expected);
+    foreach (takes[i])
+      if (takes[i].hold[39*c +: 38] == expected)
+        return i;
+    return -1;
+  endfunction
+
+  // Checks the CFGST reads behind the write in done[0]. Carrier c must read
+  // changed until a take whose hold carries the write, and clear before the
+  // last read. Takes cut short by a compute reset are not in takes[].
+  task automatic check_copy_status(input int c, input int addr, input bit [37:0] expected, input bit others_clear);
+    int        carrying;
+    realtime   taken;
+    bit        cleared;
+    bit [31:0] value;
+    carrying = first_carrying_take(c, expected);
+    taken = carrying < 0 ? 1.0e9 : takes[carrying].at;
+    cleared = 1'b0;
+    value = '0;
+    check(done[0].resp == 1'b0 && done[0].waits == 0, $sformatf("write to %03h not OKAY", addr));
+    check(cfgst_sampled.size() == done.size() - 1, "CFGST reads and sampled address phases differ in number");
+    if (cfgst_sampled.size() != done.size() - 1)
+      return;
+    for (int i = 1; i < done.size(); i++) begin
+      value = done[i].rdata;
+      check(done[i].resp == 1'b0 && done[i].waits == 0, "read of 00c not OKAY");
+      check(value[c] || cfgst_sampled[i-1] > taken,
+            $sformatf("read 00c at %.3f ns gave %08h, carrier %0d cleared before the copy carrying the write to %03h was taken (%s)",
+                      cfgst_sampled[i-1], value, c, addr, carrying < 0 ? "never" : $sformatf("at %.3f ns", taken)));
+      check(!(cleared && value[c]), $sformatf("read 00c at %.3f ns gave %08h, carrier %0d changed again with no write", cfgst_sampled[i-1], value, c));
+      if (others_clear)
+        check((value & ~(32'h1 << c)) == 0, $sformatf("read 00c at %.3f ns gave %08h, only carrier %0d was written", cfgst_sampled[i-1], value, c));
+      cleared |= !value[c];
+    end
+    check(carrying >= 0, $sformatf("no copy carried the write to %03h", addr));
+    check(!value[c], $sformatf("read 00c gave %08h at the last read, %.3f ns after the copy carrying the write to %03h", value,
+                               cfgst_sampled[cfgst_sampled.size()-1] - taken, addr));
+  endtask
+
+  task automatic copy_after_write(input int c, input int index, input int delay);
+    int        addr;
+    int        carrying;
+    bit [31:0] value;
+    bit [37:0] expected;
+    settle_copy_status();
+    next_config(c, index, addr, value, expected);
+    repeat (delay) @(posedge hclk);
+    takes.delete();
+    cfgst_sampled.delete();
+    queue_transfer(1'b1, addr, value);
+    repeat (32)
+      queue_transfer(1'b0, 12'h00C);
+    run();
+    check_copy_status(c, addr, expected, 1'b1);
+    carrying = first_carrying_take(c, expected);
+    if (carrying >= 0)
+      check(takes[carrying].hold[39*c + 38], $sformatf("copy carrying the write to %03h does not mark carrier %0d changed", addr, c));
+  endtask
+
+  // The hold that carries the write is loaded and acknowledged, and the
+  // compute side is reset before it takes it.
+  task automatic copy_cut_by_reset(input int c, input int index, input int offset);
+    int        addr;
+    bit [31:0] value;
+    bit [37:0] expected;
+    settle_copy_status();
+    next_config(c, index, addr, value, expected);
+    copy_enable = 1'b0;
+    while (cfg_req || cfg_ack)
+      @(posedge hclk);
+    takes.delete();
+    cfgst_sampled.delete();
+    queue_transfer(1'b1, addr, value);
+    repeat (64)
+      queue_transfer(1'b0, 12'h00C);
+    fork
+      run();
+      begin
+        // Request only after the write's address phase, so the next hold carries it
+        repeat (2) @(posedge hclk);
+        copy_enable = 1'b1;
+        @(posedge cfg_ack);
+        check(cfg_hold[39*c +: 38] == expected, $sformatf("hold acknowledged after the write to %03h does not carry it", addr));
+        repeat (offset) @(posedge clk);
+        compute_reset = 1'b1;
+        @(negedge clk);
+        @(posedge clk);
+        check(!cfg_req && takes.size() == 0, "compute reset did not cut the copy short");
+        repeat (24) @(posedge clk);
+        compute_reset = 1'b0;
+      end
+    join
+    check_copy_status(c, addr, expected, 1'b0);
+  endtask
+
+  task automatic write_in_reset(input int c, input int index, input int release_delay);
+    int        addr;
+    bit [31:0] value;
+    bit [37:0] expected;
+    settle_copy_status();
+    next_config(c, index, addr, value, expected);
+    compute_reset = 1'b1;
+    repeat (4) @(posedge clk);
+    takes.delete();
+    cfgst_sampled.delete();
+    queue_transfer(1'b1, addr, value);
+    repeat (48)
+      queue_transfer(1'b0, 12'h00C);
+    fork
+      run();
+      begin
+        repeat (release_delay) @(posedge hclk);
+        compute_reset = 1'b0;
+      end
+    join
+    check_copy_status(c, addr, expected, 1'b0);
+  endtask
+
+  task automatic test_copy_status();
+    $display("test: CFGST against the compute side's copy");
+    copy_enable = 1'b1;
+
+    // Each pass moves clk by 37 ps against hclk
+    for (int r = 0; r < 48; r++) begin
+      clk_stretch = 1'b1;
+      copy_after_write(r % 4, (r / 4) % 3, r % 8);
+    end
+
+    // Compute reset cuts the copy short
+    for (int r = 0; r < 4; r++)
+      copy_cut_by_reset(3 - r, 2 - r % 3, r % 2);
+
+    // Write during a compute reset
+    for (int r = 0; r < 4; r++)
+      write_in_reset(r, (r + 2) % 3, 3 + 3 * r);
+  endtask
+
   initial begin
     repeat (3) @(posedge hclk);
     test_reset_values();
@@ -547,6 +747,7 @@ module pbd_ahb_regs_tb;
     test_snapshot();
     test_first_transfer_after_reset();
     test_reset_during_snapshot();
+    test_copy_status();
     if (errors == 0)
       $display("BENCH PASS");
     else
