@@ -3,10 +3,10 @@ THREADS := 8
 LANES ?=
 
 # SPEED GRADES, OUTLINES AND MEMORIES
-# The 1.125 GHz grade is release 1.2's layout. The 1.25 GHz grade, the
-# area-reduced derivative (1.125 GHz in the compact outline) and the 256x128
-# derivative (1.125 GHz in the grades' outline with four 256x128 SRAMs) are
-# full flows from this RTL, each with a build folder of its own. The
+# The two speed grades, the area-reduced derivative (1.125 GHz in the compact
+# outline) and the 256x128 derivative (1.125 GHz in the grades' outline with
+# four 256x128 SRAMs) are full flows from this RTL, each with a build folder
+# of its own. The
 # constraints take the period and port budgets from their table by grade, and
 # the flow takes the die and core from the outline table and the SRAMs from
 # the memory table.
@@ -16,12 +16,10 @@ MEMORY ?= 256x64
 ifeq ($(GRADE)-$(OUTLINE)-$(MEMORY),1125-full-256x64)
 B := build/flow
 GRADE_NAME := $(TOP)
-LAYOUT ?= eco
 SRAM_MARGIN_PS := 300
 else ifeq ($(GRADE)-$(OUTLINE)-$(MEMORY),1250-full-256x64)
 B := build/flow_1250
 GRADE_NAME := $(TOP)_1250
-LAYOUT ?= respin
 SRAM_MARGIN_PS := 150
 # The grade nearest its power budget takes the power recovery steps
 # (specification, "Power recovery of the 1.25 GHz grade").
@@ -29,12 +27,10 @@ POWER_RECOVERY := 1
 else ifeq ($(GRADE)-$(OUTLINE)-$(MEMORY),1125-compact-256x64)
 B := build/flow_compact
 GRADE_NAME := $(TOP)_compact
-LAYOUT ?= respin
 SRAM_MARGIN_PS := 300
 else ifeq ($(GRADE)-$(OUTLINE)-$(MEMORY),1125-full-256x128)
 B := build/flow_sram128
 GRADE_NAME := $(TOP)_sram128
-LAYOUT ?= respin
 SRAM_MARGIN_PS := 300
 else
 $(error no layout for GRADE=$(GRADE), OUTLINE=$(OUTLINE) and MEMORY=$(MEMORY))
@@ -62,6 +58,7 @@ PERIOD_PS := $(shell python3 -c 'print(round($(PERIOD_NS) * 1000))')
 ORFS_WORK := $(B)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+FINAL := $(B)/final
 FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -93,26 +90,6 @@ LEFS := $(TECH_LEF) $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 # The platform's list, and DFFHQx4, which has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
-# RELEASE LAYOUT
-# Release 1.2 is a metal-only change of release 1.1's routed layout (the ECO
-# stage below). LAYOUT=respin takes the full flow from this RTL instead, as a
-# base-layer respin would, and the other layouts have only that.
-ifneq ($(LAYOUT)-$(GRADE_NAME),eco-$(TOP))
-ifeq ($(LAYOUT),eco)
-$(error only the 1.125 GHz grade in the full outline has an ECO layout)
-endif
-endif
-ifeq ($(LAYOUT),eco)
-LAYOUT_WORK := build/eco/orfs
-FINAL := build/eco/final
-else ifeq ($(LAYOUT),respin)
-LAYOUT_WORK := $(ORFS_WORK)
-FINAL := $(B)/final
-else
-$(error LAYOUT is eco or respin, not $(LAYOUT))
-endif
-LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(TOP)/base
-LAYOUT_REPORTS := $(LAYOUT_WORK)/reports/asap7/$(TOP)/base
 
 include tools/tools.mk
 -include tests/power/power.mk
@@ -124,8 +101,7 @@ PLACE_DEF := $(B)/place/$(TOP).def
 PLACE_NETLIST := $(B)/place/$(TOP).v
 KEYS := $(B)/keys
 
-PHONY_LAYOUT := views release-views endpoints test-endpoints check-spares test-spares cts grt route final check-layout test-vt check-clocks test-clocks signoff signoff-grade scan-flush-final \
-	eco test-eco-base masks test-masks picture-eco
+PHONY_LAYOUT := views release-views endpoints test-endpoints check-spares test-spares cts grt route final check-layout test-vt check-clocks test-clocks signoff signoff-grade scan-flush-final
 .PHONY: $(PHONY_LAYOUT) all ci unit four-state test-four-state bench layout-checks synth cells floorplan place early equiv check-floorplan test-check picture clean FORCE
 all: place
 
@@ -317,119 +293,36 @@ $(ROUTE_DEF): $(KEYS)/route.key
 
 $(RESULTS)/5_route.odb: $(ROUTE_DEF)
 
-# RELEASE 1.1 BASE
-# The ECO starts from release 1.1's routed layout, rebuilt from its commit by
-# that commit's own flow and held to the digest of its routed DEF.
-BASE_COMMIT := 2d0adf88afbded53e349f9e4c9ae0b12ae82d668
-BASE := build/base
-BASE_DEF := $(BASE)/$(TOP).def
-BASE_SOURCE := $(BASE)/source
-BASE_RESULTS := $(BASE_SOURCE)/$(RESULTS)
-BASE_REPORTS := $(BASE_SOURCE)/$(REPORTS)
-define check_base
-	@echo "$$(cat eco/base.sha256)  $(1)" | sha256sum --check --quiet > /dev/null 2>&1 \
-	  || { echo "FAIL $(1) is not the routed layout of release 1.1 (digest $$(sha256sum < $(1) | cut -c1-16))"; exit 1; }
-endef
-$(eval $(call stage_key,base,eco/base.sha256,$(BASE_COMMIT) final))
-$(BASE_DEF): $(KEYS)/base.key
-	rm -rf $(BASE) && mkdir -p $(BASE_SOURCE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
-	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(BASE_SOURCE) --no-print-directory final \
-	  > $(BASE)/build.log 2>&1 || { tail -20 $(BASE)/build.log; exit 1; }
-	$(call check_base,$(BASE_SOURCE)/$(B)/route/$(TOP).def)
-	cp $(BASE_SOURCE)/$(B)/route/$(TOP).def $@
-
-# A copy with one coordinate changed must be refused.
-test-eco-base: $(BASE_DEF)
-	awk '!done && /^ *- .* PLACED \( [0-9]+ / { sub(/PLACED \( [0-9]+/, "PLACED ( 8"); done = 1 } { print }' \
-	  $(BASE_DEF) > $(BASE)/moved.def
-	! $(MAKE) --no-print-directory check-base BASE_CHECKED=$(BASE)/moved.def > $(BASE)/test.log 2>&1
-	grep "^FAIL $(BASE)/moved.def is not the routed layout of release 1.1" $(BASE)/test.log
-
-BASE_CHECKED ?= $(BASE_DEF)
-check-base:
-	$(call check_base,$(BASE_CHECKED))
-	@echo "$(BASE_CHECKED) is the routed layout of release 1.1"
-
-# ECO STAGE
-# The patch is applied to the base's routed database, and the touched nets
-# alone are routed again. The patch's record lists every pin cut or tied,
-# every spare used and every net rerouted.
-ECO := build/eco
-ECO_WORK := $(ECO)/orfs
-ECO_RESULTS := $(ECO_WORK)/results/asap7/$(TOP)/base
-ECO_REPORTS := $(ECO_WORK)/reports/asap7/$(TOP)/base
-ECO_PATCH := eco/rev02.tcl
-ECO_DEF := $(ECO)/route/$(TOP).def
-ECO_RECORD := $(ECO)/route/patch.txt
-$(eval $(call stage_key,eco,$(BASE_DEF) $(FLOW_COMMON) eco/eco.tcl eco/eco_procs.tcl $(ECO_PATCH) flow/export.tcl,))
-$(ECO_DEF): $(KEYS)/eco.key
-	rm -rf $(ECO) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO)/route
-	cp $(BASE_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
-	cp $(BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_base.sdc
-	cp $(BASE_REPORTS)/scan_order.txt $(ECO_REPORTS)/
-	$(call PNR_FLOW_AT,$(ECO_WORK)) run RUN_SCRIPT=$(abspath eco/eco.tcl) ECO_PATCH=$(abspath $(ECO_PATCH)) \
-	  ECO_REPORT=$(abspath $(ECO_RECORD)) $(PNR_ECO_SETTINGS) > $(ECO)/route/eco.log 2>&1 \
-	  || { tail -30 $(ECO)/route/eco.log; exit 1; }
-	$(call export_layout,$(ECO_RESULTS)/5_route.odb,$@,$(@D)/$(TOP).v)
-	@grep -c "^USED" $(ECO_RECORD) | xargs echo "spare cells used:"
-	@grep -c "^REROUTED" $(ECO_RECORD) | xargs echo "nets rerouted:"
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_DEF)
-
 # FINAL LAYOUT AND GDS
-# The full flow's last stage on the release layout. The SRAMs have no layout
-# of their own, so the GDS holds them as empty cells under their names.
+# The full flow's last stage. The SRAMs have no layout of their own, so the
+# GDS holds them as empty cells under their names.
 FINAL_DEF := $(FINAL)/$(TOP).def
 FINAL_GDS := $(FINAL)/$(TOP).gds
 FINAL_NETLIST := $(FINAL)/$(TOP).v
-ifeq ($(LAYOUT),eco)
-LAYOUT_ORIGIN = patched by make eco ($(ECO_PATCH)) on the layout of release 1.1 ($(BASE_COMMIT))
-eco: $(FINAL_GDS)
-else
-LAYOUT_ORIGIN = routed by make final
-endif
 final: $(FINAL_GDS)
-$(eval $(call stage_key,final_$(LAYOUT),$(LAYOUT_RESULTS)/5_route.odb $(FLOW_COMMON) flow/export.tcl \
+$(eval $(call stage_key,final,$(RESULTS)/5_route.odb $(FLOW_COMMON) flow/export.tcl \
 	flow/report_clocks.tcl flow/final_pre.tcl,))
-$(FINAL_GDS): $(KEYS)/final_$(LAYOUT).key
+$(FINAL_GDS): $(KEYS)/final.key
 	mkdir -p $(FINAL)
-	$(call PNR_FLOW_AT,$(LAYOUT_WORK)) do-finish > $(FINAL)/flow.log 2>&1 || { tail -30 $(FINAL)/flow.log; exit 1; }
-	$(call export_layout,$(LAYOUT_RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_NETLIST))
-	$(call PNR_FLOW_AT,$(LAYOUT_WORK)) do-gds > $(FINAL)/gds.log 2>&1 || { tail -30 $(FINAL)/gds.log; exit 1; }
-	cp $(LAYOUT_RESULTS)/6_final.gds $@
-	echo "$(LAYOUT_ORIGIN) on commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no \
+	$(call PNR_FLOW_AT,$(ORFS_WORK)) do-finish > $(FINAL)/flow.log 2>&1 || { tail -30 $(FINAL)/flow.log; exit 1; }
+	$(call export_layout,$(RESULTS)/6_final.odb,$(FINAL_DEF),$(FINAL_NETLIST))
+	$(call PNR_FLOW_AT,$(ORFS_WORK)) do-gds > $(FINAL)/gds.log 2>&1 || { tail -30 $(FINAL)/gds.log; exit 1; }
+	cp $(RESULTS)/6_final.gds $@
+	echo "routed by make final on commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no \
 	  | grep -q . && echo ' with uncommitted changes') at $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(FINAL)/layout.txt
-	$(call report_clocks,6_final,$(FINAL),$(LAYOUT_WORK))
+	$(call report_clocks,6_final,$(FINAL),$(ORFS_WORK))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_GDS)
-
-# MASKS
-# The layers of the release GDS that differ from release 1.1's are the masks
-# that the change needs, and they must all be metal or via layers that the
-# router draws on. The same comparison that allows M8 alone must fail.
-BASE_GDS := $(BASE_SOURCE)/$(B)/final/$(TOP).gds
-ROUTER_LAYERS := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
-COMPARE_GDS = $(PYTHON_EXE) scripts/compare_gds_layers.py $(BASE_GDS) $(FINAL_GDS) --top $(TOP) --threads 4
-$(BASE_GDS): $(BASE_DEF)
-masks: $(FINAL_GDS) $(BASE_GDS)
-	@[ -n "$(PYTHON_EXE)" ] || { echo "FAIL PYTHON_EXE names no Python with KLayout's module"; exit 1; }
-	$(COMPARE_GDS) --out $(FINAL)/masks.txt --expect-only $(ROUTER_LAYERS) --expect-change > $(FINAL)/masks.log 2>&1; \
-	  status=$$?; grep -v "identical" $(FINAL)/masks.txt; exit $$status
-
-test-masks: $(FINAL_GDS) $(BASE_GDS)
-	! $(COMPARE_GDS) --out $(FINAL)/masks_m8.txt --expect-only M8 --expect-change > $(FINAL)/masks_m8.log 2>&1
-	grep "^RESULT FAIL" $(FINAL)/masks_m8.txt
 
 # The routed clock trees against the port limit, and the same report with a
 # limit of 1 ps, which it must refuse.
 check-clocks: $(FINAL_GDS)
-	$(call run_clocks,6_final,$(FINAL),$(CLOCKS_LIMIT),$(LAYOUT_WORK))
+	$(call run_clocks,6_final,$(FINAL),$(CLOCKS_LIMIT),$(ORFS_WORK))
 	grep -q "^RESULT PASS" $(FINAL)/clocks.txt
 
 test-clocks: $(FINAL_GDS)
 	mkdir -p $(FINAL)/tight
-	$(call run_clocks,6_final,$(FINAL)/tight,1,$(LAYOUT_WORK))
+	$(call run_clocks,6_final,$(FINAL)/tight,1,$(ORFS_WORK))
 	grep -q "^RESULT FAIL" $(FINAL)/tight/clocks.txt
 	grep "^FAIL clk: .* port register arrivals lie over 1 ps" $(FINAL)/tight/clocks.txt
 
@@ -464,7 +357,7 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	for view in func:slow func:fast shift:slow shift:fast func:both shift:both; do \
 	  mode=$${view%:*}; corner=$${view#*:}; \
 	  libs="$(TIMING_SLOW_LIBS)"; [ $$corner = slow ] || libs="$(TIMING_FAST_LIBS)"; \
-	  $(call PNR_FLOW_AT,$(LAYOUT_WORK)) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs | xargs realpath)" \
+	  $(call PNR_FLOW_AT,$(ORFS_WORK)) run RUN_SCRIPT=$(abspath flow/views.tcl) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_LIBS="$$(echo $$libs | xargs realpath)" \
 	    VIEW_LIBS_SLOW="$$(echo $(TIMING_SLOW_LIBS) | xargs realpath)" VIEW_LIBS_FAST="$$(echo $(TIMING_FAST_LIBS) | xargs realpath)" \
 	    PNR_VIEWS_TCL=$(abspath tools/views_timer.tcl) VIEWS_OUT=$(abspath $(VIEWS)) > $(VIEWS)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS)/$${mode}_$$corner.log; exit 1; }; \
@@ -474,7 +367,7 @@ $(VIEWS_DONE): $(KEYS)/views.key $(filter $(TIMING_LIBS)/%,$(TIMING_SLOW_LIBS) $
 	  openroad -exit -no_splash -no_init scripts/floorplan_view.tcl > $(VIEWS)/floorplan.log 2>&1 \
 	  || { tail -5 $(VIEWS)/floorplan.log; exit 1; }
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(VIEWS)/
-	cp $(LAYOUT_REPORTS)/scan_order.txt $(VIEWS)/
+	cp $(REPORTS)/scan_order.txt $(VIEWS)/
 	tclsh scripts/scan_description.tcl $(FINAL_NETLIST) $(VIEWS)/scan_order.txt $(VIEWS)/scan_chains.txt
 	$(MAKE) --no-print-directory power
 	cp $(POWER)/report.txt $(VIEWS)/power.txt
@@ -735,11 +628,9 @@ ifeq ($(word 4,$(MEMORY_ROW)),columns)
 	grep -q "^FAIL macro-side registers of 4 SRAMs in their columns (1 outside)" $(B)/test_stray.log
 endif
 
-# The same checks on the routed layout, with the threshold-voltage rule on
-# a layout that this flow routed.
-VT_RULE := $(if $(filter respin,$(LAYOUT)),1,0)
+# The same checks on the routed layout, with the threshold-voltage rule.
 check-layout: $(FINAL_DEF) $(SYNTH_NETLIST)
-	CHECK_VT_RULE=$(VT_RULE) CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
+	CHECK_VT_RULE=1 CHECK_CONFIG=$(CONFIG) CHECK_DEF=$(FINAL_DEF) $(CHECK) > $(FINAL)/check_layout.log 2>&1; \
 	  status=$$?; grep -v "^ok\|^\[" $(FINAL)/check_layout.log | tail -30; exit $$status
 
 # A macro-side register and its SRAM's clock gate in LVT and an AHB register
@@ -754,14 +645,12 @@ test-vt: $(FINAL_DEF) $(SYNTH_NETLIST)
 	grep "^FAIL 1 cells of AHB registers are SLVT, which the class may not take" $(FINAL)/test_vt.log
 
 # SPARE CELLS
-# The spares that the ECO used must be those of its record. The first copy
-# moves the first group of the lane band to the registers' corner, and the
-# check must find that region short. The next shifts that group 20 um east,
-# still among the lanes, and the check must find it away from its median. The second leaves the record's first
-# spare off the list, and the check must find it used but not listed.
-ifeq ($(LAYOUT),eco)
-SPARES_USED := $(ECO_RECORD)
-endif
+# Every spare must be unused, since no ECO patch is applied (SPARES_USED names
+# a patch record otherwise). The first copy moves the first group of the lane
+# band to the registers' corner, and the check must find that region short.
+# The second shifts that group 20 um east, still among the lanes, and the
+# check must find it away from its median.
+SPARES_USED ?=
 SPARES_CHECK = CHECK_LEFS="$(LEFS)" CHECK_PLAN=flow/spare_plan.tcl openroad -exit -no_splash -no_init scripts/check_spares.tcl
 check-spares: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) CHECK_USED=$(SPARES_USED) $(SPARES_CHECK) > $(FINAL)/check_spares.log 2>&1; \
@@ -775,12 +664,6 @@ test-spares: $(FINAL_DEF)
 	  sub(/\( [0-9]+ /, "( " x + 20000 " ") } { print }' $(FINAL_DEF) > $(FINAL)/spares_shifted.def
 	! CHECK_DEF=$(FINAL)/spares_shifted.def CHECK_USED=$(SPARES_USED) $(SPARES_CHECK) > $(FINAL)/test_spares_shift.log 2>&1
 	grep "^FAIL lanes: every spare cell within 2[0-9].[0-9] um of its group's median" $(FINAL)/test_spares_shift.log
-ifeq ($(LAYOUT),eco)
-	awk '/^USED/ && !done { done = 1; next } { print }' $(ECO_RECORD) > $(FINAL)/spares_unlisted.txt
-	! CHECK_DEF=$(FINAL_DEF) CHECK_USED=$(FINAL)/spares_unlisted.txt $(SPARES_CHECK) > $(FINAL)/test_spares_list.log 2>&1
-	grep "^FAIL [a-z]*: $$(grep -m1 '^USED' $(ECO_RECORD) | cut -d' ' -f2) is used but not on the ECO's list" \
-	  $(FINAL)/test_spares_list.log
-endif
 
 # SCAN FLUSH
 # The chain lengths and polarities come from the netlist under test, and the
@@ -821,12 +704,7 @@ test-scan-flush: $(PLACE_NETLIST)
 # SIGNOFF_ARGS passes --record or --release to the command.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-check check-clocks test-clocks \
-	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints sdc-reference test-sdc-reference
-ifeq ($(LAYOUT),eco)
-SIGNOFF_CHECKS += test-eco-base masks test-masks
-else
-SIGNOFF_CHECKS += test-vt
-endif
+	check-spares test-spares power test-power test-sram-clocks endpoints test-endpoints sdc-reference test-sdc-reference test-vt
 # The layouts and views build side by side. Their checks and sign-off runs
 # then follow one another, one sign-off at a time. SIGNOFF_LAYOUTS=compact
 # signs off the area-reduced derivative alone, and sram128 the derivative
@@ -867,13 +745,5 @@ $(B)/pictures/$(TOP).png: $(FINAL_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(FINAL_DEF)) LEFS="$(LEFS)" PICTURE=$(abspath $@) \
 	  openroad -exit -no_splash -no_init flow/picture.tcl > $(@D)/picture.log 2>&1
 
-# The nets that the ECO rerouted, over the AHB registers and the manager.
-picture-eco: $(B)/pictures/eco.png
-$(B)/pictures/eco.png: $(FINAL_DEF) flow/picture_eco.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(abspath $(FINAL_DEF)) LEFS="$(LEFS)" PICTURE=$(abspath $@) \
-	  ECO_RECORD=$(abspath $(ECO_RECORD)) PICTURE_AREA="0 30 75 62" \
-	  openroad -exit -no_splash -no_init flow/picture_eco.tcl > $(@D)/picture_eco.log 2>&1
-
 clean:
-	rm -rf $(B) $(BASE) $(ECO) build/signoff/$(GRADE_NAME)_early build/signoff/$(GRADE_NAME)_bench
+	rm -rf $(B) build/signoff/$(GRADE_NAME)_early build/signoff/$(GRADE_NAME)_bench
