@@ -167,7 +167,7 @@ gives the other grade's), and are what the neighbours may use. They count from t
 mean clock arrival at the block's registers, so the parent's clock at the
 neighbours' flops must be balanced against the block's mean insertion delay,
 which the Liberty models give. Minimum delays are zero, and the block covers
-hold at its inputs.
+hold at its inputs, the two resets excepted.
 
 =================================================== ========== ========== ========
 Ports                                               Clock      Input      Output
@@ -177,11 +177,19 @@ Ports                                               Clock      Input      Output
 ``dec_`` (``dec_ready`` in)                         clk        444 ps     400 ps
 ``dst_`` (``dst_ready`` out)                        clk        444 ps     400 ps
 ``ahb_``                                            ahb_hclk   2.0 ns     2.0 ns
-``scan_``, ``rst_n``, ``ahb_hresetn``, func          own        50%        50%
+``scan_``, func                                     own        50%        50%
 ``scan_``, shift                                    own        40%        40%
+``rst_n``, ``ahb_hresetn``                          none       one        none
+                                                               compute
+                                                               period
 =================================================== ========== ========== ========
 
-Percentages are of the period of the pin's clock. Inputs are driven by a BUFx4
+Percentages are of the period of the pin's clock. Both resets are asserted
+asynchronously and have no input delay. Each is bounded from its pin to its
+synchronizer by one compute period (0.889 ns, or 0.8 ns in the 1.25 GHz grade,
+for ``ahb_hresetn`` too), and neither hold nor removal is checked. The fabric
+must release ``ahb_hresetn`` synchronously to ``ahb_hclk``, because the block
+retimes it with one flop. Inputs are driven by a BUFx4
 (RVT). Outputs drive 5 fF on the south edge and 10 fF on the west edge (10 fF
 everywhere in shift).
 
@@ -552,24 +560,26 @@ AHB registers                    2      ``ahb_hclk``    ``spare_registers_G_KIND
 
 The tie cells are ``spare_tie_REGION_G_N`` on nets ``spare_low_REGION_G_N``.
 A fix connects a spare cell by cutting it from its tie net and wiring its
-pins on the metal layers. Release 1.2 uses five of them, all in the AHB
-registers region (a NOR2, a NAND2 and three AO22), and takes its constants
-from the tie-low nets, so 415 are free: 168 in the lane band, 84 in the
-manager region, 63 each in the read-out and the detector, and 37 in the AHB
-registers.
+pins on the metal layers. Every layout of release 1.7 has all 420 free: 168
+in the lane band, 84 in the manager region, 63 each in the read-out and the
+detector, and 42 in the AHB registers.
 
 ECO flow
 --------
 
-Release 1.2 is the first metal-only change, and its stage is meant to be
-reused. A fix starts from the routed layout of the release it changes, which
-``make eco`` rebuilds from that release's commit by the commit's own flow and
-holds to the digest in ``eco/base.sha256``. A rebuilt layout with another
-digest stops the build (``make test-eco-base`` shows it on a copy with one
-cell moved).
+The metal-only stage made release 1.2 and rebuilt it up to release 1.6.
+Release 1.7 has new base layers, so the build no longer runs the stage. Its
+rules (``eco``, ``masks``, ``test-eco-base`` and ``check-base``), the scripts
+and patch in ``eco/`` and the mask comparison
+(``scripts/compare_gds_layers.py``) run from release 1.6's commit (aa5277e).
+A metal fix of a later release takes these steps:
 
-The next metal fix needs these steps:
-
+* Bring the stage's rules back into the Makefile from aa5277e, and set
+  ``BASE_COMMIT`` and ``eco/base.sha256`` to the release it changes. ``make
+  eco`` rebuilds that release's routed layout from its commit by the
+  commit's own flow and holds it to the digest. A rebuilt layout with
+  another digest stops the build (``make test-eco-base`` shows it on a copy
+  with one cell moved).
 * Change the RTL and the bench, and resynthesize (``make synth``), so that
   sign-off can compare the patched netlist with both.
 * Write a patch file like ``eco/rev02.tcl``. It names the registers and
@@ -581,26 +591,22 @@ The next metal fix needs these steps:
   ties an input to the nearest spare tie-low net with room, and
   ``eco::retire`` leaves a cell that no longer drives anything in place with
   its inputs tied low and its output open.
-* Point ``ECO_PATCH`` in the Makefile at it, and set ``BASE_COMMIT`` and
-  ``eco/base.sha256`` to the release it changes.
-* ``make eco`` applies the patch in a session of the router with
-  incremental global routing, removes the wires of every net whose pins
-  changed, and routes those nets alone. It fails if the cell count changes,
-  a net stays open, or an antenna or wiring fault is left. The full flow's
-  last stage (extraction, GDS, clock report) follows. The patch record
-  (``build/eco/route/patch.txt``) lists every pin cut and connected, every
-  spare used with its place and region, and every net rerouted.
+* Point ``ECO_PATCH`` in the Makefile at it. ``make eco`` applies the patch
+  in a session of the router with incremental global routing, removes the
+  wires of every net whose pins changed, and routes those nets alone. It
+  fails if the cell count changes, a net stays open, or an antenna or
+  wiring fault is left. The full flow's last stage (extraction, GDS, clock
+  report) follows. The patch record (``build/eco/route/patch.txt``) lists
+  every pin cut and connected, every spare used with its place and region,
+  and every net rerouted.
 * ``make masks`` compares the new GDS with the base's layer by layer and
   lists the masks that differ, which must all be metal or via layers up to
   M7.
 * ``make signoff`` then runs every check on the patched layout. The
   sign-off configuration holds the base's ports, base layers, clock tree,
   pins, pin order and outline, and the M8 and M9 supply layers with their
-  vias, under ``[frozen]``. The spare check counts the used spares against
-  the patch record.
-
-``LAYOUT=respin`` gives every layout target the full flow from the current
-RTL instead, as a base-layer respin would.
+  vias, under ``[frozen]``, and the spare check counts the used spares
+  against the patch record (``SPARES_USED``).
 
 Views
 -----

@@ -143,9 +143,9 @@ Q in the high half, both signed 16-bit. The six beats of PRB n are its DMRS
 subcarriers 0, 2, 4, 6, 8 and 10 in that order.
 
 After the header, ``dmrs_ready`` is low while the detector advances the Gold
-sequence. The sequence starts at bit 1600 + 12 x first_prb of c(n), so beat m
-of the burst (m from 0 after the header) uses c(1600 + 12 first_prb + 2m) and
-c(... + 2m + 1).
+sequence. Beat m of the burst (m from 0 after the header) uses
+c(12 first_prb + 2m) and c(12 first_prb + 2m + 1), with c(n) as in TS 38.211
+clause 5.2.1.
 
 LLR burst
 ~~~~~~~~~
@@ -214,7 +214,8 @@ the placement of its own beat B - 4 (beats numbered from 0, and one beat later
 at either end while the lead is two), less one that a spare entry absorbs. The
 costs of a burst's last three beats therefore fall in the next burst's span,
 and those of the previous burst's last two beats in this one. With W wraps
-and Lcb of at least 48, N is at most 2W + 4.
+and Lcb of at least 48, N is at most 2W + 4. The spans hold for a burst only
+when the burst before it met these conditions too.
 
 At LANES = 8 the lead is three beats by word operations. The burst is accepted
 over 2 (B + N) - 1 cycles, where N counts the word operations that place no
@@ -248,8 +249,9 @@ DMRS beats of the PRB
 
    S(n, a) = sum over the six beats of y x conj(s),
 
-where y = I + jQ is the received value and s = (1 - 2 c(2m)) + j (1 - 2 c(2m + 1))
-is the QPSK reference without its 1/sqrt(2) scale. Re(S) and Im(S) are exact
+where y = I + jQ is the received value of beat m and
+s = (1 - 2 c(12 first_prb + 2m)) + j (1 - 2 c(12 first_prb + 2m + 1)) is the
+QPSK reference without its 1/sqrt(2) scale. Re(S) and Im(S) are exact
 (20-bit signed). The occasion's energy is
 
    energy = sum over n and a of Re(S)^2 + Im(S)^2,
@@ -258,7 +260,9 @@ kept exactly (50 bits). The occasion is flagged when
 
    256 x energy >= noise x threshold x prb_count,
 
-with the carrier's 16-bit threshold (unsigned Q8.8) taken at the header beat.
+with the carrier's 16-bit threshold (unsigned Q8.8) as the compute side holds
+it when the detector starts the burst, between the header beat and the next
+rise of ``dmrs_ready``.
 
 Descriptor checks
 -----------------
@@ -278,7 +282,8 @@ DMRS burst length not 1 + 6 x prb_count beats      occasion, error    no
 ================================================== ================== ========
 
 A carrier configuration is invalid when Zc is 0 or above 81, F is above 8 Zc,
-or the RV sequence code is 3.
+or the RV sequence code is 3. A descriptor of a disabled carrier counts only as
+an occasion, whatever else is wrong with it.
 
 A dropped descriptor is evaluated as far as step 1 in "Chains, slots and
 combining" and no further. The chains of every reloaded carrier are therefore
@@ -287,7 +292,7 @@ become the carrier's last.
 
 An LLR burst whose length differs from ceil(E / 16) beats is combined up to
 the shorter of the two, the rest of the burst is discarded, and one error is
-counted.
+counted. A descriptor with E = 0 counts only its own error.
 
 Chains, slots and combining
 ---------------------------
@@ -303,8 +308,8 @@ where rne rounds half to even and sat127 clamps to -127..+127. A word never
 written since its slot's chain opened reads as zero, in combining and read-out.
 
 Descriptors are evaluated one at a time, in order. The next is evaluated only
-once the previous occasion's plan has started its combine (or was empty). An
-evaluation takes these steps, for the descriptor's carrier unless stated:
+once the address generator has taken the previous occasion's plan, an empty
+one included. An evaluation takes these steps, for the descriptor's carrier unless stated:
 
 1. A carrier whose configuration was reloaded since the last evaluation loses
    its chains (counted as dropped, any carrier) and its last position. This
@@ -323,8 +328,9 @@ evaluation takes these steps, for the descriptor's carrier unless stated:
 A slot is free when it has no chain, no plan names it, no combine into it is
 in flight, no read-out of it is pending or streaming and no status for it is
 outstanding. A new chain takes a free slot in the bank pair (slots 0 and 1, or
-2 and 3) that holds fewer of its carrier's chains, the lower-numbered slot of a
-pair first, and its written-word map is cleared. Plans that name a slot still
+2 and 3) that holds fewer of its carrier's chains, pair 0 when both hold as
+many, or in the other pair when that one has no free slot. Within a pair the
+lower-numbered slot goes first, and the slot's written-word map is cleared. Plans that name a slot still
 run and are read out after the slot's chain is closed or dropped. Only a CRC
 pass removes a slot from a plan.
 
@@ -333,7 +339,10 @@ combine into any of its slots is in flight and no read-out of them is pending
 or streaming. When the last word operation of an occasion issues, each slot of
 its plan is marked read-out pending, and its read-out starts after the last
 write into it has landed and no status for it is outstanding. Pending
-read-outs are served in the order in which they were marked.
+read-outs are served in the order in which they were marked. The slots of one
+occasion are marked in its plan's order: bank pairs alternate, the pair with
+more of the plan's slots first (pair 0 on a tie), and the lower slot of a pair
+first.
 
 A status with ``dst_crc_pass`` high for a slot with a status outstanding:
 
@@ -420,6 +429,12 @@ start waiting for a slot          was held when its evaluation began, and a
                                   copy that changed the carrier drops the
                                   chain at the next evaluation
 two AHB writes, same register     the later one wins; each counts as a change
+AHB read in the data phase of a   the read returns the written value
+write to the same register
+status against an evaluation in   each step sees the statuses accepted before
+progress                          it, so a chain can be dropped at step 1 and
+                                  its slot, freed by its status, taken at
+                                  step 4
 ================================= ============================================
 
 Registers
@@ -436,8 +451,8 @@ response. Reserved bits read as zero.
 Address         Name  Access  Fields
 =============== ===== ======= =================================================
 0x000           ID    RO      [31:16] 0x5042, [15:8] LANES, [7:0] revision 0x02
-0x008           SNAP  RW      [0] write 1: take a counter snapshot; read:
-                              [0] busy, [1] done
+0x008           SNAP  RW      [0] write 1: take a counter snapshot (a write
+                              of 0 has no effect); read: [0] busy, [1] done
 0x00C           CFGST RO      [3:0] carrier change not yet copied to the
                               compute side
 0x010           OCC   RO      occasions (every descriptor)
@@ -463,14 +478,24 @@ is ignored. SNAP is polled, and no access waits on ``clk``.
 A write to CFG, LIFT or THR of carrier c, and a fabric reset, mark carrier c
 changed. A changed carrier's configuration is copied to the compute side within
 a few fabric cycles, and its chains are dropped at the next evaluation. An
-occasion in progress keeps the parameters its plan started with.
+occasion in progress keeps the parameters its plan started with. Each copy
+takes the registers as they stand, so an occasion can meet a change that spans
+several registers in part.
+
+CFGST bit c reads 1 from the data phase of the write until the compute side
+holds a copy that carries it. Every DMRS header that the detector starts after
+a read of 0 is therefore judged with the new values. A set bit stays set
+through a compute reset, until a copy made after the reset is held. CFGST
+follows writes and fabric resets only, so a compute reset alone sets no bit.
+``dmrs_ready`` shows when the compute side holds its fresh copy.
 
 Revisions
 ~~~~~~~~~
 
-ID[7:0] gives the revision. Revision 0x02 is a metal-only change of revision
-0x01, with the same pins, latencies and throughput. Software can tell the two
-apart by ID alone, and only the rows below differ.
+ID[7:0] gives the revision. Revision 0x02 has the same pins, latencies and
+throughput as revision 0x01, and only the rows below differ. Software tells
+the two apart by ID alone, except in the CFGST row, which changed within
+revision 0x02 at release 1.7.
 
 =================================== ===================== =====================
 Behaviour                           Revision 0x01         Revision 0x02
@@ -483,7 +508,19 @@ with none outstanding                                     dropped)
 transfer refused at the first       OKAY (a fault of      two-cycle ERROR
 ``ahb_hclk`` edge after             0x01), ignored
 ``ahb_hresetn`` is released
+CFGST bit of a changed carrier      when the holding      as 0x01 up to
+reads 0                             register is loaded,   release 1.6; from
+                                    up to one             release 1.7 once the
+                                    ``ahb_hclk`` and      compute side holds
+                                    three ``clk`` cycles  the copy
+                                    before the compute
+                                    side holds the copy
+                                    (a fault)
 =================================== ===================== =====================
+
+Software that must also run on layouts before release 1.7 waits two
+``ahb_hclk`` cycles after a read of CFGST that returns 0 before it relies on
+the new values.
 
 Several error events in one cycle add up in ERR: an invalid descriptor and an
 LLR length error in the same ``clk`` cycle count two. A status with no slot
@@ -498,9 +535,11 @@ Reset             Effect
 ``rst_n``         drops every chain, frees every slot, clears the counters,
                   ends a read-out stream where it stands. ``dmrs_ready``,
                   ``llr_ready`` and ``dst_ready`` are low from the first ``clk``
-                  edge after assertion until two edges after release, and ``dmrs_ready`` stays low
-                  until the compute side holds a fresh copy of all four
-                  carriers' configuration. Beats are then discarded until the
+                  edge after assertion. ``dst_ready`` rises at the third
+                  ``clk`` edge after release. ``dmrs_ready`` stays low until
+                  the compute side holds a fresh copy of all four carriers'
+                  configuration, and ``llr_ready`` until the first occasion
+                  after the release starts. Beats are then discarded until the
                   next ``sop``. The fabric registers keep their values.
 ``ahb_hresetn``   returns the registers to zero, which disables every carrier,
                   and marks every carrier changed. The bus must be idle in

@@ -93,7 +93,8 @@ Signal                Width From   Meaning
 
 The detector also takes ``thr0`` to ``thr3`` (16 bits each) and ``accept``
 from the manager's shadow. It holds ``dmrs_ready`` low while ``accept`` is low
-and samples the carrier's threshold at the header beat.
+and samples the carrier's threshold when it takes the header from its input
+buffer.
 
 Manager to address generator and combiner (plan)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -200,6 +201,8 @@ Registers to manager (configuration and snapshot crossings)
 Signal                Width From   Meaning
 ===================== ===== ====== =============================================
 ``cfg_req``           1     mgr    level: the compute side wants a copy
+``cfg_held``          1     mgr    level: the compute side holds a copy taken
+                                   since its reset (the manager's ``accept``)
 ``cfg_ack``           1     regs   level: the holding register is loaded
 ``cfg_hold``          156   regs   per carrier c, bits 39c+38..39c: changed,
                                    threshold (16), F (10), Zc (7), K code (2),
@@ -219,6 +222,15 @@ and after every compute reset. A request or acknowledge that its side's reset
 clears simply restarts the handshake. The holding registers themselves have no
 reset, so a reset on one side never changes data that the other side may be
 sampling.
+
+The fabric side clears a carrier's changed mark when it loads the holding
+register, and keeps the carrier marked as in flight until the copy is taken.
+The request falls after the acknowledge both at a take and at a compute reset,
+so the fabric side reads ``cfg_held`` one edge after it sees the fall (the two
+synchronizers can resolve an edge apart). Only with ``cfg_held`` high are the
+in-flight marks cleared. A copy cut short by a compute reset leaves them, and
+the next hold loaded adds the carriers changed since. CFGST reads the changed
+and in-flight marks together.
 
 Clocks and resets
 -----------------
@@ -241,9 +253,9 @@ or generated inside the block.
 Crossings
 ~~~~~~~~~
 
-Only four single-bit levels cross between the domains, each through a
-``pbd_sync``: ``cfg_req`` and ``snap_ack`` into the fabric domain, ``cfg_ack``
-and ``snap_req`` into the compute domain. The two holding registers
+Five single-bit levels cross between the domains, each through a
+``pbd_sync``: ``cfg_req``, ``cfg_held`` and ``snap_ack`` into the fabric
+domain, ``cfg_ack`` and ``snap_req`` into the compute domain. The two holding registers
 (``cfg_hold``, ``snap_hold``) cross as qualified data, as the unit interfaces
 describe.
 
@@ -1039,6 +1051,15 @@ not move. Release 1.2 changes the AHB registers and the ERR count for
 register revision 0x02 (below), and is made in metal on release 1.1's
 layout.
 
+Release 1.7 mends CFGST, whose bit of a changed carrier read 0 before the
+compute side held the copy, so a threshold write could miss the next header.
+``pbd_ahb_regs`` keeps the carrier marked until the copy is taken, with the
+manager's ``accept`` as a fifth crossing level (see the configuration
+crossing). ID stays 0x02, and CFGST is the only change at the ports and
+registers. Its register unit bench test fails on the RTL before the mend.
+The change needs new base layers, so from release 1.7 every macro, the
+1.125 GHz grade included, is routed by the full flow from this RTL.
+
 Revision 0x02
 -------------
 
@@ -1061,15 +1082,15 @@ The RTL carries the change as small edits.
   no slot outstanding is still accepted and dropped.
 
 The base layers of release 1.1 stay as they are, so the change is made on
-its routed layout with spare cells. The RTL is resynthesized too, and the
-full flow from it is kept working for a later base-layer respin, but that
-layout is not released.
+its routed layout with spare cells. Releases 1.2 to 1.6 ship that layout.
 
 ECO plan
 ~~~~~~~~
 
 The start is the routed layout of release 1.1 (commit 2d0adf8), rebuilt by
 ``make eco`` from that commit and held to the digest of its routed DEF. The
+stage and the patch stay in ``eco/`` and run from release 1.6's commit
+(aa5277e), whose Makefile still has them. The
 patch ``eco/rev02.tcl`` finds the cones by their registers and nets, and
 each new gate is the free spare of its kind nearest to the pins that it
 joins, in the region where its logic lives.
@@ -1139,9 +1160,8 @@ asynchronous inputs are bounded by one compute period.
 
 Both grades read one constraints file. A table in it gives the compute period
 and the four south-edge budgets of each grade, and the variable ``PBD_GRADE``
-(1125 or 1250) selects the row. The 1.25 GHz grade is a full flow from the RTL
-as it stands, with a build folder and sign-off limits of its own and no
-metal-only stage. The floorplan, pin, power grid, clock tree and spare-cell
+(1125 or 1250) selects the row. Each grade is a full flow from the RTL as it
+stands, with a build folder and sign-off limits of its own. The floorplan, pin, power grid, clock tree and spare-cell
 scripts are the same for both grades.
 
 Register stages at 800 ps
@@ -1969,9 +1989,7 @@ against its 64 mW budget, the least margin of the four layouts. Its recovery
 is physical, with the same RTL, outline, pins and abstract: placement,
 sizing, buffering, threshold voltage and the clock tree. It is a setting of
 the grade table in the ``Makefile`` (``POWER_RECOVERY``), which only the
-1.25 GHz grade takes. The other three layouts do not see it and rebuild
-their released routed layouts (the 1.125 GHz grade by release 1.2's ECO on
-release 1.1's layout).
+1.25 GHz grade takes. The other three layouts do not see it.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
