@@ -773,7 +773,11 @@ layers and would space the buffers too closely.
   above the clock gate of the SRAM's macro-side registers, and is moved up a
   level at a time, at most five times, until the SRAM's early clock arrival is
   25 ps or more ahead of the mean of those registers. This covers most of the
-  50 ps hold (see the SRAM paths) without hold buffers.
+  50 ps hold (see the SRAM paths) without hold buffers. A gate that has
+  reached the lead moves again only when the other gates' moves, which load
+  the net it shares with them, take its estimate more than 1 ps below the
+  lead. The level above can put an SRAM about 45 ps further ahead, which its
+  address and data inputs pay for in setup.
 * The nets from each macro-side register to its SRAM pin are left out of
   repair after the tree. Hold repair judges them on estimated wires, and on
   the first 1.1 layout it put buffers on six write data pins whose routed

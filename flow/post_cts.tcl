@@ -143,8 +143,14 @@ foreach entry $::pbd_srams {
 global_connect
 detailed_placement
 
-# Move feeds up the tree until each SRAM leads its registers.
+# Move feeds up the tree until each SRAM leads its registers. A feed that
+# has reached the lead keeps it while its estimate stays within 1 ps of the
+# lead. The moves of the other feeds load the net that it shares with them
+# and shift its estimate, and the next level up can put it about 45 ps
+# further ahead, which comes off the setup of its address and data inputs.
 set lead 25.0
+set drift 1.0
+set led {}
 foreach round {1 2 3 4 5} {
     estimate_parasitics -placement
     set moved 0
@@ -163,7 +169,11 @@ foreach round {1 2 3 4 5} {
         set parent [pbd_tree_buffer $source]
         puts [format "SRAM %s: round %d, fed from %s, early arrival %.1f ps, %.1f ps ahead of its %d registers" \
             $name $round [$source getName] $arrival $ahead [llength $registers]]
-        if {$ahead < $lead && $parent ne ""} {
+        if {$ahead >= $lead} {
+            lappend led $name
+        }
+        set floor [expr {$name in $led ? $lead - $drift : $lead}]
+        if {$ahead < $floor && $parent ne ""} {
             set input [$gate findITerm CLK]
             $input disconnect
             $input connect [[$parent findITerm A] getNet]
