@@ -83,28 +83,27 @@ scan chain 7 against ``ahb_hclk``. In shift mode both clocks are driven at
 
 The parent balances its clocks at the neighbours' flops against the block's
 mean insertion delay, from the clock pin to the registers, given below for
-the 1.125 GHz grade from the sign-off run F11 of release 1.1 ("Speed grades"
-gives the other grade's). The port registers lie within 12 ps of
+the 1.125 GHz grade from the sign-off run H5 of release 1.7 ("Speed grades"
+gives the other macros'). The port registers lie within 12.6 ps of
 that mean (limit 44 ps, 5% of the period).
 
 ============ ========== ========== ==========
 Clock        SS, mean   TT, mean   FF, mean
 ============ ========== ========== ==========
-``clk``      309.4 ps   225.2 ps   177.5 ps
-``ahb_hclk`` 115.2 ps   81.4 ps    62.7 ps
+``clk``      297.9 ps   210.2 ps   161.8 ps
+``ahb_hclk`` 116.6 ps   81.2 ps    61.5 ps
 ============ ========== ========== ==========
 
-In release 1.0 the ``clk`` insertion was 287.6, 203.8 and 157.2 ps. It grew by
-about 20 ps in 1.1, where the spare flops and the SRAM clock gates hang on
-the tree, and the parent must balance against the new figures. Release 1.2
-keeps 1.1's clock trees, which sign-off holds under ``[frozen]``, so these
-figures stand.
+Release 1.7's layout has a new tree. Releases 1.1 to 1.6 had 309.4, 225.2
+and 177.5 ps for ``clk`` (release 1.0: 287.6, 203.8 and 157.2 ps), and the
+parent must balance against the new figures.
 
 Each SRAM is clocked through a clock gate of its own and a buffer below the
 macro, and takes a clock edge only in the cycles in which it is accessed
 (``ce_in`` high). The gate's clock input hangs high enough in the tree that the
-SRAM is clocked 40 to 85 ps ahead of its own registers at FF on the routed
-layout, so that its inputs meet hold without buffers. All of this lies inside
+SRAM is clocked 38 to 45 ps ahead of its own registers at FF on the routed
+layout of the 1.125 GHz grade (70 to 91 ps on the 1.25 GHz grade), so that
+its inputs meet hold without buffers. All of this lies inside
 the block. The timing models carry these delays in their arcs, and the parent
 must time them with propagated clocks.
 
@@ -194,27 +193,28 @@ retimes it with one flop. Inputs are driven by a BUFx4
 everywhere in shift).
 
 With these budgets the block's worst port slack, from ``make endpoints`` on
-the layout of release 1.2 (run F14), is:
+the layout of release 1.7 (run H5), in ps, is:
 
 ============ ========== ========== ========== ==========
 Ports        func setup func hold  shift      shift hold
              (SS)       (FF)       setup (SS) (FF)
 ============ ========== ========== ========== ==========
-``dmrs_`` in 56 ps      22 ps      5,567 ps   22 ps
-``llr_`` in  140 ps     11 ps      5,607 ps   11 ps
-``dec_`` in  61 ps      21 ps      5,671 ps   21 ps
-``dst_`` in  176 ps     15 ps      5,731 ps   15 ps
-``ahb_`` in  1,114 ps   10 ps      5,114 ps   10 ps
-``scan_`` in 152 ps     12 ps      5,708 ps   12 ps
-outputs      214 ps     57 ps      5,728 ps   61 ps
+``dmrs_`` in 109.1      18.6       5,620.1    18.6
+``llr_`` in  87.9       19.3       5,554.9    19.3
+``dec_`` in  64.6       23.6       5,661.9    23.6
+``dst_`` in  183.6      18.0       5,738.6    18.0
+``ahb_`` in  1,197.6    11.4       5,197.6    11.4
+``scan_`` in 191.8      10.9       5,747.3    10.9
+outputs      193.5      56.6       5,690.0    56.6
 ============ ========== ========== ========== ==========
 
-Against release 1.1 the ``ahb_`` inputs lost up to 84 ps of setup through the
-decode of revision 0x02, and every other figure moved by 2 ps or less.
+Against the layout of releases 1.2 to 1.6 the ``dmrs_`` inputs gained 53 ps
+of setup and the ``llr_`` inputs lost 52 ps, and every input keeps 10.9 ps or
+more of hold at FF.
 
 In shift mode ``scan_en`` is timed as an input with the same 40% budget on
 both clocks, to every scan flop and clock-gate test enable: 4.9 ns of setup
-slack at SS and 105 ps of hold at FF.
+slack at SS and 109 ps of hold at FF.
 
 The timing models hold no driving cell. Their arcs go by the slew at each
 pin, and their input pins carry the port nets' capacitance, so the parent
@@ -228,19 +228,21 @@ arrival and required times as plain port delays and the same uncertainty,
 loads, input driving cells and 5% OCV as the block (``make endpoints``). The
 comparison fails on any port whose model reads more than 5 ps more slack than
 the block, and lists any port whose model reads more than 10 ps less. On the
-three layouts no port does either, in both modes. The largest differences,
-model less block, in ps (func; the shift models agree with func to 1.4 ps;
-the 1.25 GHz rows are those of release 1.6's layout):
+four layouts of release 1.7 (run H5) no port does either, in both modes. The
+largest differences, model less block, in ps (func; the shift models' largest
+differences are the same):
 
 =========== ========== =============================== ===============================
 Layout      Check      Most optimistic port            Most pessimistic port
 =========== ========== =============================== ===============================
-1.125 GHz   setup, SS  +2.8 ``ahb_hready``             -1.4 ``ahb_hreadyout``
-1.125 GHz   hold, FF   +2.6 ``dst_slot[1]``            -1.8 ``ahb_haddr[7]``
-1.25 GHz    setup, SS  +1.9 ``ahb_hwrite``             -2.8 ``dst_crc_pass``
-1.25 GHz    hold, FF   +4.4 ``dst_valid``              -0.7 ``ahb_haddr[0]``
-derivative  setup, SS  +2.3 ``ahb_hwdata[5]``          -1.4 ``ahb_hreadyout``
-derivative  hold, FF   +2.4 ``dst_slot[1]``            -1.6 ``ahb_haddr[2]``
+1.125 GHz   setup, SS  +2.9 ``ahb_hwdata[1]``          -1.7 ``ahb_hrdata[17]``
+1.125 GHz   hold, FF   +2.4 ``scan_out[7]``            -2.0 ``ahb_haddr[0]``
+1.25 GHz    setup, SS  +1.9 ``ahb_hwrite``             -1.3 ``scan_in[6]``
+1.25 GHz    hold, FF   +2.6 ``scan_in[6]``             -0.8 ``ahb_haddr[0]``
+area-red.   setup, SS  +1.9 ``ahb_hwdata[9]``          -1.9 ``dst_slot[0]``
+area-red.   hold, FF   +3.7 ``dst_slot[0]``            -0.9 ``ahb_haddr[6]``
+256x128     setup, SS  +1.7 ``llr_valid``              -0.8 ``scan_in[6]``
+256x128     hold, FF   +2.1 ``llr_valid``              -0.4 ``ahb_haddr[0]``
 =========== ========== =============================== ===============================
 
 The models of releases 1.1 to 1.3 were compared without the block's driving
@@ -261,26 +263,27 @@ VDD and VSS come in on the M9 stripes of the outline table, which the parent's
 grid must land on. Below them the block has its own mesh on M8, M7 and M6,
 dense M5 straps over the SRAMs, and rails on M1 and M2.
 
-Power at the typical corner with routed parasitics, from the three workloads
-of run W6 (2 to 10 us of each simulation), with release 1.0's (W5) beside it.
-Release 1.2 (run F14) gave the same figures to the third decimal:
+Power of the 1.125 GHz grade at the typical corner with routed parasitics,
+from the three workloads of run H5 (2 to 10 us of each simulation), with
+release 1.0's (W5) beside it. The layout of releases 1.1 to 1.6 drew 14.923,
+5.244 and 1.378 mW in the cells:
 
 ============== ========== ========== ========== ===========
 Workload       cells (mW) SRAMs (mW) total (mW) total, 1.0
 ============== ========== ========== ========== ===========
-full load      14.923     16.663     31.586     40.200
-one carrier    5.244      4.950      10.195     30.562
-idle           1.378      1.031      2.410      26.734
+full load      15.077     16.653     31.730     40.200
+one carrier    5.311      4.953      10.264     30.562
+idle           1.410      1.031      2.441      26.734
 ============== ========== ========== ========== ===========
 
 The SRAM figures are estimates from the SRAM's typical-only model. Since 1.1
 each SRAM is clocked only when it is accessed, so its power follows its
 accesses, and at idle it is leakage alone. For static drop each active SRAM
 counts 3 mW, as the limits set. The sign-off command's power run, which adds
-those 3 mW, read 54.2 mW on the full-load workload (63.8 mW in 1.0).
+those 3 mW, read 54.3 mW on the full-load workload (63.8 mW in 1.0).
 
 The block holds its static drop to 3% of the supply, measured from its M9
-pins at the typical corner, and run F11 read 1.7% (11.8 mV) at its worst point. In a
+pins at the typical corner, and run H5 read 1.7% (11.8 mV) at its worst point. In a
 hierarchy the drops of the levels add, so the parent's grid, from the chip's
 supply to these pins, may use the chip's budget less the block's own
 1.7% (11.8 mV). The block takes no more than 3% in any case.
@@ -310,43 +313,43 @@ Figure                              1.125 GHz              1.25 GHz
 ``dec_ready``, ``dst_`` inputs      444 ps                 400 ps
 south outputs                       400 ps                 360 ps
 resets and crossings, bound         889 ps                 800 ps
-``clk`` insertion, SS, TT, FF mean  309.4, 225.2, 177.5 ps 329.3, 237.7, 185.9 ps
-``ahb_hclk`` insertion, same        115.2, 81.4, 62.7 ps   115.1, 81.8, 63.8 ps
-power, workload run (sign-off)      54.2 mW                60.0 mW
-cells, full load (TT, routed)       14.9 mW                16.0 mW
-cells, one carrier, idle            5.2, 1.4 mW            5.7, 1.5 mW
+``clk`` insertion, SS, TT, FF mean  297.9, 210.2, 161.8 ps 310.9, 227.5, 180.0 ps
+``ahb_hclk`` insertion, same        116.6, 81.2, 61.5 ps   116.2, 82.6, 64.2 ps
+power, workload run (sign-off)      54.3 mW                59.9 mW
+cells, full load (TT, routed)       15.1 mW                15.9 mW
+cells, one carrier, idle            5.3, 1.4 mW            5.7, 1.5 mW
 static drop at the block's worst    1.7% (11.8 mV)         1.9% (13.2 mV)
 SRAM power counted for the drop     3 mW each              3.4 mW each
 =================================== ====================== ======================
 
-The insertion delays are the sign-off command's mean clock arrivals (run F11
-for 1.125 GHz, and for 1.25 GHz the recovered layout of release 1.6, run
-F32), and the parent balances the neighbours' clocks against those of the
-grade it places. Release 1.3's layout of the 1.25 GHz grade had 335.4, 242.6
-and 190.0 ps for ``clk`` and drew 60.8 mW on the workload run and 16.7 mW in
-the cells at full load ("Release 1.6"). The drop that the
+The insertion delays are the sign-off command's mean clock arrivals on the
+layouts of release 1.7 (run H5), and the parent balances the neighbours'
+clocks against those of the grade it places. Release 1.6's layout of the
+1.25 GHz grade had 329.3, 237.7 and 185.9 ps for ``clk`` and drew 60.0 mW on
+the workload run and 16.0 mW in the cells at full load, and release 1.3's
+had 335.4, 242.6 and 190.0 ps, 60.8 and 16.7 mW. The drop that the
 parent may use is the chip's budget less the block's own, which is larger at
 1.25 GHz.
 
-The worst port slacks of the 1.25 GHz grade, from ``make endpoints`` on the
-recovered layout of release 1.6 (run F32), in ps:
+The worst port slacks of the 1.25 GHz grade, from ``make endpoints`` on its
+layout of release 1.7 (run H5), in ps:
 
 ============ ========== ========== ========== ==========
 Ports        func setup func hold  shift      shift hold
              (SS)       (FF)       setup (SS) (FF)
 ============ ========== ========== ========== ==========
-``dmrs_`` in 28.4       16.3       5,588.4    16.3
-``llr_`` in  84.5       12.4       5,604.5    12.4
-``dec_`` in  55.8       15.9       5,669.1    15.9
-``dst_`` in  143.2      13.9       5,743.2    13.9
-``ahb_`` in  1,082.0    12.4       5,082.0    12.4
-``scan_`` in 113.4      9.5        5,713.4    9.5
-outputs      150.5      52.9       5,691.6    52.9
+``dmrs_`` in 31.6       16.4       5,591.6    16.4
+``llr_`` in  45.1       9.4        5,565.1    9.4
+``dec_`` in  62.9       22.0       5,685.4    22.0
+``dst_`` in  133.3      13.2       5,733.3    13.2
+``ahb_`` in  1,122.7    10.8       5,122.7    10.8
+``scan_`` in 97.7       7.7        5,697.7    7.7
+outputs      109.1      57.4       5,702.0    57.4
 ============ ========== ========== ========== ==========
 
-The ``dmrs_`` inputs lost 23.2 ps of setup against release 1.3's layout
-(51.6 ps), and every input's hold at FF is between 9.5 and 16.3 ps, above
-zero as before.
+Against release 1.6's layout the ``llr_`` inputs have 45.1 ps of setup where
+they had 84.5 ps, and the ``dmrs_`` inputs 31.6 ps where they had 28.4 ps.
+Every input's hold at FF is between 7.7 and 22.0 ps, above zero as before.
 
 Its timing models agree with the block as the other grade's do ("Port
 timing").
@@ -390,32 +393,32 @@ outline (um)                        179.465 x    179.465 x    166.505 x
                                     119.649      119.649      111.009
 abstract                            release/1.0  release/1.0  release/1.4
 ``clk`` period, south budgets       889 ps       800 ps       889 ps
-``clk`` insertion, SS mean          309.4 ps     329.3 ps     307.3 ps
-``clk`` insertion, TT, FF mean      225.2, 177.5 237.7, 185.9 225.0, 177.7
-``ahb_hclk`` insertion, SS mean     115.2 ps     115.1 ps     108.9 ps
-power, workload run (sign-off)      54.2 mW      60.0 mW      54.35 mW
+``clk`` insertion, SS mean          297.9 ps     310.9 ps     306.2 ps
+``clk`` insertion, TT, FF mean      210.2, 161.8 227.5, 180.0 218.0, 168.4
+``ahb_hclk`` insertion, SS mean     116.6 ps     116.2 ps     130.2 ps
+power, workload run (sign-off)      54.3 mW      59.9 mW      54.25 mW
 static drop at the block's worst    1.7%         1.9%         1.8%
 =================================== ============ ============ ============
 
 The worst port slacks of the derivative, from ``make endpoints`` on its
-layout (run C2), in ps:
+layout of release 1.7 (run H5), in ps:
 
 ============ ========== ========== ========== ==========
 Ports        func setup func hold  shift      shift hold
              (SS)       (FF)       setup (SS) (FF)
 ============ ========== ========== ========== ==========
-``dmrs_`` in 51.7       19.8       5,562.7    19.8
-``llr_`` in  158.4      8.5        5,625.4    8.5
-``dec_`` in  89.2       10.9       5,711.8    10.9
-``dst_`` in  213.3      4.4        5,768.3    4.4
-``ahb_`` in  1,174.6    11.7       5,174.6    11.7
-``scan_`` in 146.3      9.5        5,701.8    9.5
-outputs      184.7      59.6       5,719.2    60.8
+``dmrs_`` in 54.8       17.7       5,565.8    17.7
+``llr_`` in  102.6      7.8        5,569.6    7.8
+``dec_`` in  79.0       26.1       5,652.6    26.1
+``dst_`` in  194.2      7.6        5,749.2    7.6
+``ahb_`` in  1,254.0    12.3       5,254.0    12.3
+``scan_`` in 185.9      16.8       5,741.4    16.8
+outputs      206.2      61.3       5,712.9    66.0
 ============ ========== ========== ========== ==========
 
-The derivative's power at TT with routed parasitics (run C2) is 15.034 mW of
-cells at full load, 5.231 mW with one carrier and 1.360 mW at idle, with the
-SRAMs' estimates as in the grade (16.663, 4.950 and 1.031 mW).
+The derivative's power at TT with routed parasitics (run H5) is 14.973 mW of
+cells at full load, 5.252 mW with one carrier and 1.391 mW at idle, with the
+SRAMs' estimates as in the grade (16.653, 4.953 and 1.031 mW).
 
 Derivative with 256x128 SRAMs
 -----------------------------
@@ -441,46 +444,45 @@ outline (um)                        179.465 x    179.465 x    166.505 x    179.4
 abstract                            release/1.0  release/1.0  release/1.4  release/1.0
 floor plan view                     release/1.0  release/1.0  release/1.4  release/1.5
 ``clk`` period, south budgets       889 ps       800 ps       889 ps       889 ps
-``clk`` insertion, SS mean          309.4 ps     329.3 ps     307.3 ps     304.4 ps
-``clk`` insertion, TT, FF mean      225.2, 177.5 237.7, 185.9 225.0, 177.7 220.6, 172.7
-``ahb_hclk`` insertion, SS mean     115.2 ps     115.1 ps     108.9 ps     104.8 ps
-power, workload run (sign-off)      54.2 mW      60.0 mW      54.35 mW     46.9 mW
+``clk`` insertion, SS mean          297.9 ps     310.9 ps     306.2 ps     282.8 ps
+``clk`` insertion, TT, FF mean      210.2, 161.8 227.5, 180.0 218.0, 168.4 200.7, 154.8
+``ahb_hclk`` insertion, SS mean     116.6 ps     116.2 ps     130.2 ps     105.1 ps
+power, workload run (sign-off)      54.3 mW      59.9 mW      54.25 mW     46.9 mW
 SRAM power counted for the drop     3 mW each    3.4 mW each  3 mW each    6 mW each
-static drop at the block's worst    1.7%         1.9%         1.8%         1.8%
+static drop at the block's worst    1.7%         1.9%         1.8%         2.0%
 =================================== ============ ============ ============ ============
 
 The sign-off power of every macro is an estimate that rests on the SRAMs'
 typical-only model. That model charges an access of either SRAM the same
 energy, and the derivative makes one 128-bit access where the others make
-two 64-bit ones, so its figure reads 7.3 mW below the 1.125 GHz grade's. The
+two 64-bit ones, so its figure reads 7.4 mW below the 1.125 GHz grade's. The
 chip should not budget that difference until a real view of the 256x128
 SRAM is in hand. The drop that the parent may use is again the chip's
-budget less the block's own, which the derivative puts at 1.8% (12.8 mV on
-VDD, in its cell columns beside bank 2).
+budget less the block's own, which the derivative puts at 2.0% (14.3 mV).
 
 The derivative's SRAMs stand in a row under the north edge, each 84 um tall,
 its pins on its west edge, with a 22.5 um column of cells to the west of
 each. As in the other macros the LEF obstructs M1 to M9 over the whole
 outline, so the chip routes nothing through the block and sees no
 difference in routing. The worst port slacks from ``make endpoints`` on its
-layout (run D2), in ps:
+layout of release 1.7 (run H5), in ps:
 
 ============ ========== ========== ========== ==========
 Ports        func setup func hold  shift      shift hold
              (SS)       (FF)       setup (SS) (FF)
 ============ ========== ========== ========== ==========
-``dmrs_`` in 80.9       14.7       5,591.9    14.7
-``llr_`` in  145.4      14.5       5,612.4    14.5
-``dec_`` in  66.7       18.9       5,679.7    18.9
-``dst_`` in  201.8      21.5       5,756.8    21.5
-``ahb_`` in  1,227.6    10.2       5,227.6    10.2
-``scan_`` in 159.8      14.3       5,715.3    14.3
-outputs      187.2      58.6       5,682.2    59.2
+``dmrs_`` in 77.5       23.1       5,588.5    23.1
+``llr_`` in  119.9      13.9       5,586.9    13.9
+``dec_`` in  64.8       17.8       5,690.1    17.8
+``dst_`` in  201.4      22.4       5,756.4    22.4
+``ahb_`` in  1,215.2    11.2       5,215.2    11.2
+``scan_`` in 168.5      14.8       5,724.0    14.8
+outputs      146.6      61.4       5,684.4    61.4
 ============ ========== ========== ========== ==========
 
-The derivative's power at TT with routed parasitics (run D2) is 15.321 mW of
-cells at full load, 5.349 mW with one carrier and 1.396 mW at idle, with the
-SRAMs' estimates at 8.331, 2.475 and 0.516 mW.
+The derivative's power at TT with routed parasitics (run H5) is 15.375 mW of
+cells at full load, 5.344 mW with one carrier and 1.371 mW at idle, with the
+SRAMs' estimates at 8.327, 2.476 and 0.516 mW.
 
 Routing over the block
 ----------------------
@@ -509,31 +511,32 @@ of all flops, and its change between shift and capture is timed in the shift
 mode. The reset synchronizers and the fabric retiming flop are not scan flops
 and stay out of the chains. The SRAMs are not tested through the chains.
 
-The chains of run F11, from the scan chain description of ``make views``:
+The chains of the 1.125 GHz grade in run H5, from the scan chain description
+of ``make views``:
 
 ===== ======== ====== ========= ==============================================
 Chain Clock    Flops  Polarity  First flop, last flop
 ===== ======== ====== ========= ==============================================
-0     clk      978    true      ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[25]$_DFFE_PP_``,
-                                ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[40]$_DFFE_PP_``
-1     clk      978    true      ``u_hyp_mgr.count_pass[25]$_SDFF_PP0_``,
-                                ``u_hyp_mgr.count_open[26]$_SDFF_PP0_``
-2     clk      978    true      ``u_hyp_mgr.count_pass[27]$_SDFF_PP0_``,
+0     clk      978    true      ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[62]$_DFFE_PP_``,
+                                ``u_combiner.u_slot_mem.gen_bank[0].u_lo.wdata_q[18]$_DFFE_PP_``
+1     clk      978    true      ``u_combiner.gen_lane[1].u_lane.sum_q[7]$_DFF_P_``,
+                                ``u_hyp_mgr.count_refuse[15]$_SDFF_PP0_``
+2     clk      978    true      ``u_hyp_mgr.snap_hold[178]$_DFFE_PP_``,
                                 ``u_hyp_mgr.count_pass[28]$_SDFF_PP0_``
-3     clk      977    inverting ``u_hyp_mgr.count_det[31]$_SDFF_PP0_``,
-                                ``u_hyp_mgr.count_occ[31]$_SDFF_PP0_``
-4     clk      978    true      ``u_hyp_mgr.snap_hold[75]$_DFFE_PP_``,
-                                ``u_hyp_mgr.snap_hold[142]$_DFFE_PP_``
-5     clk      978    true      ``u_dmrs_det.x1_state[21]$_DFFE_PP_``,
-                                ``u_dmrs_det.x2_state[8]$_DFFE_PP_``
-6     clk      977    inverting ``u_dmrs_det.gen_skid[0].data[9]$_DFFE_PP_``,
-                                ``u_dmrs_det.gen_skid[0].data[3]$_DFFE_PP_``
-7     ahb_hclk 590    true      ``u_ahb_regs.ahb_hrdata[23]$_SDFF_PP0_``,
-                                ``u_ahb_regs.ahb_hrdata[30]$_SDFF_PP0_``
+3     clk      977    inverting ``u_hyp_mgr.count_drop[31]$_SDFF_PP0_``,
+                                ``u_hyp_mgr.count_refuse[28]$_SDFF_PP0_``
+4     clk      978    true      ``u_hyp_mgr.count_err[30]$_SDFF_PP0_``,
+                                ``u_dmrs_det.coherent[21]$_DFFE_PP_``
+5     clk      978    true      ``u_dmrs_det.x1_state[16]$_DFFE_PP_``,
+                                ``u_dmrs_det.x2_state[24]$_DFFE_PP_``
+6     clk      977    inverting ``u_dmrs_det.dmrs_ready$_SDFF_PP0_``,
+                                ``u_dmrs_det.gen_skid[1].data[6]$_DFFE_PP_``
+7     ahb_hclk 597    inverting ``u_ahb_regs.write_index[9]$_DFF_P_``,
+                                ``u_ahb_regs.ahb_hrdata[16]$_SDFF_PP0_``
 ===== ======== ====== ========= ==============================================
 
-Two chains invert between ``scan_in`` and ``scan_out``, as the scan flops have
-only an inverted output. The order file of the views gives every flop of each
+Three chains invert between ``scan_in`` and ``scan_out``, as the scan flops
+have only an inverted output. The order file of the views gives every flop of each
 chain in shift order. The chains are stitched before the spare cells are
 placed, so no spare flop is on a chain.
 
@@ -672,10 +675,10 @@ Releases
 
 The builds are deterministic at the pinned thread count. Clean clones of
 677c0cc and 2d0adf8 rebuilt the routed layouts of runs F8 and F12 exactly, and
-every build of release 1.2 rebuilds 1.1's layout from 2d0adf8 (``make eco``)
-and holds it to the digest of F12's routed DEF. The abstract and floor plan
-view of 1.0 are the copies in ``release/1.0``. An earlier release is rebuilt
-from its commit::
+every build of releases 1.2 to 1.6 rebuilt 1.1's layout from 2d0adf8
+(``make eco``) and held it to the digest of F12's routed DEF. The abstract
+and floor plan view of 1.0 are the copies in ``release/1.0``. An earlier
+release is rebuilt from its commit::
 
     git clone REPOSITORY mieres_pbd_1_1 && cd mieres_pbd_1_1
     git checkout 2d0adf8  # release 1.1; 677c0cc for release 1.0
@@ -830,3 +833,41 @@ plan. Its record is ``runs/release_1_6.rst``.
 * From a clean clone of aa5277e, ``make signoff SIGNOFF_ARGS=--record``
   (run F32) ended in SIGNOFF PASS for all four macros, and the four
   ``--release`` runs (F33 to F36) in SIGNOFF PASS with nothing open.
+
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7 mends CFGST for all four macros. Its record is
+``runs/release_1_7.rst``.
+
+* A carrier's CFGST bit now reads 1 until the compute side holds a copy of
+  its change, so every header that the detector starts after a read of 0 is
+  judged with the new threshold (interface, "Registers"). Before, the bit
+  could clear up to one ``ahb_hclk`` and three ``clk`` cycles early. ID still
+  reads 0x02, so software that must also run on earlier layouts waits two
+  ``ahb_hclk`` cycles after the read of 0. Nothing else at the ports or
+  registers changed, and the testbench of release 1.2 passes unchanged.
+* The RTL change needs new base layers, so every macro is a new layout by
+  the full flow, the 1.125 GHz grade included, which releases 1.2 to 1.6
+  built as a metal change of release 1.1 ("ECO flow"). Outlines, pins, pin
+  order, supply pins, abstracts and SRAM places are unchanged: the LEF and
+  floor plan views still equal ``release/1.0``, ``release/1.4`` and
+  ``release/1.5``, so the chip keeps its floor plan.
+* The GDS, netlist, SPEF, timing models, SDC, scan chain description and
+  power report of every macro are new, and the parent must take them again.
+  Chain 7 (``ahb_hclk``) grew from 590 to 597 flops and now inverts. The
+  other chains keep their lengths, and their first and last flops are in
+  the new descriptions.
+* The 1.125 GHz grade's ``clk`` insertion fell to 297.9, 210.2 and 161.8 ps
+  at SS, TT and FF (309.4, 225.2 and 177.5), so the parent balances its
+  neighbours against the new means. Its setup at SS is +61.3 ps (release
+  1.6: +58.5) and its hold at FF +10.5 ps (+9.8). The other macros' means
+  moved as "Speed grades" and the derivatives' tables give.
+* Power on the sign-off command's workload run: 54.3 mW at 1.125 GHz (54.2),
+  59.9 mW at 1.25 GHz (60.0), 54.25 mW for the area-reduced derivative
+  (54.35) and 46.9 mW for the 256x128 derivative (46.9). The static drop is
+  unchanged to 0.1% on the first three and 2.0% on the 256x128 derivative
+  (1.8%).
+* The timing models agree with the block within 3.7 ps at every port, and
+  the views' SDC reference registers lie within 0.23 ps of the sign-off
+  command's picks.

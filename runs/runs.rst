@@ -56,6 +56,14 @@ F23   3d4ea83       sign-off  41,584     +52.2    0        +9.2       0      0  
                     (1.25)
 F23   3d4ea83       sign-off  41,298     +55.8    0        +7.9       4      0        6,073       ``release_1_4.rst``
                     (deriv.)
+H5    4c0ce3d (w)   sign-off  41,238     +61.3    0        +10.5      0      0        6,069       ``release_1_7.rst``
+                    (1.125)
+H5    4c0ce3d (w)   sign-off  41,593     +32.2    0        +7.3       0      0        6,053       ``release_1_7.rst``
+                    (1.25)
+H5    4c0ce3d (w)   sign-off  40,654     +57.1    0        +8.1       0      0        6,026       ``release_1_7.rst``
+                    (deriv.)
+H5    4c0ce3d (w)   sign-off  40,914     +62.4    0        +8.4       0      0        6,029       ``release_1_7.rst``
+                    (256x128)
 ===== ============= ========= ========== ======== ======== ========== ====== ======== =========== ========================
 
 Sign-off runs that decided something:
@@ -238,6 +246,25 @@ F35   aa5277e       area-reduced --release on the    ``release_1_6.rst``
 F36   aa5277e       256x128 --release on the F32     ``release_1_6.rst``
                     build: SIGNOFF PASS, 30 checks,
                     nothing open
+H1    015fc4b (w)   all four layouts from the        ``release_1_7.rst``
+                    mended RTL, --only slack,
+                    electrical: setup +53.2, +32.2,
+                    +57.1, +62.4 ps
+H2    015fc4b (w)   make signoff --record, stopped:  ``release_1_7.rst``
+                    1.125 GHz SRAM address class
+                    292.1 ps below 300 (bank 1 lo
+                    fed from the clock root)
+H3    working copy  feed rule, first form: the       ``release_1_7.rst``
+                    area-reduced derivative moved
+                    three SRAM gates to the root;
+                    dropped at the clock report
+H4    4c0ce3d (w)   feed rule with a 1 ps band:      ``release_1_7.rst``
+                    1.125 GHz class 339.1 ps, setup
+                    +61.3; other DEFs unchanged
+H5    4c0ce3d (w)   make signoff --record: SIGNOFF   ``release_1_7.rst``
+                    PASS at all four layouts (29
+                    checks each), 17 own checks
+                    pass each
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
