@@ -871,3 +871,6 @@ Release 1.7 mends CFGST for all four macros. Its record is
 * The timing models agree with the block within 3.7 ps at every port, and
   the views' SDC reference registers lie within 0.23 ps of the sign-off
   command's picks.
+* From a clean clone of 4c0ce3d, whose build inputs release 1.7 (commit
+  590cd2e) leaves unchanged, ``make signoff SIGNOFF_ARGS=--record`` (run
+  F37) ended in SIGNOFF PASS for all four macros with the figures of H5.

@@ -135,9 +135,40 @@ Each of the four passed its 17 own checks. The 1.125 GHz grade no longer
 runs the base digest check, the mask comparison and its refusal test, and
 now runs the threshold-voltage check and its refusal test like the others.
 
+Release runs
+------------
+
+Release 1.7 is commit 590cd2e. Its build inputs are those of 4c0ce3d: the
+release commit changes only the README, the integration notes and ``runs/``.
+From a clean clone of 4c0ce3d beside the locked files, with an empty HOME and
+``build`` linked to an empty folder, ``make signoff SIGNOFF_ARGS=--record``
+(run F37, 04:35 to 07:31 UTC on 2026-12-23, side by side with CI for its
+first 27 minutes) built the four layouts and signed them off one after the
+other:
+
+* every routed DEF equals H5's (SHA-256 c6de6e32... at 1.125 GHz, cc103263...
+  at 1.25 GHz, d57fc0af... area-reduced, e2e2e0e1... 256x128);
+* each layout passed its 17 own checks and ended in SIGNOFF PASS with 29
+  checks;
+* the figures it wrote equal those in ``runs/signoff.csv`` for all four.
+
+Lines from F37::
+
+    SIGNOFF PASS mieres_pbd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_sram128: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The ``signoff run --release`` runs of earlier releases were not made for
+release 1.7: the session's time ran out after F37.
+
+``.ci/run`` on a clean clone of 590cd2e with an empty HOME passed 32 of 32
+steps (05:13 to 05:40 UTC, beside F37).
+
 Not checked or open
 -------------------
 
+* The ``--release`` runs were not made for release 1.7.
 * ID still reads 0x02, as the locked testbench and model require, so
   software cannot tell a layout with the mend from an earlier one.
 * The unit bench test checks the mend in RTL simulation, where the two

@@ -265,6 +265,12 @@ H5    4c0ce3d (w)   make signoff --record: SIGNOFF   ``release_1_7.rst``
                     PASS at all four layouts (29
                     checks each), 17 own checks
                     pass each
+F37   4c0ce3d       make signoff --record, clean     ``release_1_7.rst``
+                    clone (release 590cd2e changes
+                    documents only): SIGNOFF PASS
+                    at all four layouts (29 checks
+                    each), 17 own checks pass each,
+                    DEFs and figures equal to H5
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
