@@ -74,12 +74,15 @@ Clocks
 ------
 
 ``clk`` (1.125 GHz, or 1.25 GHz in the faster grade) and ``ahb_hclk``
-(250 MHz) are asynchronous, with no phase
-or frequency relation assumed between them. The block divides and generates no
-clock, and each port is timed against the clock of its domain: the
-streams, the status and scan chains 0 to 6 against ``clk``, the AHB pins and
-scan chain 7 against ``ahb_hclk``. In shift mode both clocks are driven at
-10 ns from the same two pins.
+(250 MHz) are asynchronous, with no phase relation assumed between them, and
+``clk`` must run at least twice as fast as ``ahb_hclk``. With a slower
+``clk`` a fabric reset can lose its configuration change: the compute side
+takes no copy that carries it (specification, "Clocks and resets"). The block
+divides and generates no clock, and each port is timed against the clock of
+its domain: the streams, the status and scan chains 0 to 6 against ``clk``,
+the AHB pins and scan chain 7 against ``ahb_hclk``. In shift mode, where
+``scan_mode`` holds both resets inactive, both clocks are driven at 10 ns from
+the same two pins.
 
 The parent balances its clocks at the neighbours' flops against the block's
 mean insertion delay, from the clock pin to the registers, given below for
@@ -131,10 +134,9 @@ With the reset common, the neighbours must behave as follows.
   burst after the reset belongs to the k-th DMRS burst after it.
 * The decoder drops a read-out that was cut off (no ``dec_eop``) and returns no
   status for any read-out from before the reset.
-* ``dmrs_ready``, ``llr_ready`` and ``dst_ready`` stay low until two ``clk``
-  edges after release, and ``dmrs_ready`` stays low until the block holds a
-  fresh copy of the configuration. No port accepts a transfer while the logic
-  behind it is in reset.
+* ``dmrs_ready``, ``llr_ready`` and ``dst_ready`` behave as the interface
+  note's Resets table gives. No port accepts a transfer while the logic behind
+  it is in reset.
 
 Fabric reset
 ~~~~~~~~~~~~

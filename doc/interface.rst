@@ -29,7 +29,8 @@ Port             Dir Width Description
 ================ === ===== ====================================================
 ``clk``          in  1     compute clock, 1.125 GHz
 ``rst_n``        in  1     compute reset, active low, asynchronous assertion
-``ahb_hclk``     in  1     fabric clock, 250 MHz, asynchronous to ``clk``
+``ahb_hclk``     in  1     fabric clock, 250 MHz, asynchronous to ``clk``,
+                           which must run at least twice as fast
 ``ahb_hresetn``  in  1     fabric reset, active low, released synchronously
 ``scan_en``      in  1     scan shift enable, also the clock gates' test enable
 ``scan_mode``    in  1     test mode: holds resets inactive, opens clock gates

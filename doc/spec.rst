@@ -235,7 +235,14 @@ and in-flight marks together.
 Clocks and resets
 -----------------
 
-The block has two clock domains with no phase relation between them.
+The block has two clock domains with no phase relation between them, and
+``clk`` must run at least twice as fast as ``ahb_hclk``. The configuration
+crossing needs this after a fabric reset. With a ``clk`` period above about two
+thirds of ``ahb_hclk``'s, the fabric side can take the fall of a request that
+ended a copy of the registers from before the reset for the end of the copy
+that carries the reset; with one above ``ahb_hclk``'s, an acknowledge high for
+one ``ahb_hclk`` cycle can pass unseen. Either way no copy that the compute
+side takes carries the reset's change.
 
 ============ ============ ========== ============================================
 Clock        Port         Period     Contents
@@ -247,8 +254,9 @@ Clock        Port         Period     Contents
                                      holding register, snapshot copy
 ============ ============ ========== ============================================
 
-In shift mode both clocks run at 10 ns from the same ports. No clock is divided
-or generated inside the block.
+In shift mode, where ``scan_mode`` holds both resets inactive, both clocks run
+at 10 ns from the same ports. No clock is divided or generated inside the
+block.
 
 Crossings
 ~~~~~~~~~
@@ -286,11 +294,9 @@ Resets
 A compute reset alone returns the compute domain to its reset state. All
 chains, plans, read-outs and counters are cleared, and a read-out stream ends where
 it stands. The SRAM contents are left as they are, and the written-word maps
-hide them. ``dmrs_ready``, ``llr_ready`` and ``dst_ready`` are low from
-assertion until two ``clk`` edges after release. ``dmrs_ready`` then stays low
-until the configuration copy described below is complete. The fabric domain
-carries on. Its registers keep their values, AHB transfers complete as usual,
-and a snapshot request waits for the compute side.
+hide them. The ready outputs behave as the interface note's Resets table
+gives. The fabric domain carries on. Its registers keep their values, AHB
+transfers complete as usual, and a snapshot request waits for the compute side.
 
 A fabric reset alone returns the registers to zero, which disables all
 carriers, and marks them all changed. ``ahb_hreadyout`` stays high and no
