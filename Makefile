@@ -537,6 +537,9 @@ UNIT_DATAPATH := $(CELL_MODELS) rtl/pbd_icg.sv tb/models/fakeram_256x64.sv rtl/p
 # 256x128 setting
 UNIT_SRAM128 := tb/models/fakeram_256x128.sv rtl/pbd_sram_256x128.sv
 UNIT_SRAM128_DEFINES := -DPBD_SRAM_WIDTH=128
+# The register bench also runs at the faster grade's clk and at the slowest
+# clk allowed, half the ahb_hclk rate.
+UNIT_REGISTERS := $(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_reset_sync.sv rtl/pbd_ahb_regs.sv tests/unit/pbd_ahb_regs_tb.sv
 UNIT_SLOT_MEM := $(CELL_MODELS) rtl/pbd_icg.sv tb/models/fakeram_256x64.sv rtl/pbd_sram_256x64.sv rtl/pbd_slot_mem.sv
 unit:
 	$(call simulate,$(UNIT)/detector.log,pbd_dmrs_det_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_dmrs_det.sv tests/unit/pbd_dmrs_det_tb.sv,+seed=1)
@@ -549,7 +552,9 @@ unit:
 	$(call simulate,$(UNIT)/sram_256x128.log,pbd_sram_256x128_tb,$(CELL_MODELS) rtl/pbd_icg.sv $(UNIT_SRAM128) tests/unit/pbd_sram_256x128_tb.sv,+seed=1)
 	$(call simulate,$(UNIT)/manager.log,pbd_hyp_mgr_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_hyp_mgr.sv tests/unit/pbd_hyp_mgr_tb.sv,+seed=1)
 	$(call simulate,$(UNIT)/readout.log,pbd_readout_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_readout.sv tests/unit/pbd_readout_tb.sv,+seed=1)
-	$(call simulate,$(UNIT)/registers.log,pbd_ahb_regs_tb,$(CELL_MODELS) rtl/pbd_icg.sv rtl/pbd_sync.sv rtl/pbd_reset_sync.sv rtl/pbd_ahb_regs.sv tests/unit/pbd_ahb_regs_tb.sv,+seed=1)
+	$(call simulate,$(UNIT)/registers.log,pbd_ahb_regs_tb,$(UNIT_REGISTERS),+seed=1)
+	$(call simulate,$(UNIT)/registers_800ps.log,pbd_ahb_regs_tb,$(UNIT_REGISTERS),+seed=1 +clk_period_ns=0.8)
+	$(call simulate,$(UNIT)/registers_2ns.log,pbd_ahb_regs_tb,$(UNIT_REGISTERS),+seed=1 +clk_period_ns=2.0)
 
 # FOUR-STATE RESET CHECK
 FOURSTATE := $(B)/fourstate

@@ -7,12 +7,20 @@ module pbd_ahb_regs_tb;
   logic clk = 1'b0;
   logic hresetn = 1'b0;
   bit   clk_stretch = 1'b0;   // adds 37 ps once to a low phase of clk
+  real  clk_period = clk_period_plusarg();
+
+  function automatic real clk_period_plusarg();
+    real period;
+    period = 0.889;
+    void'($value$plusargs("clk_period_ns=%f", period));
+    return period;
+  endfunction
 
   always #2.0 hclk = ~hclk;
 
   always begin
-    #0.4445 clk = 1'b1;
-    #0.4445 clk = 1'b0;
+    #(clk_period / 2) clk = 1'b1;
+    #(clk_period / 2) clk = 1'b0;
     if (clk_stretch) begin
       #0.037;
       clk_stretch = 1'b0;
@@ -219,14 +227,18 @@ module pbd_ahb_regs_tb;
   int           ack_low_count = 0;
   int           ack_delay = 0;
   int           req_high_count = 0;
+  int           take_delay = 0;     // clk cycles between the acknowledge seen and the take
+  int           ack_high_count = 0;
 
+  // The acknowledge is shifted in after the decisions, which then see it two
+  // edges late, as through the manager's synchronizer and registered take.
   always @(negedge clk) begin
-    cfg_ack_meta = {cfg_ack_meta[0], cfg_ack};
     snap_req_meta = {snap_req_meta[0], snap_req};
+    ack_high_count = cfg_req && cfg_ack_meta[1] ? ack_high_count + 1 : 0;
     if (compute_reset) begin
       cfg_req = 1'b0;
       cfg_held = 1'b0;
-    end else if (cfg_req && cfg_ack_meta[1]) begin
+    end else if (ack_high_count > take_delay) begin
       last_copy = cfg_hold;
       if (copies == 0)
         first_copy = cfg_hold;
@@ -237,6 +249,7 @@ module pbd_ahb_regs_tb;
     end else if (!cfg_req && !cfg_ack_meta[1] && copy_enable) begin
       cfg_req = 1'b1;
     end
+    cfg_ack_meta = {cfg_ack_meta[0], cfg_ack};
     req_high_count = snap_req_meta[1] ? req_high_count + 1 : 0;
     if (compute_reset) begin
       req_high_count = 0;
@@ -263,6 +276,17 @@ module pbd_ahb_regs_tb;
     if (hsel && hreadyout && htrans[1] && !hwrite && haddr == 12'h00C)
       cfgst_sampled.push_back($realtime);
 
+  // The edge that ends each write's data phase, where its register loads
+  realtime write_loaded[$];
+  bit      write_data_phase = 1'b0;
+
+  always @(posedge hclk)
+    if (hreadyout) begin
+      if (write_data_phase)
+        write_loaded.push_back($realtime);
+      write_data_phase = hsel && htrans[1] && hwrite;
+    end
+
   task automatic wait_copy();
     int target;
     target = copies + 2;
@@ -274,11 +298,13 @@ module pbd_ahb_regs_tb;
     return hold[39*c +: 39];
   endfunction
 
-  task automatic fabric_reset();
+  // Asserted between two hclk edges and released 0.5 ns after the last of the
+  // given edges. The retimed reset holds the registers one edge longer.
+  task automatic fabric_reset(input int edges = 3);
     @(posedge hclk);
     #1.3;
     hresetn = 1'b0;
-    repeat (3) @(posedge hclk);
+    repeat (edges) @(posedge hclk);
     #0.5;
     hresetn = 1'b1;
   endtask
@@ -585,20 +611,29 @@ module pbd_ahb_regs_tb;
       read32(12'h00C, data);
       reads++;
     end while (data != 0 && reads < 50);
-    check(data == 0, $sformatf("read 00c gave %08h, copies did not settle before the write", data));
+    check(data == 0, $sformatf("read 00c gave %08h after %0d reads, expected 00000000 before the next step", data, reads));
   endtask
 
   // Flips every writable bit of one register of carrier c, so that no earlier
   // hold can match the configuration after the write.
   task automatic next_config(input int c, input int index, output int addr, output bit [31:0] value, output bit [37:0] expected);
     bit [31:0] registers[3];
-    for (int k = 0; k < 3; k++)
-      read32(12'h100 + 16*c + 4*k, registers[k]);
+    read_carrier(c, registers);
     registers[index] ^= carrier_mask[index];
     addr = 12'h100 + 16*c + 4*index;
     value = registers[index];
-    expected = {registers[2][15:0], registers[1][25:16], registers[1][6:0], registers[0][5:4], registers[0][2:1], registers[0][0]};
+    expected = carrier_fields(registers);
   endtask
+
+  task automatic read_carrier(input int c, output bit [31:0] registers[3]);
+    for (int k = 0; k < 3; k++)
+      read32(12'h100 + 16*c + 4*k, registers[k]);
+  endtask
+
+  // Hold fields of one carrier from its CFG, LIFT and THR values
+  function automatic bit [37:0] carrier_fields(input bit [31:0] registers[3]);
+    return {registers[2][15:0], registers[1][25:16], registers[1][6:0], registers[0][5:4], registers[0][2:1], registers[0][0]};
+  endfunction
 
   function automatic int first_carrying_take(input int c, input bit [37:0] expected);
     foreach (takes[i])
@@ -737,17 +772,224 @@ module pbd_ahb_regs_tb;
       write_in_reset(r, (r + 2) % 3, 3 + 3 * r);
   endtask
 
+  // Hold of the copy that carries a fabric reset: every carrier changed and zero
+  localparam logic [155:0] RESET_HOLD = {4{39'h40_0000_0000}};
+
+  function automatic string describe_take(input take_t take);
+    bit [3:0] changed;
+    for (int c = 0; c < 4; c++)
+      changed[c] = take.hold[39*c + 38];
+    return $sformatf("at %.3f ns with changed %b", take.at, changed);
+  endfunction
+
+  // Every carrier gets a nonzero register first, so that no hold from before
+  // the reset has the zero fields of the reset's copy.
+  task automatic reset_against_copy(input int pass, input int delay, input int edges, inout int lost, inout int early);
+    int        index;
+    int        zeroed;
+    int        reads;
+    bit        early_read;
+    realtime   released;
+    realtime   taken;
+    realtime   cleared;
+    bit [31:0] value;
+    for (int c = 0; c < 4; c++) begin
+      index = (pass + c) % 3;
+      write32(12'h100 + 16*c + 4*index, carrier_mask[index] & {16{2'(pass % 3 + 1)}});
+    end
+    settle_copy_status();
+
+    // Delay counted from an acknowledge, so that it sets the handshake's phase
+    @(posedge cfg_ack);
+    repeat (delay) @(posedge hclk);
+    takes.delete();
+    fabric_reset(edges);
+    released = $realtime;
+    cfgst_sampled.delete();
+
+    // Enough reads to pass the copy at a slow clk
+    reads = 32 + int'($ceil(6.0 * clk_period));
+    repeat (reads)
+      queue_transfer(1'b0, 12'h00C);
+    run();
+    check(cfgst_sampled.size() == reads && done.size() == reads,
+          $sformatf("expected %0d reads of 00c, saw %0d sampled and %0d completed", reads, cfgst_sampled.size(), done.size()));
+    if (cfgst_sampled.size() != reads || done.size() != reads)
+      return;
+    cleared = -1.0;
+    foreach (done[i]) begin
+      check(done[i].resp == 1'b0 && done[i].waits == 0,
+            $sformatf("read 00c at %.3f ns got resp %b after %0d waits, expected OKAY with no wait", cfgst_sampled[i], done[i].resp, done[i].waits));
+      if (cleared < 0 && done[i].rdata == 0)
+        cleared = cfgst_sampled[i];
+    end
+
+    // After the reset only zero fields are loaded, first with every carrier changed
+    zeroed = -1;
+    foreach (takes[i])
+      if (zeroed < 0 && (takes[i].hold & ~RESET_HOLD) == '0)
+        zeroed = i;
+    if (zeroed < 0 || takes[zeroed].hold != RESET_HOLD) begin
+      lost++;
+      check(1'b0, $sformatf("%0d-edge fabric reset released at %.3f ns lost: expected a take with changed 1111 and zero fields, saw %0d takes, the first with zero fields %s, and 00c read 0 from %.3f ns",
+                            edges, released, takes.size(), zeroed < 0 ? "none" : describe_take(takes[zeroed]), cleared));
+      return;
+    end
+
+    taken = takes[zeroed].at;
+    early_read = 1'b0;
+    foreach (done[i]) begin
+      value = done[i].rdata;
+      if (cfgst_sampled[i] <= taken && value != 32'h0000_000F) begin
+        early_read = 1'b1;
+        check(1'b0, $sformatf("read 00c at %.3f ns gave %08h, expected 0000000f until the copy of the fabric reset released at %.3f ns was taken at %.3f ns",
+                              cfgst_sampled[i], value, released, taken));
+      end
+    end
+    if (early_read)
+      early++;
+    check(value == 0, $sformatf("read 00c at %.3f ns gave %08h, expected 00000000 %.3f ns after the copy of the fabric reset was taken",
+                                cfgst_sampled[reads-1], value, cfgst_sampled[reads-1] - taken));
+  endtask
+
+  task automatic test_reset_copy();
+    int lost;
+    int early;
+    $display("test: fabric reset against the configuration copy");
+    copy_enable = 1'b1;
+    take_delay = 0;
+    lost = 0;
+    early = 0;
+
+    // One-edge resets, then longer ones, clk 0.9 ns later each round
+    for (int r = 0; r < 96; r++) begin
+      clk_stretch = 1'b1;
+      reset_against_copy(r, r % 24, r < 72 ? 1 : 2 + r % 3, lost, early);
+    end
+    $display("reset copy at clk %.3f ns: %0d of 96 fabric resets lost, %0d read 0 in CFGST before their copy was taken", clk_period, lost, early);
+  endtask
+
+  // The second write lands after the hold carrying the first is acknowledged
+  // and before the compute side takes it. The take waits take_delay cycles so
+  // that it comes within two clk cycles after the write, or slack ns later.
+  task automatic write_before_take(input int first_carrier, input int first_index, input int second_carrier, input int second_index,
+                                   input int offset, input real slack, inout int hits);
+    int        first_addr;
+    int        second_addr;
+    int        first_take;
+    int        carrying;
+    int        waited;
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    bit [31:0] registers[3];
+    bit [37:0] first_expected;
+    bit [37:0] second_expected;
+    settle_copy_status();
+    read_carrier(first_carrier, registers);
+    registers[first_index] ^= carrier_mask[first_index];
+    first_addr = 12'h100 + 16*first_carrier + 4*first_index;
+    first_value = registers[first_index];
+    first_expected = carrier_fields(registers);
+
+    // Half the writable bits, so that the same register differs from both
+    if (second_carrier != first_carrier)
+      read_carrier(second_carrier, registers);
+    registers[second_index] ^= carrier_mask[second_index] & 32'h5555_5555;
+    second_addr = 12'h100 + 16*second_carrier + 4*second_index;
+    second_value = registers[second_index];
+    second_expected = carrier_fields(registers);
+
+    // The second write's data phase ends offset + 3 hclk edges (4 ns each)
+    // after the acknowledge rises. The take comes more than one clk cycle plus
+    // take_delay cycles after that rise.
+    take_delay = int'($ceil((4.0 * (offset + 3) + slack) / clk_period)) - 1;
+    takes.delete();
+    write_loaded.delete();
+    write32(first_addr, first_value);
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      #0.5;
+      waited++;
+    end while (!(cfg_ack && cfg_hold[39*first_carrier +: 38] == first_expected) && waited < 200);
+    check(waited < 200, $sformatf("expected the hold carrying the write to %03h acknowledged, saw none in 200 hclk cycles", first_addr));
+    repeat (offset) @(posedge hclk);
+    cfgst_sampled.delete();
+    queue_transfer(1'b1, second_addr, second_value);
+    repeat (48)
+      queue_transfer(1'b0, 12'h00C);
+    run();
+    take_delay = 0;
+
+    first_take = first_carrying_take(first_carrier, first_expected);
+    if (write_loaded.size() == 2 && first_take >= 0 && takes[first_take].at > write_loaded[1])
+      hits++;
+    else
+      check(1'b0, $sformatf("expected the hold carrying the write to %03h taken after the write to %03h loaded at %.3f ns, saw %0d writes loaded and the take %s",
+                            first_addr, second_addr, write_loaded.size() == 2 ? write_loaded[1] : -1.0, write_loaded.size(),
+                            first_take < 0 ? "never" : $sformatf("at %.3f ns", takes[first_take].at)));
+    check_copy_status(second_carrier, second_addr, second_expected, 1'b0);
+    if (second_carrier != first_carrier)
+      check_copy_status(first_carrier, first_addr, first_expected, 1'b0);
+    carrying = first_carrying_take(second_carrier, second_expected);
+    if (carrying >= 0)
+      check(takes[carrying].hold[39*second_carrier + 38],
+            $sformatf("expected the copy carrying the write to %03h to mark carrier %0d changed, saw it clear", second_addr, second_carrier));
+  endtask
+
+  task automatic test_write_before_take();
+    int hits;
+    $display("test: write while an acknowledged hold waits for its take");
+    copy_enable = 1'b1;
+    hits = 0;
+
+    // Same carrier on even passes, and the take just after the write or 24 ns later
+    for (int r = 0; r < 32; r++) begin
+      clk_stretch = 1'b1;
+      write_before_take(r % 4, r % 3, r % 2 == 0 ? r % 4 : (r + 1 + (r / 2) % 3) % 4, (r / 4) % 3, (r / 2) % 8, r < 16 ? 0.0 : 24.0, hits);
+    end
+    $display("write before take: %0d of 32 second writes landed between the acknowledge and the take", hits);
+  endtask
+
+  string tests = "";
+  int    groups = 0;
+
+  function automatic bit selected(input string name);
+    if (tests != "" && tests != name)
+      return 1'b0;
+    groups++;
+    return 1'b1;
+  endfunction
+
   initial begin
+    void'($value$plusargs("tests=%s", tests));
     repeat (3) @(posedge hclk);
-    test_reset_values();
-    test_register_map();
-    test_back_to_back();
-    test_errors();
-    test_idle_busy();
-    test_snapshot();
-    test_first_transfer_after_reset();
-    test_reset_during_snapshot();
-    test_copy_status();
+    // A group run alone needs the power-on reset released
+    if (tests != "")
+      fabric_reset();
+    if (selected("reset_values"))
+      test_reset_values();
+    if (selected("register_map"))
+      test_register_map();
+    if (selected("back_to_back"))
+      test_back_to_back();
+    if (selected("errors"))
+      test_errors();
+    if (selected("idle_busy"))
+      test_idle_busy();
+    if (selected("snapshot"))
+      test_snapshot();
+    if (selected("first_transfer_after_reset"))
+      test_first_transfer_after_reset();
+    if (selected("reset_during_snapshot"))
+      test_reset_during_snapshot();
+    if (selected("copy_status"))
+      test_copy_status();
+    if (selected("reset_copy"))
+      test_reset_copy();
+    if (selected("write_before_take"))
+      test_write_before_take();
+    check(groups > 0, $sformatf("expected +tests to name a test group, saw %s", tests));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -755,8 +997,9 @@ module pbd_ahb_regs_tb;
     $finish;
   end
 
+  // Stretched for a slow clk, whose handshakes take longer
   initial begin
-    #100000;
+    #(150000.0 * (clk_period > 0.889 ? clk_period / 0.889 : 1.0));
     $error("watchdog");
     $finish;
   end
