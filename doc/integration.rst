@@ -875,4 +875,6 @@ Release 1.7 mends CFGST for all four macros. Its record is
   command's picks.
 * From a clean clone of 4c0ce3d, whose build inputs release 1.7 (commit
   590cd2e) leaves unchanged, ``make signoff SIGNOFF_ARGS=--record`` (run
-  F37) ended in SIGNOFF PASS for all four macros with the figures of H5.
+  F37) ended in SIGNOFF PASS for all four macros with the figures of H5,
+  and the four ``--release`` runs (F38 to F41) in SIGNOFF PASS with nothing
+  open.

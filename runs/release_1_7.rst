@@ -159,16 +159,66 @@ Lines from F37::
     SIGNOFF PASS mieres_pbd_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS mieres_pbd_sram128: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The ``signoff run --release`` runs of earlier releases were not made for
-release 1.7: the session's time ran out after F37.
+``signoff run signoff/<configuration>.toml --release``, each with its own
+``--out``, ran one after the other on H5's build, whose routed DEFs are F37's,
+from a checkout of da6c080, whose build inputs are those of 4c0ce3d (runs F38
+to F41, 08:16 to 09:11 UTC on 2026-12-23). All four ended in SIGNOFF PASS
+with nothing open, and the record check found the figures of
+``runs/signoff.csv``::
+
+    SIGNOFF PASS mieres_pbd: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS mieres_pbd_sram128: 30 passed; not applicable: frozen, antenna, levels, faults
 
 ``.ci/run`` on a clean clone of 590cd2e with an empty HOME passed 32 of 32
 steps (05:13 to 05:40 UTC, beside F37).
 
+Clock ratio and register bench
+------------------------------
+
+After the release the documents gained a rule: ``clk`` must run at least
+twice as fast as ``ahb_hclk``. With a slower ``clk``, a fabric reset of one
+``ahb_hclk`` edge can lose its configuration change. The fabric side can take
+the fall of a request that ended a copy of the registers from before the reset
+for the end of the copy that carries the reset, and a slow ``clk`` can miss an
+acknowledge that is high for one ``ahb_hclk`` cycle. At 1.125 and 1.25 GHz
+against 250 MHz neither can happen, so the RTL stays as it is.
+
+The register unit bench (commit 15b2d6a) gained two test groups:
+
+* 96 fabric resets, 72 of them one ``ahb_hclk`` edge long, swept over the
+  running handshake. Each must be carried by a take with all four carriers
+  changed and zero fields, CFGST must read 0xF until that take and 0 after.
+* 32 second writes that load after the hold carrying a first write is
+  acknowledged and before the compute side takes it (the model delays the
+  take). The bench asserts that the window was hit, and CFGST must stay set
+  until a take that carries the second write.
+
+Its model of the compute side now sees the acknowledge two ``clk`` edges late,
+as the manager does through its synchronizer and registered take. The model
+was one cycle faster before, and with it no reset was lost at 4 ns. ``make
+unit`` runs the whole bench at 0.889, 0.8 and 2.0 ns, and the reset group was
+also run alone at other periods:
+
+============ ============== =============================== =========
+``clk``      Resets lost    CFGST read 0 before the copy    Bench
+============ ============== =============================== =========
+0.8 ns       0 of 96        0                               pass
+0.889 ns     0 of 96        0                               pass
+2.0 ns       0 of 96        0                               pass
+3.0 ns       0 of 96        0                               pass
+4.0 ns       3 of 96        0                               fail
+8.0 ns       7 of 96        6                               fail
+============ ============== =============================== =========
+
+All 32 second writes hit their window at 0.8, 0.889 and 2.0 ns.
+``.ci/run`` on a clean clone of 15b2d6a with an empty HOME passed 32 of 32
+steps (08:33 to 09:02 UTC, beside F38 to F41).
+
 Not checked or open
 -------------------
 
-* The ``--release`` runs were not made for release 1.7.
 * ID still reads 0x02, as the locked testbench and model require, so
   software cannot tell a layout with the mend from an earlier one.
 * The unit bench test checks the mend in RTL simulation, where the two
@@ -176,8 +226,13 @@ Not checked or open
   That they can resolve an edge apart is covered by reading the held level
   one edge late, which was argued from the RTL and not simulated with
   random synchronizer delays.
-* A fabric reset during a copy, and a second write between the load of the
-  holding register and the take, are not in the new test.
+* The register bench's compute side is a model. Its handshake timing was
+  set against the manager's RTL by reading it, and the whole block was not
+  simulated with fabric resets at other clock ratios.
+* The clock rule was checked at the periods in the table only. The 3 ns run
+  lost nothing, though by the handshake's timing a period above about 2.7 ns
+  can lose a reset. At the simulator's 1 ps resolution the bench's 0.889 ns
+  clk runs at 0.890 ns.
 * The 1.25 GHz grade's 10% power targets stay missed: 15.937 mW at full load
   against 15.07 and 15.164 mW on the sign-off run against 14.35.
 * The feed rule's 1 ps band was chosen from the one case seen (a 0.2 ps

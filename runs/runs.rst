@@ -271,6 +271,19 @@ F37   4c0ce3d       make signoff --record, clean     ``release_1_7.rst``
                     at all four layouts (29 checks
                     each), 17 own checks pass each,
                     DEFs and figures equal to H5
+F38   da6c080       1.125 GHz --release on the H5    ``release_1_7.rst``
+                    build (DEFs equal F37's):
+                    SIGNOFF PASS, 30 checks,
+                    nothing open
+F39   da6c080       1.25 GHz --release on the H5     ``release_1_7.rst``
+                    build: SIGNOFF PASS, 30 checks,
+                    nothing open
+F40   da6c080       area-reduced --release on the    ``release_1_7.rst``
+                    H5 build: SIGNOFF PASS, 30
+                    checks, nothing open
+F41   da6c080       256x128 --release on the H5      ``release_1_7.rst``
+                    build: SIGNOFF PASS, 30 checks,
+                    nothing open
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
