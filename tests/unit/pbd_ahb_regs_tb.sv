@@ -7,6 +7,7 @@ module pbd_ahb_regs_tb;
   logic clk = 1'b0;
   logic hresetn = 1'b0;
   bit   clk_stretch = 1'b0;   // adds 37 ps once to a low phase of clk
+  real  clk_slip = 0.0;       // adds this many ns once to a low phase of clk
   real  clk_period = clk_period_plusarg();
 
   function automatic real clk_period_plusarg();
@@ -25,6 +26,10 @@ module pbd_ahb_regs_tb;
       #0.037;
       clk_stretch = 1'b0;
     end
+    if (clk_slip > 0.0) begin
+      #(clk_slip);
+      clk_slip = 0.0;
+    end
   end
 
   int errors = 0;
@@ -42,6 +47,8 @@ module pbd_ahb_regs_tb;
   logic         hresp;
   logic         cfg_req = 1'b0;
   logic         cfg_held = 1'b0;
+  logic         dut_cfg_req = 1'b0;
+  logic         dut_cfg_held = 1'b0;
   logic         cfg_ack;
   logic [155:0] cfg_hold;
   logic         snap_req;
@@ -68,8 +75,8 @@ module pbd_ahb_regs_tb;
     .ahb_hreadyout (hreadyout),
     .ahb_hrdata    (hrdata),
     .ahb_hresp     (hresp),
-    .cfg_req       (cfg_req),
-    .cfg_held      (cfg_held),
+    .cfg_req       (dut_cfg_req),
+    .cfg_held      (dut_cfg_held),
     .cfg_ack       (cfg_ack),
     .cfg_hold      (cfg_hold),
     .snap_req      (snap_req),
@@ -229,6 +236,7 @@ module pbd_ahb_regs_tb;
   int           req_high_count = 0;
   int           take_delay = 0;     // clk cycles between the acknowledge seen and the take
   int           ack_high_count = 0;
+  real          held_skew = 0.0;    // ns from cfg_req to cfg_held at the DUT, negative for cfg_req later
 
   // The acknowledge is shifted in after the decisions, which then see it two
   // edges late, as through the manager's synchronizer and registered take.
@@ -249,6 +257,17 @@ module pbd_ahb_regs_tb;
     end else if (!cfg_req && !cfg_ack_meta[1] && copy_enable) begin
       cfg_req = 1'b1;
     end
+
+    // The later level is delayed as by a wire, so that its synchronizer can
+    // resolve an edge after the other's. Without skew both change here.
+    if (held_skew > 0.0)
+      dut_cfg_held <= #(held_skew) cfg_held;
+    else
+      dut_cfg_held = cfg_held;
+    if (held_skew < 0.0)
+      dut_cfg_req <= #(-held_skew) cfg_req;
+    else
+      dut_cfg_req = cfg_req;
     cfg_ack_meta = {cfg_ack_meta[0], cfg_ack};
     req_high_count = snap_req_meta[1] ? req_high_count + 1 : 0;
     if (compute_reset) begin
@@ -951,6 +970,174 @@ module pbd_ahb_regs_tb;
     $display("write before take: %0d of 32 second writes landed between the acknowledge and the take", hits);
   endtask
 
+  // SYNCHRONIZER SKEW
+  // The compute side's event falls phase ns after a rising hclk edge, and
+  // cfg_held reaches the DUT skew ns after cfg_req, or cfg_req skew ns after
+  // cfg_held. Phases on a 0.25 ns grid offset by 0.125 ns and skews on a
+  // 0.1 ns grid keep both level changes of that event at least 25 ps from an
+  // hclk edge, where either flop would race.
+  typedef enum {SKEW_CUT, SKEW_FIRST_TAKE, SKEW_TAKE} skew_event_t;
+
+  localparam int SKEW_PHASES = 16;
+
+  real     skew_from = real_plusarg("skew_from_ns=%f", 0.1);
+  real     skew_to = real_plusarg("skew_to_ns=%f", 3.9);
+  int      skew_steps = int'($floor((skew_to - skew_from) / 0.1 + 0.5)) + 1;
+  realtime hclk_rose = 0.0;
+  realtime dut_req_changed = 0.0;
+  realtime dut_held_changed = 0.0;
+
+  function automatic real real_plusarg(input string format, input real value);
+    void'($value$plusargs(format, value));
+    return value;
+  endfunction
+
+  always @(posedge hclk)
+    hclk_rose = $realtime;
+
+  always @(dut_cfg_req)
+    dut_req_changed = $realtime;
+
+  always @(dut_cfg_held)
+    dut_held_changed = $realtime;
+
+  // Returns at the rising clk edge before the falling one that lands phase ns
+  // after a rising hclk edge. hclk_rose may or may not include an edge at this
+  // instant, which changes nothing modulo the hclk period.
+  task automatic align_clk(input real phase);
+    real fall;
+    real slip;
+    @(posedge clk);
+    fall = $realtime + 1.5 * clk_period;
+    slip = phase - (fall - hclk_rose);
+    clk_slip = slip - 4.0 * $floor(slip / 4.0);
+    @(posedge clk);
+  endtask
+
+  // The hold carrying the write is acknowledged and its take held back. At the
+  // aligned edge the compute side is reset (a cut) or takes the copy, in the
+  // last case with cfg_held already high.
+  task automatic skew_case(input skew_event_t kind, input int c, input int index, input real skew, input real phase, output bit failed);
+    int        errors_before;
+    int        addr;
+    int        reads;
+    int        carrying;
+    bit [31:0] value;
+    bit [37:0] expected;
+    realtime   event_at;
+    realtime   clear_from;
+    real       measured;
+    real       lag;
+    string     late;
+    errors_before = errors;
+    lag = skew < 0.0 ? -skew : skew;
+    late = skew < 0.0 ? "cfg_req" : "cfg_held";
+    settle_copy_status();
+    next_config(c, index, addr, value, expected);
+    copy_enable = 1'b0;
+    while (cfg_req || cfg_ack)
+      @(posedge hclk);
+    held_skew = skew;
+    if (kind == SKEW_FIRST_TAKE) begin
+      compute_reset = 1'b1;
+      repeat (4) @(posedge clk);
+      compute_reset = 1'b0;
+    end
+    check(cfg_held == (kind != SKEW_FIRST_TAKE),
+          $sformatf("expected cfg_held %b before the %s, saw %b", kind != SKEW_FIRST_TAKE, kind.name(), cfg_held));
+    takes.delete();
+    cfgst_sampled.delete();
+    take_delay = 1000;
+    reads = 48 + int'($ceil(12.0 * clk_period));
+    queue_transfer(1'b1, addr, value);
+    repeat (reads)
+      queue_transfer(1'b0, 12'h00C);
+    fork
+      run();
+      begin
+        // Request only after the write's address phase, so the next hold carries it
+        repeat (2) @(posedge hclk);
+        copy_enable = 1'b1;
+        do
+          @(posedge clk);
+        while (ack_high_count == 0);
+        check(cfg_hold[39*c +: 38] == expected, $sformatf("hold acknowledged after the write to %03h does not carry it", addr));
+        align_clk(phase);
+        if (kind == SKEW_CUT)
+          compute_reset = 1'b1;
+        take_delay = 0;
+        @(negedge clk);
+        event_at = $realtime;
+        @(posedge clk);
+        measured = event_at - hclk_rose;
+        measured -= 4.0 * $floor(measured / 4.0);
+        check(measured > phase - 0.005 && measured < phase + 0.005,
+              $sformatf("expected the %s %.3f ns after a rising hclk edge, saw it at %.3f ns, %.3f ns after", kind.name(), phase, event_at, measured));
+
+        // Levels at the DUT
+        #(lag + 0.1);
+        measured = dut_req_changed - event_at;
+        check(measured > (skew < 0.0 ? lag : 0.0) - 0.002 && measured < (skew < 0.0 ? lag : 0.0) + 0.002,
+              $sformatf("expected cfg_req to change at the DUT %.3f ns after the %s at %.3f ns, saw it %.3f ns after", skew < 0.0 ? lag : 0.0, kind.name(), event_at, measured));
+        measured = dut_held_changed - event_at;
+        if (kind != SKEW_TAKE)
+          check(measured > (skew > 0.0 ? lag : 0.0) - 0.002 && measured < (skew > 0.0 ? lag : 0.0) + 0.002,
+                $sformatf("expected cfg_held to change at the DUT %.3f ns after the %s at %.3f ns, saw it %.3f ns after", skew > 0.0 ? lag : 0.0, kind.name(), event_at, measured));
+        if (kind == SKEW_CUT) begin
+          check(!cfg_req && takes.size() == 0, $sformatf("expected the compute reset at %.3f ns to cut the copy short, saw %0d takes", event_at, takes.size()));
+          repeat (24) @(posedge clk);
+          compute_reset = 1'b0;
+        end else begin
+          check(takes.size() == 1 && takes[0].at == event_at, $sformatf("expected one take at %.3f ns, saw %0d takes", event_at, takes.size()));
+        end
+      end
+    join
+    check_copy_status(c, addr, expected, 1'b1);
+
+    // The fall reaches the in-flight marks within four hclk periods of the later
+    // level change, well before the next copy could clear them instead.
+    carrying = first_carrying_take(c, expected);
+    if (carrying >= 0 && cfgst_sampled.size() == done.size() - 1) begin
+      clear_from = takes[carrying].at + lag + 16.0;
+      for (int i = 1; i < done.size(); i++) begin
+        if (cfgst_sampled[i-1] >= clear_from && done[i].rdata[c]) begin
+          check(1'b0, $sformatf("read 00c at %.3f ns gave %08h, expected carrier %0d clear from %.3f ns, 16 ns after the take at %.3f ns and the %.1f ns skew",
+                                cfgst_sampled[i-1], done[i].rdata, c, clear_from, takes[carrying].at, lag));
+          break;
+        end
+      end
+    end
+
+    failed = errors != errors_before;
+    if (failed)
+      $display("failed: %s at %.3f ns, %.3f ns after a rising hclk edge, with %s %.1f ns late", kind.name(), event_at, phase, late, lag);
+  endtask
+
+  task automatic test_sync_skew();
+    int  cases;
+    int  failed[2][3];
+    bit  case_failed;
+    real skew;
+    $display("test: skew between the cfg_req and cfg_held synchronizers");
+    copy_enable = 1'b1;
+    take_delay = 0;
+    cases = 0;
+    failed = '{default: 0};
+    for (int s = 0; s < skew_steps; s++) begin
+      skew = skew_from + 0.1 * s;
+      for (int p = 0; p < SKEW_PHASES; p++)
+        for (int direction = 0; direction < 2; direction++)
+          for (int k = 0; k < 3; k++) begin
+            skew_case(skew_event_t'(k), cases % 4, (cases / 4) % 3, direction == 0 ? skew : -skew, 0.125 + 0.25 * p, case_failed);
+            failed[direction][k] += case_failed;
+            cases++;
+          end
+    end
+    held_skew = 0.0;
+    $display("sync skew at clk %.3f ns, skew %.1f to %.1f ns, %0d phases: %0d cases, failed with cfg_held late %0d cut %0d first take %0d take, with cfg_req late %0d cut %0d first take %0d take",
+             clk_period, skew_from, skew_to, SKEW_PHASES, cases, failed[0][0], failed[0][1], failed[0][2], failed[1][0], failed[1][1], failed[1][2]);
+  endtask
+
   string tests = "";
   int    groups = 0;
 
@@ -989,6 +1176,8 @@ module pbd_ahb_regs_tb;
       test_reset_copy();
     if (selected("write_before_take"))
       test_write_before_take();
+    if (selected("sync_skew"))
+      test_sync_skew();
     check(groups > 0, $sformatf("expected +tests to name a test group, saw %s", tests));
     if (errors == 0)
       $display("BENCH PASS");
@@ -997,9 +1186,9 @@ module pbd_ahb_regs_tb;
     $finish;
   end
 
-  // Stretched for a slow clk, whose handshakes take longer
+  // Stretched for a slow clk, whose handshakes take longer, and for the skew cases
   initial begin
-    #(150000.0 * (clk_period > 0.889 ? clk_period / 0.889 : 1.0));
+    #((150000.0 + 1000.0 * SKEW_PHASES * 6 * skew_steps) * (clk_period > 0.889 ? clk_period / 0.889 : 1.0));
     $error("watchdog");
     $finish;
   end
