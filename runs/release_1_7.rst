@@ -213,6 +213,27 @@ also run alone at other periods:
 ============ ============== =============================== =========
 
 All 32 second writes hit their window at 0.8, 0.889 and 2.0 ns.
+
+A third group (commit 6d9422b) emulates the two synchronizers of
+``cfg_req`` and ``cfg_held`` resolving an edge apart. One level reaches the
+register block 0.1 to 3.9 ns after the other, in both directions, with the
+compute side's event at 16 phases of ``ahb_hclk``: a compute reset that cuts
+an acknowledged copy short, the first take after a compute reset and an
+ordinary take (3,744 cases). CFGST must follow the take that carries the
+write and clear within 16 ns of the later level change.
+
+================================================ ============= ============
+Run                                              Checks failed Bench
+================================================ ============= ============
+skew 0.1 to 3.9 ns, clk 0.889, 0.8 and 2.0 ns    0             pass
+skew 4.5 to 7.5 ns (two edges apart), 0.889 ns   2,370         fail
+held level read at the fall's edge (scratch      624 cases     fail
+RTL), skew 0.1 to 3.9 ns, 0.889 ns
+================================================ ============= ============
+
+Every failure had ``cfg_held`` late: cuts taken for copies, and first takes
+lost until the next copy. The scratch register block, which the earlier
+groups pass, was not committed.
 ``.ci/run`` on a clean clone of 15b2d6a with an empty HOME passed 32 of 32
 steps (08:33 to 09:02 UTC, beside F38 to F41).
 
@@ -221,11 +242,11 @@ Not checked or open
 
 * ID still reads 0x02, as the locked testbench and model require, so
   software cannot tell a layout with the mend from an earlier one.
-* The unit bench test checks the mend in RTL simulation, where the two
-  synchronizers of the request and the held level resolve on the same edge.
-  That they can resolve an edge apart is covered by reading the held level
-  one edge late, which was argued from the RTL and not simulated with
-  random synchronizer delays.
+* The synchronizers of the request and the held level resolving an edge
+  apart is emulated by a fixed delay of one level at the register block's
+  pins (0.1 to 3.9 ns), not by metastability, and only the compute side's
+  aimed event has a controlled phase. Skews with fabric resets were not
+  combined.
 * The register bench's compute side is a model. Its handshake timing was
   set against the manager's RTL by reading it, and the whole block was not
   simulated with fabric resets at other clock ratios.
