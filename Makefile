@@ -717,13 +717,18 @@ SIGNOFF_CHECKS := four-state test-four-state scan-flush-final check-layout test-
 SIGNOFF_LAYOUTS ?= 1125 1250 compact sram128
 layout_settings = $(if $(filter compact,$(1)),OUTLINE=compact,$(if $(filter sram128,$(1)),MEMORY=256x128,GRADE=$(1)))
 signoff:
-	@$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_LAYOUTS:%=build/views-%.done)
+	@$(MAKE) --no-print-directory --output-sync=target -k -j3 $(SIGNOFF_LAYOUTS:%=build/views-%.done)
 	@status=0; for layout in $(SIGNOFF_LAYOUTS); do \
 	  case $$layout in compact) settings=OUTLINE=compact;; sram128) settings=MEMORY=256x128;; *) settings=GRADE=$$layout;; esac; \
 	  $(MAKE) --no-print-directory signoff-grade $$settings || status=1; done; exit $$status
 
+# Each layout's flow log is build/views-<layout>.log. The folder is made
+# first, since a clean checkout has none. On a failure the log's last lines
+# are printed as one block (--output-sync in the rule above).
 build/views-%.done: FORCE
-	$(MAKE) --no-print-directory views $(call layout_settings,$*) > build/views-$*.log 2>&1 || { tail -20 build/views-$*.log; exit 1; }
+	@mkdir -p build
+	$(MAKE) --no-print-directory views $(call layout_settings,$*) > build/views-$*.log 2>&1 || \
+	  { echo "FAIL the flow of layout $*; the last lines of build/views-$*.log:"; tail -20 build/views-$*.log; exit 1; }
 
 CHECKS_DONE := build/signoff-checks/$(GRADE_NAME)
 signoff-grade: $(FINAL_GDS) $(VIEWS_DONE) $(SYNTH_NETLIST)
