@@ -237,6 +237,30 @@ groups pass, was not committed.
 ``.ci/run`` on a clean clone of 15b2d6a with an empty HOME passed 32 of 32
 steps (08:33 to 09:02 UTC, beside F38 to F41).
 
+Sign-off from a clean clone without a build folder
+--------------------------------------------------
+
+From a clean clone of 63e712d with no ``build`` folder or link,
+``make signoff SIGNOFF_ARGS=--record`` (run F42, 02:26 to 05:16 UTC on
+2026-12-24) built the four layouts side by side and signed them off one after
+the other; it ended with exit status 0:
+
+* every routed DEF equals H5's (SHA-256 c6de6e32... at 1.125 GHz, cc103263...
+  at 1.25 GHz, d57fc0af... area-reduced, e2e2e0e1... 256x128);
+* each layout passed its 17 own checks and ended in SIGNOFF PASS with 29
+  checks;
+* the ``runs/signoff.csv`` it wrote equals the committed one.
+
+Lines from F42::
+
+    SIGNOFF PASS mieres_pbd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS mieres_pbd_sram128: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``.ci/run`` on a clean clone of 63e712d with an empty HOME passed 32 of 32
+steps (02:52 to 03:19 UTC, beside F42).
+
 Not checked or open
 -------------------
 

@@ -284,6 +284,12 @@ F40   da6c080       area-reduced --release on the    ``release_1_7.rst``
 F41   da6c080       256x128 --release on the H5      ``release_1_7.rst``
                     build: SIGNOFF PASS, 30 checks,
                     nothing open
+F42   63e712d       make signoff --record, clean     ``release_1_7.rst``
+                    clone with no build folder:
+                    SIGNOFF PASS at all four
+                    layouts (29 checks each), 17
+                    own checks pass each, DEFs and
+                    figures equal to H5
 ===== ============= ================================ =========================
 
 "(w)" marks a working copy whose changes were committed as or after the
